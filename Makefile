@@ -10,6 +10,8 @@ CONFIG     := signoff/lto.toml
 SO_OUT     := build/signoff
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: all ci cases check-model docs bench function mutants early picture clean
 
@@ -54,7 +56,38 @@ early:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-model docs function reset-x-sim reset-x-selftest flow-ci check-floorplan-selftest scan-sim scan-sim-selftest early
+ci: check-model docs function reset-x-sim reset-x-selftest flow-ci check-floorplan-selftest scan-sim scan-sim-selftest \
+  layout-checks-selftest early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The block is rebuilt to GDS, then the sign-off command and the project's
+# own checks run one after another. Every step runs even when an earlier one
+# fails, and the target fails unless each passed and the verdict is SIGNOFF
+# PASS (an OPEN verdict, with every miss on the pending list, still fails).
+SIGNOFF_LOG = $(SO_OUT)/signoff.log
+SIGNOFF_STEPS = layout-checks scan-sim-final reset-x-sim handoff
+
+.PHONY: signoff signoff-run scan-sim-final
+
+signoff: final
+	@mkdir -p $(SO_OUT); failed=""; \
+	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-run:
+	@mkdir -p $(SO_OUT)
+	set -o pipefail; signoff run $(CONFIG) -j $(NUM_CORES) --out $(SO_OUT)/full 2>&1 | tee $(SIGNOFF_LOG)
+	tail -1 $(SIGNOFF_LOG) | grep -q "^SIGNOFF PASS" || { echo "signoff-run: verdict is not SIGNOFF PASS"; exit 1; }
+
+scan-sim-final:
+	$(MAKE) --no-print-directory scan-sim LTO_SCAN_ODB=$(LTO_RESULTS)/6_final.odb
 
 picture:
 	$(PYTHON_EXE) scripts/layout_picture.py --odb $(LTO_RESULTS)/3_place.odb --out build/lto_place.png

@@ -939,6 +939,35 @@ scheduled sink lies within 15 ps of its plan at each corner. The skew schedule, 
 hand-off view, lists each scheduled sink, the paths it serves, and its planned and
 achieved latency at SS and FF.
 
+The planned offsets are listed in the flow's skew plan. Every macro is planned 60 ps
+early at SS and 33 ps early at FF. The placed timing of the trial netlist left every
+write and address path into a macro 310 ps or more of setup slack, and every read path
+out of one 265 ps or more, so the early clock costs no path. No accumulator group is
+scheduled, because none of the paths that missed at placement passes through the MAC
+accumulators.
+
+8.3 Tree construction
+---------------------
+
+The tree builder is run without its own delay chains between the macro and register
+trees, and the scheduled sinks are off the nets while it runs. Each root mux is an LVT
+x2 cell placed beside its clock pin, so the core_clk trunk runs from the east pin to
+the tree's root buffer at the centre of the core_clk registers. Before the tree is
+built, each clock gate is placed at the centre of the registers that it clocks.
+
+The builder treats a clock gate as a leaf, so every level of gating would add a whole
+tree to the latency. After the build, each gate is moved to the first net of its
+parent's tree that fans out. The branches are then balanced top-down by gate depth. A
+gate whose registers all arrive early against the latest register gets LVT buffers
+ahead of its clock pin, and the registers of a gate's own tree get them ahead of that
+tree. Last, each scheduled sink is joined to the net of its own gate's tree that
+reaches nearest below its planned latency, through an x12 driver for the macro's
+25 fF clock pin and any delay buffers that are needed.
+
+Two levels of clock gating are nested in the solver and the noise unit (the unit gate
+and the gates that synthesis infers), which is where the insertion delay goes over
+the 350 ps limit. The measured figures are in the run records.
+
 9 Floorplan
 ===========
 

@@ -119,3 +119,17 @@ export POST_GLOBAL_PLACE_TCL  = $(LTO_FLOW)/scan_stitch.tcl
 
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT   = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins come off before the tree and are joined after it at
+# their planned latency; the gated and free branches are balanced by the
+# project's hook, so the builder's own macro-against-register delay chains
+# (13 buffers, 330 ps, in the stock trial on r07) are turned off.
+export PRE_CTS_TCL  = $(LTO_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(LTO_FLOW)/cts_post.tcl
+export CTS_ARGS     = -sink_clustering_enable -no_insertion_delay -dont_use_dummy_load -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -64,6 +64,21 @@ floorplan: netlist
 place: floorplan
 	$(ORFS) place
 
+# ----------------------------------------------------------------------------
+# Clock tree, route and final database
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route final
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
 # The count per unit (cells) is left out of CI for time: it synthesizes again.
 flow-ci: place check-floorplan
 

@@ -70,6 +70,16 @@ def read_block(path):
     return db, chip.getBlock()
 
 
+def l_core_area(block, outline):
+    """Core area less its overlap with the notch, in square DBU."""
+    dbu = block.getDbUnitsPerMicron()
+    core = rect(block.getCoreArea())
+    notch = tuple(round(v * dbu) for v in outline["lto_notch"])
+    cut = (max(0, min(core[2], notch[2]) - max(core[0], notch[0]))
+           * max(0, min(core[3], notch[3]) - max(core[1], notch[1])))
+    return (core[2] - core[0]) * (core[3] - core[1]) - cut
+
+
 def port_base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
@@ -443,9 +453,7 @@ def main():
     site = rows[0].getSite().getWidth()
     row = rows[0].getSite().getHeight()
 
-    cut = (max(0, min(core[2], notch[2]) - max(core[0], notch[0]))
-           * max(0, min(core[3], notch[3]) - max(core[1], notch[1])))
-    l_area = (core[2] - core[0]) * (core[3] - core[1]) - cut
+    l_area = l_core_area(block, outline)
 
     pins = []
     for bterm in block.getBTerms():
@@ -481,4 +489,5 @@ def main():
     os._exit(0)
 
 
-main()
+if __name__ == "__main__":
+    main()

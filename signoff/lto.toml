@@ -100,11 +100,17 @@ reason = "flip-flops are swapped for scan flip-flops and stitched into eight cha
 # ----------------------------------------------------------------------------
 
 # Feed points stand for the chip's bumps, about 43 um apart along x and 50 um
-# along y for each rail, each on the nearest M9 strap of its rail. Straps
-# beside the notch stop at y = 66 um, so they take one point.
+# along y for each rail, each on the nearest M9 strap of its rail (straps of
+# the final grid: VDD at x = 5.08 + 21.6 k, VSS at x = 3.08 + 21.6 k). Straps
+# beside the notch stop at y = 80.8 um, so they take the row at y = 30 only.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9",   5.08, 30.0], ["M9",   5.08, 80.0], ["M9",  48.28, 30.0], ["M9",  48.28, 80.0],
-               ["M9",  91.48, 30.0], ["M9",  91.48, 80.0], ["M9", 134.68, 30.0], ["M9", 177.88, 30.0]]
-sources.VSS = [["M9",  24.68, 30.0], ["M9",  24.68, 80.0], ["M9",  67.88, 30.0], ["M9",  67.88, 80.0],
-               ["M9", 111.08, 30.0], ["M9", 111.08, 80.0], ["M9", 154.28, 30.0]]
+sources.VDD = [["M9",   5.08, 30.0], ["M9",   5.08, 80.0], ["M9",   5.08, 130.0],
+               ["M9",  48.28, 30.0], ["M9",  48.28, 80.0], ["M9",  48.28, 130.0],
+               ["M9",  91.48, 30.0], ["M9",  91.48, 80.0], ["M9",  91.48, 130.0],
+               ["M9", 134.68, 30.0], ["M9", 134.68, 80.0], ["M9", 134.68, 130.0],
+               ["M9", 177.88, 30.0], ["M9", 221.08, 30.0]]
+sources.VSS = [["M9",  24.68, 30.0], ["M9",  24.68, 80.0], ["M9",  24.68, 130.0],
+               ["M9",  67.88, 30.0], ["M9",  67.88, 80.0], ["M9",  67.88, 130.0],
+               ["M9", 111.08, 30.0], ["M9", 111.08, 80.0], ["M9", 111.08, 130.0],
+               ["M9", 154.28, 30.0], ["M9", 197.48, 30.0]]

@@ -1,0 +1,363 @@
+# ----------------------------------------------------------------------------
+# cts_tree.tcl  Gate hook-up, balance and macro schedule
+# ----------------------------------------------------------------------------
+
+source $::env(LTO_FLOW)/clock_lib.tcl
+
+set ::lto_delay_cell   BUFx4_ASAP7_75t_L
+set ::lto_balance_tol  8.0
+set ::lto_schedule_tol 5.0
+set ::lto_inserted     0
+
+# One delay buffer ahead of a load pin, placed at the pin
+proc lto_delay_ahead {pin_name} {
+  set iterm [lto_find_iterm $pin_name]
+  set net   [[$iterm getNet] getName]
+  incr ::lto_inserted
+  set name "lto_ckdly_$::lto_inserted"
+  insert_buffer -buffer_cell $::lto_delay_cell -net $net -load_pins [get_pins $pin_name] \
+    -location [lto_location $iterm] -buffer_name $name -net_name "${name}_net"
+}
+
+# Buffers are added while the next one brings the arrival nearer to the aim;
+# stopping only past it made each depth overshoot and the latest register
+# crept up from pass to pass.
+set ::lto_step 18.0
+proc lto_delay_pin {pin_name measure need} {
+  set start [lto_arrival $measure]
+  set count 0
+  set step $::lto_step
+  while {[lto_arrival $measure] - $start < $need - $step / 2 && $count < 24} {
+    set before [lto_arrival $measure]
+    lto_delay_ahead $pin_name
+    set step [expr {max(5.0, [lto_arrival $measure] - $before)}]
+    incr count
+  }
+  return $count
+}
+
+# ---- Balance ----
+
+# Top-down by gate depth, a gate whose registers all arrive early against
+# the aim gets buffers ahead of its clock pin, and a gate's own registers get
+# them ahead of their part of the tree.
+proc lto_balance {clock root_net} {
+  lto_walk_clock $clock $root_net
+  set gates [concat root $::lto_tree(gates,$clock)]
+  set depth_max 0
+  foreach g $gates {
+    set depth_max [expr {max($depth_max, [lto_gate_depth $g])}]
+  }
+  for {set depth 0} {$depth <= $depth_max} {incr depth} {
+    set arrivals [lto_sink_arrivals $clock]
+    set latest 0.0
+    foreach a $arrivals {
+      set latest [expr {max($latest, [lindex $a 2])}]
+    }
+    # The aim is the latest register before any balancing. Aiming at the
+    # latest of the moment let every overshoot raise the whole clock.
+    if {![info exists ::lto_aim($clock)]} {
+      set ::lto_aim($clock) $latest
+    }
+    puts [format "cts_post: %s depth %d, latest register %.1f ps, aim %.1f ps" $clock $depth $latest $::lto_aim($clock)]
+    set latest $::lto_aim($clock)
+    foreach g $gates {
+      if {[lto_gate_depth $g] != $depth} {
+        continue
+      }
+      # The gate's own registers, behind the register tree of its output net
+      set own {}
+      foreach a $arrivals {
+        if {[lindex $a 1] eq $g} {
+          lappend own [lindex $a 2]
+        }
+      }
+      if {[llength $own]} {
+        set need [expr {$latest - [tcl::mathfunc::max {*}$own]}]
+        if {$need > $::lto_balance_tol} {
+          set first [expr {![info exists ::lto_own($clock,$g)]}]
+          set point [lto_own_point $clock $g]
+          set n [lto_delay_pin $point [string map {/A /Y} $point] [expr {$need - $first * $::lto_own_delay}]]
+          puts [format "cts_post: %s %s registers %.1f ps early, %d buffers at %s" $clock $g $need $n $point]
+        }
+      }
+      # Each child gate with everything below it
+      foreach c $::lto_tree(gates,$clock) {
+        if {$::lto_tree(parent,$c) ne $g} {
+          continue
+        }
+        set below {}
+        foreach a $arrivals {
+          if {[lto_below [lindex $a 1] $c]} {
+            lappend below [lindex $a 2]
+          }
+        }
+        if {![llength $below]} {
+          continue
+        }
+        set need [expr {$latest - [tcl::mathfunc::max {*}$below]}]
+        if {$need > $::lto_balance_tol} {
+          set n [lto_delay_pin "$c/CLK" "$c/GCLK" $need]
+          puts [format "cts_post: %s gate %s %.1f ps early, %d buffers" $clock $c $need $n]
+        }
+      }
+    }
+  }
+}
+
+# A gate's own registers share the top net of its tree with the child gates.
+# One buffer is put ahead of everything on that net but the gates, and the
+# delay goes ahead of it.
+set ::lto_own_delay 25.0
+proc lto_own_point {clock gate} {
+  set block [ord::get_db_block]
+  if {$gate eq "root"} {
+    set out [$block findNet [lindex $::lto_clock_roots [expr {[lsearch $::lto_clock_roots $clock] + 1}]]]
+  } else {
+    set out [[[$block findInst $gate] findITerm GCLK] getNet]
+  }
+  if {[info exists ::lto_own($clock,$gate)]} {
+    return $::lto_own($clock,$gate)
+  }
+  set top [lto_first_fanout_net $out]
+  set loads {}
+  foreach iterm [$top getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    # Gates and the delay ahead of a gate stay in front
+    set load [$iterm getInst]
+    if {[lto_is_icg [[$load getMaster] getName]] || [string match lto_ckdly* [$load getName]]} {
+      continue
+    }
+    lappend loads [lto_pin_name $iterm]
+  }
+  incr ::lto_inserted
+  set driver [$top getFirstOutput]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$top getName] -load_pins [get_pins $loads] \
+    -location [lto_location $driver] -buffer_name "lto_ckown_$::lto_inserted" -net_name "lto_ckown_$::lto_inserted"
+  set first [lto_find_iterm [lindex $loads 0]]
+  set own [[[$first getNet] getFirstOutput] getInst]
+  set ::lto_own($clock,$gate) "[$own getName]/A"
+  return $::lto_own($clock,$gate)
+}
+
+# ---- Clock gates off the leaves ----
+
+# The builder hangs each clock gate on a leaf of its parent's tree, so every
+# level of gating adds a whole tree to the latency (about 200 ps a level on
+# the solver). Each gate is moved up to the first net of its parent's tree
+# that fans out. A gate hung lower would also take the delay that balancing
+# later puts ahead of its parent's own registers.
+proc lto_rehook_gates {clock root_net} {
+  set block [ord::get_db_block]
+  lto_walk_clock $clock $root_net
+  set moved 0
+  foreach g $::lto_tree(gates,$clock) {
+    set parent $::lto_tree(parent,$g)
+    if {$parent eq "root"} {
+      set top [lto_first_fanout_net [$block findNet $root_net]]
+    } else {
+      set top [lto_first_fanout_net [[[$block findInst $parent] findITerm GCLK] getNet]]
+    }
+    set clk [[$block findInst $g] findITerm CLK]
+    if {[[$clk getNet] getName] ne [$top getName]} {
+      $clk disconnect
+      $clk connect $top
+      incr moved
+    }
+  }
+  puts "cts_post: $clock, $moved clock gates moved to the top of their parent's tree"
+}
+
+# Tree buffers left without a load
+proc lto_remove_orphans {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+        continue
+      }
+      set out ""
+      foreach o [$inst getITerms] {
+        if {[$o isOutputSignal]} {
+          set out [$o getNet]
+        }
+      }
+      if {$out ne "" && $out != "NULL"} {
+        set loads 0
+        foreach it [$out getITerms] {
+          if {![$it isOutputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads || [llength [$out getBTerms]]} {
+          continue
+        }
+      }
+      odb::dbInst_destroy $inst
+      if {$out ne "" && $out != "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "cts_post: $removed tree buffers without a load removed"
+}
+
+# ---- Scheduled sinks ----
+
+proc lto_read_plan {path} {
+  set plan {}
+  set f [open $path]
+  while {[gets $f line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line pin clock ss ff
+    dict set plan $pin [list $clock $ss $ff]
+  }
+  close $f
+  return $plan
+}
+
+proc lto_mean_arrival {clock} {
+  set values {}
+  foreach a [lto_sink_arrivals $clock] {
+    lappend values [lindex $a 2]
+  }
+  return [lindex [lto_stats $values] 3]
+}
+
+proc lto_schedule {plan} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach sink $::lto_scheduled_sinks {
+    lassign $sink inst_name mterm orig
+    set pin "$inst_name/$mterm"
+    set key [string map {\\ {}} $pin]
+    if {![dict exists $plan $key]} {
+      error "cts_post: $key has no entry in the skew plan"
+    }
+    lassign [dict get $plan $key] clock ss ff
+    set root [lindex $::lto_clock_roots [expr {[lsearch $::lto_clock_roots $clock] + 1}]]
+    lto_walk_clock $clock $root
+    set target [expr {[lto_mean_arrival $clock] + $ss}]
+    # The gate of the original net, and the tree nets of that gate
+    set gate ""
+    foreach n $::lto_tree(nets,$clock) {
+      if {[lindex $n 0] eq $orig} {
+        set gate [lindex $n 1]
+      }
+    }
+    if {$gate eq ""} {
+      error "cts_post: $orig is not on the $clock tree"
+    }
+    set iterm [[$block findInst $inst_name] findITerm $mterm]
+    lassign [lto_location $iterm] px py
+    set candidates {}
+    set every {}
+    foreach n $::lto_tree(nets,$clock) {
+      lassign $n net_name g driver
+      if {$g ne $gate || $driver eq ""} {
+        continue
+      }
+      # Estimate: the driver's output arrival, the sink driver and 0.1 ps/um
+      set d [lto_arrival $driver]
+      lassign [lto_location [lto_find_iterm $driver]] dx dy
+      set predicted [expr {$d + 30.0 + 0.1 * (abs($dx - $px) + abs($dy - $py))}]
+      lappend every [list $predicted $net_name]
+      if {$predicted <= $target} {
+        lappend candidates [list $predicted $net_name]
+      }
+    }
+    if {![llength $every]} {
+      error "cts_post: $orig's tree has no driven net"
+    }
+    if {![llength $candidates]} {
+      set candidates [lrange [lsort -real -index 0 $every] 0 0]
+    }
+
+    # A strong sink driver for the macro's 25 fF pin, and delay ahead of it
+    set chosen ""
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      $iterm connect [$block findNet [lindex $candidate 1]]
+      incr ::lto_inserted
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [lindex $candidate 1] -load_pins [get_pins $pin] \
+        -location [list $px $py] -buffer_name "lto_cksink_$::lto_inserted" -net_name "lto_cksink_$::lto_inserted"
+      set drv_net [$iterm getNet]
+      set drv [[$drv_net getFirstOutput] getInst]
+      set driver_name [$drv getName]
+      if {[lto_arrival $pin] <= $target + $::lto_schedule_tol} {
+        set chosen [lindex $candidate 1]
+        break
+      }
+      # Too late from here: take the driver out again and try an earlier net
+      $iterm disconnect
+      odb::dbInst_destroy $drv
+      odb::dbNet_destroy $drv_net
+    }
+    if {$chosen eq ""} {
+      # Left on the earliest net; the schedule check reports the miss
+      set candidate [lindex [lsort -real -index 0 $candidates] 0]
+      $iterm connect [$block findNet [lindex $candidate 1]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [lindex $candidate 1] -load_pins [get_pins $pin] \
+        -location [list $px $py] -buffer_name "lto_cksink_$::lto_inserted" -net_name "lto_cksink_$::lto_inserted"
+      set driver_name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+      set chosen [lindex $candidate 1]
+      puts "cts_post: warning, every net of $orig's tree reaches $key after its plan"
+    }
+    set count 0
+    set step $::lto_step
+    while {[lto_arrival $pin] < $target - $step / 2 && $count < 24} {
+      set before [lto_arrival $pin]
+      lto_delay_ahead "$driver_name/A"
+      set step [expr {max(5.0, [lto_arrival $pin] - $before)}]
+      incr count
+    }
+    puts [format "cts_post: %s on %s, %d delay buffers, plan %.1f ps, reached %.1f ps" $key $chosen $count $target [lto_arrival $pin]]
+  }
+}
+
+# ---- Tree ----
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
+  lto_rehook_gates $clock $root
+}
+lto_remove_orphans
+estimate_parasitics -placement
+
+# A gate's delay also moves the registers below it, which the next depth and
+# pass correct.
+foreach pass {1 2 3} {
+  foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
+    lto_balance $clock $root
+  }
+}
+foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
+  lto_walk_clock $clock $root
+  set values {}
+  foreach a [lto_sink_arrivals $clock] {
+    lappend values [lindex $a 2]
+  }
+  lassign [lto_stats $values] n lo hi mean
+  puts [format "cts_post: %s balanced, %d registers, %.1f to %.1f ps, mean %.1f, spread %.1f" $clock $n $lo $hi $mean [expr {$hi - $lo}]]
+  if {[llength $::lto_tree(other,$clock)]} {
+    puts "cts_post: $clock tree also reaches [lrange $::lto_tree(other,$clock) 0 9]"
+  }
+}
+
+if {[info exists ::env(LTO_TREE_BALANCED_DB)]} {
+  write_db $::env(LTO_TREE_BALANCED_DB)
+}
+
+lto_schedule [lto_read_plan $::env(LTO_FLOW)/skew_plan.txt]
+
