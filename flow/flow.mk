@@ -79,6 +79,27 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# ----------------------------------------------------------------------------
+# ECO round on the routed database
+# ----------------------------------------------------------------------------
+
+# Hold and the last setup misses are repaired on 6_final of the base run,
+# timed with the parasitics named here, and the result is finished as the
+# flow variant 'eco' (sign-off with -D variant=eco).
+LTO_ECO_DIR         = $(LTO_BUILD)/results/asap7/lto/eco
+LTO_ECO_SPEF_SLOW  ?= $(LTO_RESULTS)/6_final.spef
+LTO_ECO_SPEF_FAST  ?= $(LTO_RESULTS)/6_final.spef
+LTO_ECO_HOLD_MARGIN ?= 5
+
+.PHONY: eco
+
+eco:
+	test -f $(LTO_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(LTO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  LTO_ECO_DIR=$(LTO_ECO_DIR) LTO_ECO_SPEF_slow=$(LTO_ECO_SPEF_SLOW) LTO_ECO_SPEF_fast=$(LTO_ECO_SPEF_FAST) \
+	  LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # The count per unit (cells) is left out of CI for time: it synthesizes again.
 flow-ci: place check-floorplan
 
