@@ -267,6 +267,11 @@ proc lto_schedule {plan} {
       if {$g ne $gate || $driver eq ""} {
         continue
       }
+      # Only nets of tree buffers. Joined to the root mux's own net, capture
+      # bank 2's write clock slowed the whole dsp_clk tree by 60 ps (r08).
+      if {![string match BUF* [[[[lto_find_iterm $driver] getInst] getMaster] getName]]} {
+        continue
+      }
       # Estimate: the driver's output arrival, the sink driver and 0.1 ps/um
       set d [lto_arrival $driver]
       lassign [lto_location [lto_find_iterm $driver]] dx dy

@@ -33,6 +33,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The mode pins are held by case analysis, so the flow's port buffering and
+# design repair left them alone (scan_en drove 10,110 pins from the port).
+# They are buffered here with the case analysis lifted.
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name "lto_eco_${port}" -net_name "${port}_buffered"
+}
+repair_design -verbose
+foreach port {scan_en test_mode} {
+  set_case_analysis 0 [get_ports $port]
+}
+
 # The hold aim is a few ps above zero, since the repair reads the slow
 # corner's wires for new nets.
 repair_timing -hold -hold_margin $::env(LTO_ECO_HOLD_MARGIN) -verbose

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# layout_picture.py  PNG of a placed database, cells coloured by unit
+# layout_picture.py  PNG of a database, cells coloured by unit
 # ----------------------------------------------------------------------------
 import argparse
 import os
@@ -15,6 +15,7 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=900)
 parser.add_argument("--title", default="")
+parser.add_argument("--clock", action="store_true", help="draw the clock tree above the flip-flops, driver to load")
 args = parser.parse_args()
 
 # Unit of an instance by its hierarchical name, first match wins. Synthesis
@@ -54,13 +55,28 @@ foreach inst [$block getInsts] {{
   if {{[$master getType] ne "CORE" && ![$master isBlock]}} {{ set kind phys }}
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]"
 }}
+if {{{clock}}} {{
+  foreach net [$block getNets] {{
+    if {{[$net getSigType] ne "CLOCK"}} {{ continue }}
+    set driver [$net getFirstOutput]
+    if {{$driver eq "NULL"}} {{ continue }}
+    lassign [$driver getAvgXY] ok x0 y0
+    if {{!$ok}} {{ continue }}
+    foreach iterm [$net getITerms] {{
+      if {{[$iterm isOutputSignal]}} {{ continue }}
+      if {{[string match *DF* [[[$iterm getInst] getMaster] getName]]}} {{ continue }}
+      lassign [$iterm getAvgXY] ok x1 y1
+      if {{$ok}} {{ puts $out "clock $x0 $y0 $x1 $y1" }}
+    }}
+  }}
+}}
 close $out
 """
 work = tempfile.mkdtemp(prefix="lto_picture_")
 txt = os.path.join(work, "boxes.txt")
 tcl = os.path.join(work, "dump.tcl")
 with open(tcl, "w") as handle:
-    handle.write(dump_tcl.format(odb=os.path.abspath(args.odb), txt=txt))
+    handle.write(dump_tcl.format(odb=os.path.abspath(args.odb), txt=txt, clock=int(args.clock)))
 subprocess.run(["openroad", "-exit", "-no_splash", "-no_init", tcl], check=True, stdout=subprocess.DEVNULL)
 
 # Draw one layer per unit
@@ -73,6 +89,7 @@ for index, (name, _prefix, _colour) in enumerate(UNITS + [OTHER]):
 macro_layer = layout.layer(50, 0)
 outline_layer = layout.layer(51, 0)
 notch_layer = layout.layer(52, 0)
+clock_layer = layout.layer(53, 0)
 
 scale = 1.0
 with open(txt) as handle:
@@ -83,6 +100,10 @@ with open(txt) as handle:
             scale = 1000.0 / float(fields[5])
             box = db.Box(*[int(int(v) * scale) for v in fields[1:5]])
             top.shapes(outline_layer).insert(db.Path([db.Point(box.left, box.bottom), db.Point(box.right, box.bottom), db.Point(box.right, box.top), db.Point(box.left, box.top), db.Point(box.left, box.bottom)], 600))
+            continue
+        if kind == "clock":
+            x0, y0, x1, y1 = [int(int(v) * scale) for v in fields[1:5]]
+            top.shapes(clock_layer).insert(db.Path([db.Point(x0, y0), db.Point(x1, y1)], 150))
             continue
         box = db.Box(*[int(int(v) * scale) for v in fields[1:5]])
         if kind == "blockage":
@@ -115,7 +136,8 @@ for index, (name, _prefix, colour) in enumerate(UNITS + [OTHER]):
     props.frame_color = int(colour[1:], 16)
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
-for source, colour, pattern in (("50/0", MACRO_COLOUR, 0), ("52/0", "#808080", 5), ("51/0", "#000000", 0)):
+for source, colour, pattern in (("50/0", MACRO_COLOUR, 0), ("52/0", "#808080", 5), ("51/0", "#000000", 0),
+                                ("53/0", "#000000", 0)):
     props = lay.LayerPropertiesNode()
     props.source = source
     props.fill_color = int(colour[1:], 16)
