@@ -52,16 +52,18 @@ argument. A covering run that does not exist yet is marked planned.
      - high
      - LVT flip-flops and clock buffers, with the 350 ps counting the root mux and
        unit gates. SLVT clock buffers are the fallback (Spec 8.1).
-     - insertion and skew script on the routed layout at SS (planned, from the
-       first full pass)
+     - insertion and skew script on the routed layout at SS and FF (make
+       layout-checks). Run r08: core_clk 492.4 ps at SS, open (nested clock
+       gating); dsp_clk 320.8 ps
    * - DR-4
      - A 60 ps offset at SS is only 32 to 35 ps at FF, 25 to 28 ps off a single
        plan, and macro input hold at FF was checked against the SS plan.
      - medium
      - Each scheduled sink has its own planned latency at SS and at FF, and macro
        input hold is checked at FF against the FF plan (Spec 8.2).
-     - skew-schedule script at SS and FF (planned, from the first full pass),
-       sign-off hold at FF
+     - skew-schedule script at SS and FF (make layout-checks, make handoff),
+       sign-off hold at FF. Run r08: 9 of 12 sinks within 15 ps at both
+       corners, three open; func hold met at FF
    * - DR-5
      - The scan flip-flop swap adds about 437 um2, so a core sized before it starts
        at 56.3% instead of 54%.
@@ -87,7 +89,8 @@ argument. A covering run that does not exist yet is marked planned.
      - high
      - Every port is constrained in both modes (Spec 7).
      - sign-off early run in CI on the placed database with the chains
-       stitched, first full sign-off timing run (planned)
+       stitched, and the full sign-off run of r08 (constrained and sdc pass;
+       shift-mode hold between domains is open)
    * - DR-8
      - core_rst_n held for the old 20 ns floor could end before the reg side's
        request toggle was idle, and a completed register write was performed again.
@@ -181,6 +184,15 @@ PASS_DONE stay 0 through such a reset.
 
 The four-state reset simulation (``make reset-x-sim``) and the scan shift simulation
 of the placed netlist (``make scan-sim``) run in CI, each with a self-test that must
-fail on a bad input. Gate-level simulation from all-ones and random starts has run
-on the synthesized netlist only; on the final netlist it waits for the first routed
-database.
+fail on a bad input. In the full sign-off run of r08, gate-level simulation from
+all-ones and random starts passed on the synthesized and the final netlist, and the
+scan shift simulation passed on the final netlist.
+
+The first full pass found three weaknesses of the physical design that no earlier
+check could show. The flow's SDC holds scan_en by case analysis, so port buffering
+and design repair left its 10,110 loads on the bare port. Chains stitched by
+location join flip-flops under different clock gates, whose arrivals differ by up to
+the tree's skew, and most of the 14,413 hold buffers sit on scan inputs. In shift
+every tree runs on scan_clk, so the difference between core_clk's insertion delay
+and the others' becomes hold skew between domains. Each stands open in the sign-off
+pending list with its figure.

@@ -8,7 +8,10 @@ gives the stage each run reached and its main figures. Slack is at SS (0.63 V,
 from the run's own detailed-placement report unless the record says otherwise.
 Hold is the worst hold slack at FF. Overflow and DRC count are given once a run
 reaches global and detailed routing. Area is the flow's design area after
-detailed placement, standard cells and macros together.
+detailed placement, standard cells and macros together. From r08 on, slack and
+hold are the sign-off run's (func mode, extracted parasitics, propagated
+clocks), cells and area are the final database's without fill and taps, and the
+DRC count is the sign-off deck's. r08 had no global-route overflow.
 
 ======  =====================  ===============  ==========  =========  ========  ========  ===  ===========
 Run     Commit                 Stage reached    Cells       WNS (ps)   TNS (ns)  Hold      DRC  Area (um2)
@@ -20,6 +23,7 @@ r04     8da81fb + lane 64 um   detailed place   98,677      -267       -58.1    
 r05     015af5e                detailed place   see record  -84        -0.57     not read  --   see record
 r06     42d5bbc                detailed place   see record  -104       -0.93     not read  --   see record
 r07     6152765                detailed place   91,810      -16.5      -0.08     -10.5 ps  --   15,835
+r08     49253a5                sign-off (GDS)   110,574     -16.9      -0.03     met func  0    17,261
 ======  =====================  ===============  ==========  =========  ========  ========  ===  ===========
 
 Records:
@@ -34,3 +38,5 @@ Records:
 * r05-retimed-rtl.rst: the retimed RTL with stitched chains.
 * r06-update-flags.rst: the update-kind flags, and the next decode found.
 * r07-trial-netlist-placed.rst: the trial netlist placed within the target.
+* r08-clock-tree.rst: the clock-tree trials, the first route to GDS and the
+  first full sign-off run (r08-skew-schedule.csv is its skew schedule).
