@@ -133,7 +133,9 @@ corners, parasitics, power, sdc, constrained, exceptions and goals. The misses::
 
 Func hold is met at every corner (15.5, 14.1 and 8.2 ps at SS, TT and FF), and
 setup at TT and FF. The hand-off views (``make handoff``) were written and read
-back. Each miss has its row in signoff/pending. The ECO stage was not run in
+back. Each miss has its row in signoff/pending. Run again with the list in
+place, ``signoff run --only slack,clocks,electrical,ir`` read OPEN for each of
+the four checks. The ECO stage was not run in
 this session, because one antenna check on this database took 25 minutes and
 the round would need two.
 
