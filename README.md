@@ -116,8 +116,8 @@ lock,design,bench,coverage,mutants`, the four-state reset simulation and its
 self-test, the flow through detailed placement with the chains stitched and the
 post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
-run --early` on the placed database. It took 29.4 minutes at 6 threads from a
-clean clone of commit aea4d0d, while a routing run used 8 more.
+run --early` on the placed database. It took 20.2 minutes at 6 threads from a
+clean clone of commit 7d12363.
 
 `make signoff` rebuilds the block to GDS (`make final`), then runs `signoff run
 signoff/lto.toml` over every check, the project's layout checks (`make
