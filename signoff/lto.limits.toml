@@ -113,3 +113,9 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 36000
+
+# Outline at RTL freeze: the 1.6:1 bounding box of the L-shaped die,
+# 238.086 x 148.770 um, which the 54% starting utilization fixed
+[[goal]]
+figure = "die_area_um2"
+max    = 35420.1
