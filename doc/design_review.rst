@@ -148,33 +148,59 @@ argument. A covering run that does not exist yet is marked planned.
 All twelve testbench runs (workload, b2b, illcond, zero, reset_core, reset_dsp,
 reset_reg, reset_min, reset_sweep, traffic, regmap and faint) pass in the signoff
 bench run. The coverage and mutation figures of the RTL are given in the following
-table. They come from the sign-off run of the coverage and mutants checks on the RTL
-with the placement timing fixes, at commit 42d5bbc.
+table. They come from the sign-off runs of the coverage and mutants checks on the
+frozen RTL of run r08, with test=zero running the sparse case after the zero case.
 
 =========================== ================= ========= ==========
 Figure                      Result            Percent   Limit
 =========================== ================= ========= ==========
-lines covered               2,184 of 2,207    99.0%     90%
-branches covered            861 of 891        96.6%     90%
-mutants caught, all         26 of 30          87%       85%
+lines covered               2,189 of 2,212    99.0%     90%
+branches covered            866 of 894        96.9%     90%
+mutants caught, all         27 of 30          90%       85%
 mutants caught, control     19 of 20          95%       70%
 =========================== ================= ========= ==========
 
-Four mutants survive in the full set. Two are in ``lto_solver``: a constant in the
-fold pass (the changed compare only adds a case that the load branch overrides) and
-bit 19 of the saturated corner value (it matters only at a build exponent of -9,
-which no pulse response gives). One is in ``lto_capture``: the run request after a
-dsp reset, which the next START or ABORT always overwrites before it is read. The
-fourth, new after the timing fixes, holds bit 41 of the quantizer's left-shift result
-at 0; a value shifted that far always saturates the tap anyway. The surviving control
-mutant removes the abort term from the release toggle of ``lto_capture``, and shows
-only for an ABORT in the exact release cycle.
+Before the sparse case a fourth mutant survived in the full set. It held bit 41 of
+the quantizer's left-shift result at 0. A negative value shifted left has that bit
+set, so the mutant turns every such tap into a saturated −2,048. No earlier case
+quantized a tap by a left shift. The sparse case does, with several negative RX taps
+inside the 12-bit range, and test=zero catches the mutant.
 
-The testbench has one known blind spot. The position at which the solver reads the
-pulse-response store during the Toeplitz operation only steers the column scan of
-the block exponent, and an off-by-one there passed all twelve runs. After the timing
-fix that moved this read, the position was checked by a cycle-by-cycle comparison of
-the affected registers against the previous RTL, which is not a standing test.
+The remaining survivors change no output in simulation. The RTL is not changed for
+them, and the reasons are as follows.
+
+* ``lto_solver``, the fold compare ``b_q >= 1`` made ``b_q >= 0``. The only cycle
+  that this adds is b_q = 0 of the load, in which the load of the pulse-response
+  file and the clear of the fold register have priority over the fold.
+* ``lto_solver``, bit 19 of the corner value held at 0. That bit is set only by the
+  shift for e_R = −9. A nonzero h is normalized to headroom 8, so the lag shift is
+  7 and e_R = 2 e_h + 12 is even. An all-zero h gives e_R = −41 or less. When the
+  corner saturates, t is 24 and only bits 47 to 24 are kept.
+* ``lto_capture``, the run request loaded with 1 instead of 0 during a dsp reset.
+  The request is read only in a cycle with a command, and the reset clears the
+  pending command. The next command is therefore a START or an ABORT, which sets
+  the run bit without reading the request and loads the request again.
+* ``lto_capture`` (control set), the abort term removed from the release toggle. An
+  ABORT in the release cycle then flips the release toggle together with the
+  command toggle, because the command guard has run out long before a window is
+  released. Both reach the dsp side through equal synchronizers in the same dsp_clk
+  cycle, where the command event has priority for the free flag and also clears the
+  buffer, window and row. If the synchronizers of a real part resolve one cycle
+  apart, at most one beat is written to a window that the next pass writes again
+  before reading it.
+
+The read position of the pulse-response file during the Toeplitz operation steers
+only the column 31 entries that the block-exponent scan sees. An off-by-one there
+passes every run, the sparse case with DELAY 31 and energy in cursors 27 to 31
+included, because column 31 never sets t. A nonzero h has mantissas of at most
+2^15 in magnitude after normalization, and e_R = 2 e_h + 12. A column entry is
+therefore at most 2^(8 − e_h) in magnitude and the corner is 2^(−2 e_h − 2). A
+column entry can need t > 0 only for e_h ≤ −15, and there the corner is larger by
+at least 2^5 and sets t itself. Any value read from the file gives the same t, so
+the read position is not visible at any port and the off-by-one is an equivalent
+change. The model test test_column_never_sets_block_exponent checks that t is the
+same without column 31, over the builds of every case and 150 random pulse
+responses.
 
 The mutation work also found a fault in the sequencer RTL. A dsp reset while idle
 after an aborted pass made STATUS read BUSY, and when the reset ended a phantom pass

@@ -66,6 +66,35 @@ def make_windows(pulse, noise_rms, seed, silent=False):
     return samples, symbols
 
 
+def sparse_pulse(copies):
+    """Mean pulse response of sparse_windows, in LSB."""
+    shape = np.zeros(CURSORS)
+    for cursor, count in copies.items():
+        shape[cursor] = count * (WINDOWS - 1) / (WINDOWS * WINDOW_SAMPLES)
+    return shape
+
+
+def sparse_windows(copies, seed):
+    """Zero samples except, in windows 1 to 7, |count| samples per window that copy
+    the symbol sent `cursor` samples earlier, negated for a negative count. Window 8
+    stays zero, so the noise estimate sees only the reconstruction."""
+    rng = np.random.default_rng(seed)
+    samples = []
+    symbols = []
+    for window in range(WINDOWS):
+        sent = LEVELS[rng.integers(0, 4, WINDOW_SAMPLES)]
+        received = np.zeros(WINDOW_SAMPLES, dtype=np.int64)
+        if window < WINDOWS - 1:
+            positions = iter(rng.permutation(np.arange(CURSORS, WINDOW_SAMPLES)))
+            for cursor, count in copies.items():
+                for _ in range(abs(count)):
+                    n = next(positions)
+                    received[n] = np.sign(count) * sent[n - cursor]
+        samples.append(received)
+        symbols.append(sent.astype(np.int64))
+    return samples, symbols
+
+
 def clip_fraction(samples, limit=120):
     stacked = np.concatenate(samples)
     return float(np.mean(np.abs(stacked) > limit))

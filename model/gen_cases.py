@@ -32,6 +32,7 @@ class Case:
     delay: int = 20
     tol: int = 0x80
     silent: bool = False
+    copies: dict = None
 
 
 CASES = [
@@ -42,6 +43,8 @@ CASES = [
          force=False, iter_max=2, delay=12, tol=0x01),
     Case("faint",   lane=3, pulse=channel.faint_pulse, noise_rms=0.3, seed=1894,
          force=False, iter_max=0, delay=39, tol=0xF1),
+    Case("sparse",  lane=6, pulse=None, noise_rms=0.0, seed=3918,
+         force=False, iter_max=2, delay=31, copies={27: -10, 29: -25, 31: -36}),
 ]
 
 
@@ -49,8 +52,12 @@ CASES = [
 # Model runs
 # ----------------------------------------------------------------------------
 def run_case(case):
-    pulse = case.pulse()
-    samples, symbols = channel.make_windows(pulse, case.noise_rms, case.seed, case.silent)
+    if case.copies:
+        pulse = channel.sparse_pulse(case.copies)
+        samples, symbols = channel.sparse_windows(case.copies, case.seed)
+    else:
+        pulse = case.pulse()
+        samples, symbols = channel.make_windows(pulse, case.noise_rms, case.seed, case.silent)
     config = Config(lane=case.lane, force=case.force, iter_max_field=case.iter_max,
                     delay=case.delay, tol_field=case.tol, far_status=FAR_STATUS)
     result = run_pass(samples, symbols, config, lanes=4)
@@ -148,6 +155,8 @@ def report(case, pulse, samples, result, comparison):
                f"far_status 0x{config.far_status:08x}")
     out.append(f"channel noise rms {case.noise_rms} LSB, seed {case.seed}, "
                f"samples beyond +-120: {100 * channel.clip_fraction(samples):.3f} %")
+    if case.copies:
+        out.append(f"sparse samples per window (cursor: count) {case.copies}, window 8 zero")
     out.append("channel pulse (LSB):")
     out.append(row_text([f"{v:.2f}" for v in pulse]))
     out.append("")

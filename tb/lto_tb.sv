@@ -2169,7 +2169,10 @@ module lto_tb;
       "workload":    run_case("nominal", FEED_SPREAD, TAP_ALWAYS, 1'b1);
       "b2b":         run_case("nominal", FEED_BURST, TAP_RANDOM, 1'b0);
       "illcond":     run_case("illcond", FEED_RANDOM, TAP_RANDOM, 1'b0);
-      "zero":        run_case("zero", FEED_BURST, TAP_RANDOM, 1'b0);
+      "zero": begin
+        run_case("zero", FEED_BURST, TAP_RANDOM, 1'b0);
+        run_case("sparse", FEED_RANDOM, TAP_RANDOM, 1'b0);
+      end
       "reset_core":  run_reset_core();
       "reset_dsp":   run_reset_dsp();
       "reset_reg":   run_reset_reg();

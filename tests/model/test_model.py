@@ -7,6 +7,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+import numpy as np
+
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -123,6 +125,40 @@ def test_faint_outcome():
     assert min(tx.g.head for tx in result.tx) >= 8
     assert -2048 in result.rx_taps and 2047 in result.rx_taps
     assert 127 in result.tx_coefficients
+
+
+def test_sparse_outcome():
+    case, pulse, samples, symbols, result = case_run("sparse")
+    assert result.h_q[31] != 0 and result.config.delay >= 30
+    assert result.d_noise != 0 and not result.flags.divzero
+
+    # RX taps quantized by a left shift, some negative and inside the tap range
+    shift = result.x.e + 14
+    assert shift >= 0
+    inside = [m for m in result.x.m[:31] if m < 0 and (m << shift) >= -2048]
+    assert inside and result.flags.tapsat
+
+
+def block_exponent(values):
+    t = 0
+    while any(not -model.MANTISSA_LIMIT <= (v >> t) < model.MANTISSA_LIMIT for v in values):
+        t += 1
+    return t
+
+
+def test_column_never_sets_block_exponent():
+    rng = np.random.default_rng(77)
+    builds = [b for c in gen_cases.CASES for b in case_run(c.name)[-1].builds]
+    for _ in range(150):
+        scale = 2.0 ** rng.integers(0, 15)
+        h_q = np.clip(np.round(rng.standard_normal(32) * scale), -32768, 32767).astype(int)
+        d_noise = int(rng.integers(0, 1 << int(rng.integers(1, 40))))
+        builds.append(model.build_system(Vector(h_q.tolist(), -8), d_noise,
+                                         int(rng.integers(0, 64)), 4, Flags()))
+    for build in builds:
+        rest = [v for i, row in enumerate(build.entries) for j, v in enumerate(row)
+                if (i == j) or (i < 31 and j < 31)]
+        assert block_exponent(rest) == build.t
 
 
 def test_beta_in_every_unstopped_iteration():
