@@ -28,12 +28,23 @@ proc lto_is_clock_mterm {mterm} {
   return [expr {[$mterm getName] in {clk wclk rclk CLK}}]
 }
 
-# LVT x2 cell of the same function for a tree root mux
+# SLVT x2 cell of the same function for a tree root mux
 proc lto_clock_root_master {master} {
-  if {![regexp {^(.*)x[0-9p]+(f?)_ASAP7_75t_[RLS]$} $master -> base f]} {
+  if {![regexp {^(.*)x[0-9p]+(f?)_ASAP7_75t_(R|L|SL)$} $master -> base f vt]} {
     error "unexpected root mux master $master"
   }
-  return "${base}x2${f}_ASAP7_75t_L"
+  return "${base}x2${f}_ASAP7_75t_SL"
+}
+
+# Clock cells of the tree move to SLVT, within the 25% cap of the cells
+proc lto_clock_slvt_master {master} {
+  if {[regexp {^(BUFx(12f?|16f|24))_ASAP7_75t_L$} $master -> base]} {
+    return "${base}_ASAP7_75t_SL"
+  }
+  if {[lto_is_icg $master]} {
+    return ICGx3_ASAP7_75t_SL
+  }
+  return $master
 }
 
 proc lto_pin_name {iterm} {

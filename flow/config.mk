@@ -20,7 +20,7 @@ export WORK_HOME       = $(LTO_BUILD)
 LTO_RTL ?= $(addprefix $(LTO_ROOT)/,$(shell $(or $(PYTHON_EXE),python3) -c 'import json; print(" ".join(json.load(open("$(LTO_ROOT)/design.json"))["files"]))' 2>/dev/null))
 export VERILOG_FILES = $(LTO_RTL)
 
-LTO_SDC ?= $(LTO_ROOT)/constraints/func.sdc
+LTO_SDC ?= $(LTO_ROOT)/flow/flow.sdc
 export LTO_SDC
 export SDC_FILE = $(LTO_SDC)
 
@@ -37,7 +37,9 @@ export NUM_CORES ?= 4
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-export ASAP7_USE_VT ?= LVT RVT
+# SLVT serves only the clock tree (cts_tree.tcl swaps its buffers and gates);
+# flow.mk bars it from synthesis and repair.
+export ASAP7_USE_VT ?= LVT RVT SLVT
 export CORNER        = WC
 export CORNERS       = slow fast
 
@@ -117,7 +119,9 @@ export POST_GLOBAL_PLACE_TCL  = $(LTO_FLOW)/scan_stitch.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN = 20
+# Run r08 repaired hold to +20 ps at global route and sign-off read +8.2 ps
+# at FF on the routed layout, 11.8 ps less than the flow's aim.
+export HOLD_SLACK_MARGIN = 12
 export TNS_END_PERCENT   = 100
 
 # ----------------------------------------------------------------------------

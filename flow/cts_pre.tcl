@@ -2,7 +2,7 @@
 # cts_pre.tcl  Ahead of the clock tree (PRE_CTS_TCL)
 # ----------------------------------------------------------------------------
 # 1. Each tree root mux (core, dsp, reg) is synthesized as a small RVT AO21.
-#    It is the first stage of its tree, so it takes the LVT x2 cell of the
+#    It is the first stage of its tree, so it takes the SLVT x2 cell of the
 #    same function.
 # 2. The SRAM clock pins are the scheduled sinks of the skew schedule. They
 #    are taken off their nets here, so the tree builder does not put them on
@@ -39,6 +39,171 @@ foreach net_name {core_root_clk dsp_root_clk reg_root_clk} {
   lto_place_at_port $inst [lto_clock_port $net_name]
 }
 
+# ---- Nested clock gates folded ----
+
+# A gate behind a unit gate put a second gate and a second tree on its
+# registers' clock path (492 ps at SS in run r08). It takes the unit gate's
+# own clock instead, and the unit enable joins its enable through an AND.
+# Both gates take scan_en on SE, so shift is unchanged.
+set nested {}
+foreach inst [$block getInsts] {
+  if {![lto_is_icg [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver != "NULL" && [lto_is_icg [[[$driver getInst] getMaster] getName]]} {
+    lappend nested [list $inst [$driver getInst]]
+  }
+}
+# The port behind a net and the buffers of its tree
+proc lto_source_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set ::lto_enable_gates {}
+foreach pair $nested {
+  lassign $pair gate parent
+  if {[lto_source_port [[$gate findITerm SE] getNet]] ne "scan_en" ||
+      [lto_source_port [[$parent findITerm SE] getNet]] ne "scan_en"} {
+    error "cts_pre: [$gate getName] or [$parent getName] takes SE from elsewhere than scan_en"
+  }
+  set name "lto_gate_enable_[llength $::lto_enable_gates]"
+  set and [odb::dbInst_create $block $and_master $name]
+  set enable [odb::dbNet_create $block $name]
+  [$and findITerm A] connect [[$parent findITerm ENA] getNet]
+  [$and findITerm B] connect [[$gate findITerm ENA] getNet]
+  [$and findITerm Y] connect $enable
+  [$gate findITerm ENA] disconnect
+  [$gate findITerm ENA] connect $enable
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [[$parent findITerm CLK] getNet]
+  lappend ::lto_enable_gates [list $and $gate]
+}
+puts "cts_pre: [llength $nested] nested clock gates folded onto their parent's clock"
+
+# ---- Clock gates to SLVT ----
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lto_is_icg $master]} {
+    $inst swapMaster [$db findMaster [lto_clock_slvt_master $master]]
+  }
+}
+
+# ---- Large gates split by location ----
+
+# The solver's unit gate clocks 3,564 registers, and the tree below it was
+# five levels deep (about 200 ps at SS). The gate is cloned, one copy for
+# each group of about 300 registers, and every copy hangs on the root tree.
+# Any other load (an SRAM clock pin) stays with the original gate, which
+# takes the group nearest to it.
+proc lto_kmeans {points k} {
+  set sorted [lsort -real -index 1 $points]
+  set n [llength $sorted]
+  set centres {}
+  for {set i 0} {$i < $k} {incr i} {
+    lassign [lindex $sorted [expr {($i * $n + $n / 2) / $k}]] - x y
+    lappend centres [list $x $y]
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set groups [lrepeat $k {}]
+    foreach point $points {
+      lassign $point - x y
+      set best 0
+      set best_d -1
+      for {set i 0} {$i < $k} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set d [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+        if {$best_d < 0 || $d < $best_d} {
+          set best $i
+          set best_d $d
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centres [lmap group $groups centre $centres {
+      if {![llength $group]} {
+        set centre
+      } else {
+        list [expr {[tcl::mathop::+ {*}[lmap p $group { lindex $p 1 }]] / double([llength $group])}] \
+             [expr {[tcl::mathop::+ {*}[lmap p $group { lindex $p 2 }]] / double([llength $group])}]
+      }
+    }]
+  }
+  return [list $groups $centres]
+}
+
+set ::lto_clone_size 300
+foreach gate [$block getInsts] {
+  if {![lto_is_icg [[$gate getMaster] getName]]} {
+    continue
+  }
+  set out [[$gate findITerm GCLK] getNet]
+  set registers {}
+  set others {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {[lto_is_register [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [list $iterm $x $y]
+    } else {
+      lappend others [list $x $y]
+    }
+  }
+  set k [expr {int(round([llength $registers] / double($::lto_clone_size)))}]
+  if {$k < 2} {
+    continue
+  }
+  lassign [lto_kmeans $registers $k] groups centres
+
+  # The group nearest the other loads keeps the gate
+  set keep 0
+  if {[llength $others]} {
+    set ox [expr {[tcl::mathop::+ {*}[lmap o $others { lindex $o 0 }]] / double([llength $others])}]
+    set oy [expr {[tcl::mathop::+ {*}[lmap o $others { lindex $o 1 }]] / double([llength $others])}]
+    set best_d -1
+    for {set i 0} {$i < $k} {incr i} {
+      lassign [lindex $centres $i] cx cy
+      set d [expr {($ox - $cx) ** 2 + ($oy - $cy) ** 2}]
+      if {$best_d < 0 || $d < $best_d} {
+        set keep $i
+        set best_d $d
+      }
+    }
+  }
+  for {set i 0} {$i < $k} {incr i} {
+    if {$i == $keep || ![llength [lindex $groups $i]]} {
+      continue
+    }
+    set name "[$gate getName]_clone_$i"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    [$clone findITerm GCLK] connect $net
+    foreach point [lindex $groups $i] {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [lindex $centres $i] cx cy
+    $clone setLocation [expr {round($cx)}] [expr {round($cy)}]
+    $clone setPlacementStatus PLACED
+  }
+  puts "cts_pre: [$gate getName] split into $k gates of about $::lto_clone_size registers"
+}
+
 # ---- Clock gates at the centre of their registers ----
 
 # Placement leaves a gate beside its enable logic, and the builder then runs
@@ -64,6 +229,14 @@ foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_ro
     }
   }
 }
+
+# Each enable AND sits beside its gate
+foreach pair $::lto_enable_gates {
+  lassign $pair and gate
+  $and setLocation {*}[$gate getLocation]
+  $and setPlacementStatus PLACED
+}
+global_connect
 
 # ---- Scheduled sinks off the nets ----
 

@@ -36,6 +36,17 @@ proc lto_delay_pin {pin_name measure need} {
   return $count
 }
 
+# Repair and the resizer keep away from SLVT, so a tree buffer is inserted
+# in LVT and swapped afterwards.
+proc lto_to_slvt {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  set wanted [lto_clock_slvt_master $master]
+  if {$wanted ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $wanted]
+  }
+}
+
 # ---- Balance ----
 
 # Top-down by gate depth, a gate whose registers all arrive early against
@@ -138,6 +149,7 @@ proc lto_own_point {clock gate} {
     -location [lto_location $driver] -buffer_name "lto_ckown_$::lto_inserted" -net_name "lto_ckown_$::lto_inserted"
   set first [lto_find_iterm [lindex $loads 0]]
   set own [[[$first getNet] getFirstOutput] getInst]
+  lto_to_slvt [$own getName]
   set ::lto_own($clock,$gate) "[$own getName]/A"
   return $::lto_own($clock,$gate)
 }
@@ -338,7 +350,39 @@ foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_ro
   lto_rehook_gates $clock $root
 }
 lto_remove_orphans
+
+set swapped 0
+foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
+  lto_walk_clock $clock $root
+  foreach n $::lto_tree(nets,$clock) {
+    set driver [lindex $n 2]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [[lto_find_iterm $driver] getInst]
+    set master [[$inst getMaster] getName]
+    if {[lto_is_clock_buffer $master] && [lto_clock_slvt_master $master] ne $master} {
+      lto_to_slvt [$inst getName]
+      incr swapped
+    }
+  }
+}
+puts "cts_post: $swapped tree buffers to SLVT"
 estimate_parasitics -placement
+
+# In shift every tree hangs on scan_clk, so the reg and dsp trees are built
+# to the core tree's latency, which keeps hold between the domains in shift.
+# dsp_clk stays within its own 350 ps limit.
+foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
+  lto_walk_clock $clock $root
+  set latest($clock) [tcl::mathfunc::max {*}[lmap a [lto_sink_arrivals $clock] { lindex $a 2 }]]
+}
+set ::lto_aim(core_clk) $latest(core_clk)
+set ::lto_aim(dsp_clk)  [expr {max($latest(dsp_clk), min($latest(core_clk), 320.0))}]
+set ::lto_aim(reg_clk)  [expr {max($latest(reg_clk), $latest(core_clk))}]
+foreach clock {core_clk dsp_clk reg_clk} {
+  puts [format "cts_post: %s latest register %.1f ps, aim %.1f ps" $clock $latest($clock) $::lto_aim($clock)]
+}
 
 # A gate's delay also moves the registers below it, which the next depth and
 # pass correct.

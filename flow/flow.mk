@@ -14,8 +14,8 @@ LTO_RESULTS  = $(LTO_BUILD)/results/asap7/lto/base
 LTO_OUTLINE  = $(LTO_BUILD)/outline/outline.tcl
 
 # The platform assigns DONT_USE_CELLS itself, so only the command line can
-# extend it. DFFHQx4 has no scan twin.
-LTO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# extend it. DFFHQx4 has no scan twin, and SLVT is kept for the clock tree.
+LTO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LTO_FLOW_DIR)/config.mk \
@@ -107,13 +107,13 @@ flow-ci: place check-floorplan
 # Floorplan and scan checks
 # ----------------------------------------------------------------------------
 
-LTO_SDC ?= $(LTO_TOP_DIR)/constraints/func.sdc
+LTO_CHECK_SDC ?= $(LTO_TOP_DIR)/constraints/func.sdc
 LTO_CHECK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*) \
   $(foreach m,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 LTO_CHECK = $(PYTHON_EXE) $(LTO_TOP_DIR)/scripts/check_floorplan.py \
   --floorplan $(LTO_RESULTS)/2_floorplan.odb --placed $(LTO_RESULTS)/3_place.odb \
   --outline $(LTO_OUTLINE) --settings $(LTO_FLOW_DIR)/config.mk \
-  --sdc $(LTO_SDC) --libs $(LTO_CHECK_LIBS)
+  --sdc $(LTO_CHECK_SDC) --libs $(LTO_CHECK_LIBS)
 
 check-floorplan:
 	cd $(LTO_TOP_DIR) && $(LTO_CHECK)

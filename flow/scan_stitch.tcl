@@ -17,7 +17,7 @@ set chain_domains {
 # Domain of every scan flip-flop
 # ----------------------------------------------------------------------------
 
-# The loaded SDC holds test_mode at 0, so each CLK pin sees exactly one
+# The loaded SDC defines no scan clock, so each CLK pin sees exactly one
 # functional clock through its root mux, buffers and clock gates.
 set members [dict create]
 foreach domain [dict keys $chain_domains] {
@@ -35,8 +35,9 @@ foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
     utl::error FLW 921 "[$inst getName] CLK has clocks '$clocks', not one functional clock"
   }
   set box [$inst getBBox]
+  set group [[[$inst findITerm CLK] getNet] getName]
   dict lappend members $clocks [list $inst \
-    [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $group]
 }
 
 # ----------------------------------------------------------------------------
@@ -68,13 +69,35 @@ proc serpentine { flops row_height } {
   return [lmap item $keyed { lindex $item 2 }]
 }
 
+# Flip-flops behind one clock gate share a branch of the tree, so a link
+# inside a group needs no hold buffer. Groups follow each other in the
+# serpentine order of their centres, and each group is walked by location.
+proc by_gate { flops row_height } {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set centres {}
+  dict for {group members} $groups {
+    set xs [lmap flop $members { lindex $flop 1 }]
+    set ys [lmap flop $members { lindex $flop 2 }]
+    lappend centres [list $group \
+      [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+  }
+  set order {}
+  foreach group [serpentine $centres $row_height] {
+    lappend order {*}[serpentine [dict get $groups $group] $row_height]
+  }
+  return $order
+}
+
 set chains {}
 dict for {domain count} $chain_domains {
   set flops [dict get $members $domain]
   if { [llength $flops] < $count } {
     utl::error FLW 922 "$domain has [llength $flops] scan flip-flops for $count chains"
   }
-  set order [serpentine $flops $row_height]
+  set order [by_gate $flops $row_height]
   set total [llength $order]
   for {set k 0} {$k < $count} {incr k} {
     set first [expr { $k * $total / $count }]
@@ -124,6 +147,32 @@ proc output_net { block inst } {
   return $net
 }
 
+# Port buffering ran before the chains existed, so a scan port can meet a
+# chain end with no buffer between.
+proc port_buffer { net } {
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 || ![[lindex $iterms 0] isInputSignal] } {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    return ""
+  }
+  return $inst
+}
+
+proc new_port_buffer { block port name } {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 set index 0
 set lines {}
 set old_nets {}
@@ -139,6 +188,15 @@ foreach chain $chains {
   if { $net eq "NULL" } {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $port connect $net
+  }
+  set buffer [port_buffer $net]
+  if { $buffer eq "" } {
+    set buffer [new_port_buffer $block $port "lto_scan_in_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "lto_scan_in_$index"]
+    [$buffer findITerm Y] connect $net
+  } else {
+    set net [[$buffer findITerm Y] getNet]
   }
 
   set wire 0
@@ -183,13 +241,32 @@ foreach chain $chains {
     if { $port_net ne "NULL" } {
       $port disconnect
     }
-    $port connect $net
+    set buffer [new_port_buffer $block $port "lto_scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "lto_scan_out_$index"]
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
   }
   lappend old_nets $old_net
 
   lappend lines [format "%-6d %-9s %7d %10.1f  %s  %s" $index $domain [llength $order] \
     [expr { double($wire) / $dbu }] [[lindex $order 0] getName] [[lindex $order end] getName]]
   incr index
+}
+
+# test_mode is held by case analysis in the flow, so port buffering left it
+set port [$block findBTerm test_mode]
+set net [$port getNet]
+if { [port_buffer $net] eq "" } {
+  set loads [$net getITerms]
+  set buffered [odb::dbNet_create $block lto_test_mode]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [new_port_buffer $block $port lto_test_mode_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
 }
 
 # Shared tie and the ties of the scan outputs
@@ -210,6 +287,7 @@ proc remove_if_unused { block net } {
 foreach net [concat [list $si_tie] $old_nets] {
   remove_if_unused $block $net
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Report
