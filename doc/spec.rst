@@ -897,16 +897,24 @@ when scan_en is high.
 -------------------
 
 Each functional clock gets a tree with at most 350 ps of insertion delay and 80 ps of
-skew among unscheduled sinks at SS. The 350 ps include the root mux and the unit
-clock gates. Flip-flops and clock buffers are LVT, and clock wires are estimated on M5.
+skew among unscheduled sinks at SS. The 350 ps include the root mux and the clock
+gates. Flip-flops are LVT, and clock wires are estimated on M5.
 
 The farthest core sinks lie about 250 um from the core_clk pin. An LVT BUFx12 tree of
-this reach measures about 300 ps. RVT is 1.26 times slower at SS, which gives about
-370 ps before the root mux, so RVT is not used in the trees. core_clk runs a trunk
-from its east pin to the centre of the core before the tree fans out. If a measured
-tree still misses, its buffers move to SLVT, counted against the 25% SLVT limit.
-dsp_clk and reg_clk enter next to their logic on the south and west edges and have
-shorter reach.
+this reach measures about 300 ps, and RVT is 1.26 times slower at SS, so RVT is not
+used in the trees. The measured LVT trees missed the limit (section 8.3), so the tree
+buffers, the clock gates and the root muxes are SLVT. They are a few hundred cells,
+far inside the 25% SLVT limit. core_clk runs a trunk from its east pin to the centre
+of the core before the tree fans out. dsp_clk and reg_clk enter next to their logic on
+the south and west edges and have shorter reach.
+
+In shift mode every tree hangs on scan_clk through its root mux. The functional paths
+from dsp and reg registers into core synchronizer first stages then have a hold check,
+and so do the outputs against the mean scan_clk arrival. The reg_clk tree is therefore
+built to the latency of the core_clk tree, and the dsp_clk tree to that latency but no
+more than 320 ps. Neither tree's latency matters in functional mode, because the port
+budgets count from each clock's mean register arrival and the crossings are bounded
+without clock latency.
 
 8.2 Scheduled sinks
 -------------------
@@ -950,23 +958,28 @@ accumulators.
 ---------------------
 
 The tree builder is run without its own delay chains between the macro and register
-trees, and the scheduled sinks are off the nets while it runs. Each root mux is an LVT
-x2 cell placed beside its clock pin, so the core_clk trunk runs from the east pin to
-the tree's root buffer at the centre of the core_clk registers. Before the tree is
-built, each clock gate is placed at the centre of the registers that it clocks.
+trees, and the scheduled sinks are off the nets while it runs. Each root mux is an
+SLVT x2 cell placed beside its clock pin, so the core_clk trunk runs from the east pin
+to the tree's root buffer at the centre of the core_clk registers.
 
-The builder treats a clock gate as a leaf, so every level of gating would add a whole
-tree to the latency. After the build, each gate is moved to the first net of its
-parent's tree that fans out. The branches are then balanced top-down by gate depth. A
-gate whose registers all arrive early against the latest register gets LVT buffers
-ahead of its clock pin, and the registers of a gate's own tree get them ahead of that
-tree. Last, each scheduled sink is joined to the net of its own gate's tree that
-reaches nearest below its planned latency, through an x12 driver for the macro's
-25 fF clock pin and any delay buffers that are needed.
+Synthesis nests the gates that it infers behind the unit gates of the solver and the
+noise unit, which put two gates and two trees on a register's clock path (492 ps at
+SS in run r08). Before the tree is built, each nested gate is folded onto its parent's
+clock, and the parent's enable joins its own through an AND gate. Both gates take
+scan_en on their test enable, so shift is unchanged. A gate with more than about 450
+registers is then split by location into copies of about 300 registers each. The
+copies share the enable and test enable of the original, which keeps any SRAM clock
+pin and the group of registers nearest to it. Each gate is placed at the centre of the
+registers that it clocks.
 
-Two levels of clock gating are nested in the solver and the noise unit (the unit gate
-and the gates that synthesis infers), which is where the insertion delay goes over
-the 350 ps limit. The measured figures are in the run records.
+The builder treats a clock gate as a leaf, so each gate would add a whole tree to the
+latency. After the build, each gate is moved to the first net of the root tree that
+fans out, and the tree buffers are swapped to SLVT. The branches are then balanced
+top-down by gate depth against a fixed aim. A gate whose registers all arrive early
+gets LVT buffers ahead of its clock pin, and the registers of a gate's own tree get
+them ahead of that tree. Last, each scheduled sink is joined to the net of its own
+gate's tree that reaches nearest below its planned latency, through an x12 driver for
+the macro's 25 fF clock pin and any delay buffers that are needed.
 
 9 Floorplan
 ===========
@@ -1083,7 +1096,8 @@ orientation, scan enables, chains and routing layers).
 --------------
 
 The grid is given in the following table. Every strap layer covers the whole L, and
-no strap enters the notch.
+no strap enters the notch. The pitch is that of one rail, and the VSS strap of each
+pitch lies next to the VDD strap.
 
 ========== ============ ========== ============== ===========================
 Layer      Width        Pitch      Direction      Use
@@ -1091,9 +1105,9 @@ Layer      Width        Pitch      Direction      Use
 M1, M2     0.018 um     0.54 um    horizontal     standard-cell rails
 M5         0.12 um      5.4 um     vertical       straps
 M6         0.288 um     5.4 um     horizontal     straps
-M7         0.544 um     10.8 um    vertical       straps
-M8         1.6 um       21.6 um    horizontal     straps
-M9         1.6 um       21.6 um    vertical       straps, supply pins
+M7         0.544 um     5.4 um     vertical       straps
+M8         1.6 um       5.4 um     horizontal     straps
+M9         1.6 um       5.4 um     vertical       straps, supply pins
 M5 (macro) 0.12 um      2.7 um     vertical       straps over each macro
 ========== ============ ========== ============== ===========================
 
@@ -1102,6 +1116,26 @@ pick them up and connect to the core grid at M6. The block is one level, so it t
 the whole static IR-drop limit of 2% per rail, which is 12.6 mV at 0.63 V. The
 analysis takes 2 mW for each 128 x 64 macro and 4 mW for the 256 x 128 macro (20 mW
 for the nine macros).
+
+M8 and M9 carry only power, so their straps are as wide as the deck allows with room
+to spare (1.6 um against 2.0 um) at the spacing of wide metal (1.1 um against 1.0 um).
+With M7 to M9 at 21.6 um and 10.8 um pitch, the grid of run r08 dropped 6.7% on VSS
+under the feed points below, most of it across the top two layers.
+
+9.5 Supply feed points
+----------------------
+
+The block is fed from a micro-bump array over the die. Each rail has its bumps on a
+square grid of 43.2 um pitch, with VDD bumps at (7.2 + 43.2 i, 32.4 + 43.2 j) um and
+the VSS grid shifted by 21.6 um in x and in y, so bumps of opposite rails are 30.5 um
+apart. A bump belongs to the block where the centre of its 16 um pad lies inside the
+L, beside the notch as anywhere else, which gives 16 bumps for each rail. The pad
+lands on every M9 strap of its rail that runs under it, and the IR-drop analysis feeds
+each such strap at points 3 um apart within the pad. The rule is the same for both
+rails over the whole die, and the points follow it, never the drop map. The pitch is
+eight strap pitches, so each bump meets the straps of its rail in the same way.
+scripts/bump_sources.py prints the feed points of the sign-off configuration from
+this rule and the strap positions.
 
 10 Scan
 =======
@@ -1121,18 +1155,25 @@ instance removes it from the loaded constraints, and every later step reads the
 constraint file again by name. The synthesis clock gates with a tied test enable are
 moved to scan_en.
 
-The chains are stitched by location right after global placement. Each flip-flop
-takes the domain of the one functional clock that reaches its clock pin, and each
-domain's flip-flops are ordered in a serpentine over horizontal bands; the six core
-chains are equal slices of the core serpentine. Each link runs from QN to the next
-SI, so a chain of odd length inverts. If a chain would end on a synchronizer's first
-stage, the last other flip-flop is moved to its end. The lengths from the stitched
-placement are given in the following table.
+The chains are stitched right after global placement. Each flip-flop takes the
+domain of the one functional clock that reaches its clock pin. Within a domain the
+flip-flops are grouped by the clock net that they share before the tree is built
+(one group for each clock gate and one for the root), so that neighbours in a chain
+share a branch of the tree and a link needs no hold buffer. The groups follow each
+other in a serpentine order of their centres over horizontal bands, and each group is
+walked in the same serpentine order. The six core chains are equal slices of the core
+order. Each link runs from QN to the next SI, so a chain of odd length inverts. If a
+chain would end on a synchronizer's first stage, the last other flip-flop is moved to
+its end. Port buffering runs before the chains exist, so the stitch puts a buffer on
+every scan_in and scan_out port that has none, and on test_mode, which the flow holds
+by case analysis. scan_en is free in the flow's constraints, so port buffering and
+design repair build its tree. The lengths from the stitched placement are given in
+the following table.
 
 ======= ========== =======
 Chain   Domain     Length
 ======= ========== =======
-0 to 5  core_clk   1,462 or 1,463 each
+0 to 5  core_clk   1,548 or 1,549 each
 6       dsp_clk    651
 7       reg_clk    113
 ======= ========== =======
