@@ -966,11 +966,8 @@ Synthesis nests the gates that it infers behind the unit gates of the solver and
 noise unit, which put two gates and two trees on a register's clock path (492 ps at
 SS in run r08). Before the tree is built, each nested gate is folded onto its parent's
 clock, and the parent's enable joins its own through an AND gate. Both gates take
-scan_en on their test enable, so shift is unchanged. A gate with more than about 450
-registers is then split by location into copies of about 300 registers each. The
-copies share the enable and test enable of the original, which keeps any SRAM clock
-pin and the group of registers nearest to it. Each gate is placed at the centre of the
-registers that it clocks.
+scan_en on their test enable, so shift is unchanged. Each gate is placed at the centre
+of the registers that it clocks.
 
 The builder treats a clock gate as a leaf, so each gate would add a whole tree to the
 latency. After the build, each gate is moved to the first net of the root tree that
