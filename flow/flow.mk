@@ -85,20 +85,51 @@ final: route
 
 # Hold and the last setup misses are repaired on 6_final of the base run,
 # timed with the parasitics named here, and the result is finished as the
-# flow variant 'eco' (sign-off with -D variant=eco).
-LTO_ECO_DIR         = $(LTO_BUILD)/results/asap7/lto/eco
-LTO_ECO_SPEF_SLOW  ?= $(LTO_RESULTS)/6_final.spef
-LTO_ECO_SPEF_FAST  ?= $(LTO_RESULTS)/6_final.spef
-LTO_ECO_HOLD_MARGIN ?= 5
+# flow variant 'eco'. Shift-mode hold is
+# repaired first, in a session of its own, then func mode in another, and a
+# third session routes. Each mode is timed with sign-off's own constraints.
+LTO_ECO_DIR           = $(LTO_BUILD)/results/asap7/lto/eco
+LTO_ECO_SPEF_SLOW    ?= $(LTO_RESULTS)/6_final.spef
+LTO_ECO_SPEF_FAST    ?= $(LTO_RESULTS)/6_final.spef
+LTO_ECO_HOLD_MARGIN  ?= 10
+LTO_ECO_SETUP_MARGIN ?= 5
+LTO_ECO_HOLD_CELL    ?= BUFx2_ASAP7_75t_R
+LTO_ECO_HOLD_ROUNDS  ?= 8
+LTO_ECO_PORT_FANOUT  ?= 20
 
-.PHONY: eco
+LTO_ECO_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(LTO_FLOW_DIR)/eco.tcl \
+  LTO_RESULTS=$(LTO_RESULTS) LTO_ECO_DIR=$(LTO_ECO_DIR) \
+  LTO_ECO_FUNC_SDC=$(LTO_TOP_DIR)/constraints/func.sdc LTO_ECO_SHIFT_SDC=$(LTO_TOP_DIR)/constraints/shift.sdc \
+  LTO_ECO_SPEF_SLOW=$(LTO_ECO_SPEF_SLOW) LTO_ECO_SPEF_FAST=$(LTO_ECO_SPEF_FAST) \
+  LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN) LTO_ECO_SETUP_MARGIN=$(LTO_ECO_SETUP_MARGIN) \
+  LTO_ECO_HOLD_CELL=$(LTO_ECO_HOLD_CELL) LTO_ECO_HOLD_ROUNDS=$(LTO_ECO_HOLD_ROUNDS) \
+  LTO_ECO_PORT_FANOUT=$(LTO_ECO_PORT_FANOUT)
 
-eco:
+.PHONY: eco eco-shift eco-func eco-route eco-finish eco-report
+
+eco: eco-shift eco-func eco-route eco-finish
+
+eco-shift:
 	test -f $(LTO_RESULTS)/6_final.odb
-	$(ORFS) run RUN_SCRIPT=$(LTO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  LTO_ECO_DIR=$(LTO_ECO_DIR) LTO_ECO_SPEF_slow=$(LTO_ECO_SPEF_SLOW) LTO_ECO_SPEF_fast=$(LTO_ECO_SPEF_FAST) \
-	  LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN)
+	$(LTO_ECO_RUN) LTO_ECO_STEP=shift RUN_LOG_NAME_STEM=6_eco_shift
+
+eco-func:
+	$(LTO_ECO_RUN) LTO_ECO_STEP=func RUN_LOG_NAME_STEM=6_eco_func
+
+eco-route:
+	$(LTO_ECO_RUN) LTO_ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route
+
+eco-finish:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Slack of one mode on a routed database, e.g. the base run's before the
+# round: LTO_ECO_ODB=.../base/6_final.odb LTO_ECO_MODE=shift
+LTO_ECO_ODB  ?= $(LTO_ECO_DIR)/6_final.odb
+LTO_ECO_MODE ?= func
+
+eco-report:
+	$(LTO_ECO_RUN) LTO_ECO_STEP=report LTO_ECO_ODB=$(LTO_ECO_ODB) LTO_ECO_MODE=$(LTO_ECO_MODE) \
+	  RUN_LOG_NAME_STEM=6_eco_report_$(LTO_ECO_MODE)
 
 # The count per unit (cells) is left out of CI for time: it synthesizes again.
 flow-ci: place check-floorplan
