@@ -1110,9 +1110,9 @@ M5 (macro) 0.12 um      2.7 um     vertical       straps over each macro
 
 The macros bring their supplies on horizontal M4 bars. The M5 straps over each macro
 pick them up and connect to the core grid at M6. The block is one level, so it takes
-the whole static IR-drop limit of 2% per rail, which is 12.6 mV at 0.63 V. The
-analysis takes 2 mW for each 128 x 64 macro and 4 mW for the 256 x 128 macro (20 mW
-for the nine macros).
+the whole static IR-drop limit of 2% per rail. The sign-off analysis runs at TT,
+where 2% of 0.7 V is 14 mV, and takes 2 mW for each 128 x 64 macro and 4 mW for the
+256 x 128 macro (20 mW for the nine macros).
 
 M8 and M9 carry only power, so their straps are as wide as the deck allows with room
 to spare (1.6 um against 2.0 um) at the spacing of wide metal (1.1 um against 1.0 um).
