@@ -75,9 +75,11 @@ foreach pair $nested {
       [lto_source_port [[$parent findITerm SE] getNet]] ne "scan_en"} {
     error "cts_pre: [$gate getName] or [$parent getName] takes SE from elsewhere than scan_en"
   }
-  set name "lto_gate_enable_[llength $::lto_enable_gates]"
-  set and [odb::dbInst_create $block $and_master $name]
-  set enable [odb::dbNet_create $block $name]
+  # The AND and its net take different names: with equal names the written
+  # parasitics named the AND's pins ambiguously (STA-1652 on r09's SPEF).
+  set index [llength $::lto_enable_gates]
+  set and [odb::dbInst_create $block $and_master "lto_gate_and_$index"]
+  set enable [odb::dbNet_create $block "lto_gate_enable_$index"]
   [$and findITerm A] connect [[$parent findITerm ENA] getNet]
   [$and findITerm B] connect [[$gate findITerm ENA] getNet]
   [$and findITerm Y] connect $enable
