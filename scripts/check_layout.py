@@ -179,7 +179,10 @@ def same_database(records):
     seen = {}
     for label, record in records:
         if record is not None:
-            seen.setdefault(tuple(record.get(k) for k in keys), []).append(label)
+            # Tcl's normalized path resolves a linked build folder, Python's does not
+            key = [record.get(k) for k in keys]
+            key[0] = os.path.realpath(key[0]) if key[0] else key[0]
+            seen.setdefault(tuple(key), []).append(label)
     return seen
 
 
