@@ -256,6 +256,16 @@ if {$step ne "route"} {
 # Routing needs no timing, so this session reads the database alone.
 read_db $out/6_eco_placed.odb
 set block [ord::get_db_block]
+
+# r09's tree hook gave each enable AND the name of its own net, and the
+# written parasitics of those 46 nets could not be read back (STA-1652,
+# sign-off's parasitics check). The ANDs take names of their own.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match lto_gate_enable_* $name] && [$block findNet $name] ne "NULL"} {
+    $inst rename [string map {lto_gate_enable_ lto_gate_and_} $name]
+  }
+}
 set file [open $out/6_eco_placed.txt]
 set changed [split [string trim [read $file]] \n]
 close $file
