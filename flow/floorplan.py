@@ -85,6 +85,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--box", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="bounding box fixed at RTL freeze (um); the area no longer sizes it")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
@@ -137,6 +139,8 @@ def main():
         low, high = (height, high) if area < need else (low, height)
     height = high
     width = ASPECT * height
+    if args.box:
+        width, height = args.box
 
     sites = round((width * DBU - 2 * MARGIN_X) / SITE_W)
     rows = round((height * DBU - 2 * MARGIN_Y) / ROW_H)

@@ -48,9 +48,13 @@ $(LTO_BUILD)/reports/cells_by_unit.txt: $(LTO_RESULTS)/1_2_yosys.v $(LTO_FLOW_DI
 
 outline: $(LTO_OUTLINE)
 
+# The bounding box is frozen with the RTL; a later netlist of another area
+# sized it anew (238.464 x 149.040 um in r09).
+LTO_FROZEN_BOX = 238.086 148.770
+
 $(LTO_OUTLINE): $(LTO_RESULTS)/1_2_yosys.v $(LTO_FLOW_DIR)/floorplan.py
 	$(PYTHON_EXE) $(LTO_FLOW_DIR)/floorplan.py --netlist $(LTO_RESULTS)/1_2_yosys.v \
-	  --platform $(FLOW_HOME)/platforms/asap7 --out $(dir $@)
+	  --platform $(FLOW_HOME)/platforms/asap7 --out $(dir $@) --box $(LTO_FROZEN_BOX)
 
 floorplan: netlist
 	if [ -f $(LTO_RESULTS)/2_1_floorplan.odb ] && [ $(LTO_OUTLINE) -nt $(LTO_RESULTS)/2_1_floorplan.odb ]; then \
