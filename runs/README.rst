@@ -11,7 +11,7 @@ reaches global and detailed routing. Area is the flow's design area after
 detailed placement, standard cells and macros together. From r08 on, slack and
 hold are the sign-off run's (func mode, extracted parasitics, propagated
 clocks), cells and area are the final database's without fill and taps, and the
-DRC count is the sign-off deck's. r08 had no global-route overflow.
+DRC count is the sign-off deck's. r08 and r09 had no global-route overflow.
 
 ======  =====================  ===============  ==========  =========  ========  ========  ===  ===========
 Run     Commit                 Stage reached    Cells       WNS (ps)   TNS (ns)  Hold      DRC  Area (um2)
@@ -24,6 +24,7 @@ r05     015af5e                detailed place   see record  -84        -0.57    
 r06     42d5bbc                detailed place   see record  -104       -0.93     not read  --   see record
 r07     6152765                detailed place   91,810      -16.5      -0.08     -10.5 ps  --   15,835
 r08     49253a5                sign-off (GDS)   110,574     -16.9      -0.03     met func  0    17,261
+r09     3a2f264 + 4577dc1      sign-off (GDS)   101,345     -7.8       -0.02     met func  0    16,627
 ======  =====================  ===============  ==========  =========  ========  ========  ===  ===========
 
 Records:
@@ -40,3 +41,5 @@ Records:
 * r07-trial-netlist-placed.rst: the trial netlist placed within the target.
 * r08-clock-tree.rst: the clock-tree trials, the first route to GDS and the
   first full sign-off run (r08-skew-schedule.csv is its skew schedule).
+* r09-closure.rst: the r08 misses fixed by class in one run to GDS and
+  sign-off, with the clock-tree trials and the hold-buffer breakdown.
