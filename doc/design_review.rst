@@ -53,8 +53,9 @@ argument. A covering run that does not exist yet is marked planned.
      - LVT flip-flops and clock buffers, with the 350 ps counting the root mux and
        unit gates. SLVT clock buffers are the fallback (Spec 8.1).
      - insertion and skew script on the routed layout at SS and FF (make
-       layout-checks). Run r08: core_clk 492.4 ps at SS, open (nested clock
-       gating); dsp_clk 320.8 ps
+       layout-checks). Run r09, with SLVT tree buffers and the nested gates
+       folded: core_clk 444.1 ps and 138.6 ps of skew at SS, open (the clock
+       gates hang on the root buffer's net); dsp_clk 320.0 ps
    * - DR-4
      - A 60 ps offset at SS is only 32 to 35 ps at FF, 25 to 28 ps off a single
        plan, and macro input hold at FF was checked against the SS plan.
@@ -62,8 +63,8 @@ argument. A covering run that does not exist yet is marked planned.
      - Each scheduled sink has its own planned latency at SS and at FF, and macro
        input hold is checked at FF against the FF plan (Spec 8.2).
      - skew-schedule script at SS and FF (make layout-checks, make handoff),
-       sign-off hold at FF. Run r08: 9 of 12 sinks within 15 ps at both
-       corners, three open; func hold met at FF
+       sign-off hold at FF. Run r09: 4 of 12 sinks within 15 ps at both
+       corners, eight open; func hold met at FF
    * - DR-5
      - The scan flip-flop swap adds about 437 um2, so a core sized before it starts
        at 56.3% instead of 54%.
@@ -220,5 +221,14 @@ and design repair left its 10,110 loads on the bare port. Chains stitched by
 location join flip-flops under different clock gates, whose arrivals differ by up to
 the tree's skew, and most of the 14,413 hold buffers sit on scan inputs. In shift
 every tree runs on scan_clk, so the difference between core_clk's insertion delay
-and the others' becomes hold skew between domains. Each stands open in the sign-off
-pending list with its figure.
+and the others' becomes hold skew between domains. Run r09 answered each: scan_en
+is free in the flow's constraints and reaches its loads through a buffer tree, the
+chains are stitched by clock gate (hold buffers 2.34% of cell area), and the reg and
+dsp trees are built to the core tree's latency, with a shift-mode hold repair in the
+ECO stage for what remains.
+
+Run r09 found two faults of its own. The tree hook named each enable AND gate after
+its own net, which yosys refuses, so no check could read the final netlist; the hook
+names them apart since, and the ECO stage renames them on r09's database. The
+outline generator sized the box again from the new netlist; the box is now fixed to
+the outline frozen with the RTL.
