@@ -10,6 +10,16 @@ CONFIG     := signoff/lto.toml
 SO_OUT     := build/signoff
 
 include flow/flow.mk
+
+# Sign-off, the project's checks and the hand-off views read the database of
+# the ECO round, which repairs the routed base run.
+LTO_SIGNED     = $(LTO_BUILD)/results/asap7/lto/eco
+LTO_FINAL_ODB  = $(LTO_SIGNED)/6_final.odb
+LTO_FINAL_SPEF = $(LTO_SIGNED)/6_final.spef
+HANDOFF_ODB    = $(LTO_SIGNED)/6_final.odb
+HANDOFF_SPEF   = $(LTO_SIGNED)/6_final.spef
+HANDOFF_GDS    = $(LTO_SIGNED)/6_final.gds
+
 include flow/checks.mk
 include flow/handoff.mk
 
@@ -63,16 +73,18 @@ ci: check-model docs function reset-x-sim reset-x-selftest flow-ci check-floorpl
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The block is rebuilt to GDS, then the sign-off command and the project's
-# own checks run one after another. Every step runs even when an earlier one
-# fails, and the target fails unless each passed and the verdict is SIGNOFF
-# PASS (an OPEN verdict, with every miss on the pending list, still fails).
+# The block is rebuilt to GDS and repaired by the ECO round, then the sign-off
+# command and the project's own checks run one after another. Every step runs
+# even when an earlier one fails, and the target fails unless each passed and
+# the verdict is SIGNOFF PASS (an OPEN verdict, with every miss on the pending
+# list, still fails).
 SIGNOFF_LOG = $(SO_OUT)/signoff.log
 SIGNOFF_STEPS = layout-checks scan-sim-final reset-x-sim handoff
 
 .PHONY: signoff signoff-run scan-sim-final
 
 signoff: final
+	$(MAKE) --no-print-directory eco
 	@mkdir -p $(SO_OUT); failed=""; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -87,7 +99,7 @@ signoff-run:
 	tail -1 $(SIGNOFF_LOG) | grep -q "^SIGNOFF PASS" || { echo "signoff-run: verdict is not SIGNOFF PASS"; exit 1; }
 
 scan-sim-final:
-	$(MAKE) --no-print-directory scan-sim LTO_SCAN_ODB=$(LTO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory scan-sim LTO_SCAN_ODB=$(LTO_FINAL_ODB)
 
 picture:
 	$(PYTHON_EXE) scripts/layout_picture.py --odb $(LTO_RESULTS)/3_place.odb --out build/lto_place.png

@@ -13,19 +13,20 @@ hold are the sign-off run's (func mode, extracted parasitics, propagated
 clocks), cells and area are the final database's without fill and taps, and the
 DRC count is the sign-off deck's. r08 and r09 had no global-route overflow.
 
-======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
-Run     Commit                 Stage reached    Cells       WNS (ps)    TNS (ns)  Hold      DRC  Area (um2)
-======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
-r01     ca70c88                detailed place   90,941      -617        -375.1    not read  --   16,579
-r02     ca70c88                synthesis        see record  see record  --        --        --   --
-r03     7fd49c7                detailed place   98,677      -228        -62.6     -12 ps    --   17,057
-r04     8da81fb + lane 64 um   detailed place   98,677      -267        -58.1     not read  --   17,037
-r05     015af5e                detailed place   see record  -84         -0.57     not read  --   see record
-r06     42d5bbc                detailed place   see record  -104        -0.93     not read  --   see record
-r07     6152765                detailed place   91,810      -16.5       -0.08     -10.5 ps  --   15,835
-r08     49253a5                sign-off (GDS)   110,574     -16.9       -0.03     met func  0    17,261
-r09     3a2f264 + 4577dc1      sign-off (GDS)   101,345     -7.8        -0.02     met func  0    16,627
-======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
+=======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
+Run      Commit                 Stage reached    Cells       WNS (ps)    TNS (ns)  Hold      DRC  Area (um2)
+=======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
+r01      ca70c88                detailed place   90,941      -617        -375.1    not read  --   16,579
+r02      ca70c88                synthesis        see record  see record  --        --        --   --
+r03      7fd49c7                detailed place   98,677      -228        -62.6     -12 ps    --   17,057
+r04      8da81fb + lane 64 um   detailed place   98,677      -267        -58.1     not read  --   17,037
+r05      015af5e                detailed place   see record  -84         -0.57     not read  --   see record
+r06      42d5bbc                detailed place   see record  -104        -0.93     not read  --   see record
+r07      6152765                detailed place   91,810      -16.5       -0.08     -10.5 ps  --   15,835
+r08      49253a5                sign-off (GDS)   110,574     -16.9       -0.03     met func  0    17,261
+r09      3a2f264 + 4577dc1      sign-off (GDS)   101,345     -7.8        -0.02     met func  0    16,627
+r09 ECO  42a07de                sign-off (GDS)   101,802     +6.6        0.00      met func  0    16,660
+=======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
 

@@ -179,18 +179,74 @@ pins are the test_mode inverter and the scan_clk gate into the three root
 muxes: both nets are held by case analysis in the flow, so design repair left
 them. The ECO stage's func session repairs them with the mode pins free.
 
+ECO round
+=========
+
+``make eco`` (flow/eco.tcl, commits 4577dc1 and 42a07de) repaired the routed
+database in three sessions, each timed with sign-off's own constraints and the
+routed parasitics of r09 read for each corner. This OpenSTA accepts modes and
+scenes, but timing both modes in one session crashed, so shift mode is repaired
+in a session of its own first. Its own timing read::
+
+  eco: shift before   slow  hold   -204.8 tns  -4306.0 (41)   fast  hold -141.2 (44)
+  eco: shift after    slow  hold     30.0                     fast  hold   10.0
+  eco: shift mode changed 400 instances, 400 new
+  eco: func before    slow  setup    -7.8 tns    -21.5 (4)    hold  17.3   fast hold 0.2
+  eco: func repaired  slow  setup     5.7                     hold  33.7   fast hold 10.0
+  eco: func before    slew violations 85     func repaired  slew violations 30
+  eco: 464 instances new, moved or resized, 57 new in func mode
+  eco: 758 nets routed again
+  eco: detailed route took 82.5 min   (violations 2197, 1522, 1508, 8, 4, 4, 0)
+
+The func session lifts the case analysis on scan_en and test_mode for design
+repair, which buffered the test_mode inverter and the scan_clk gate into the
+root muxes. The route session renamed the 46 enable AND gates apart from their
+nets before routing. Detailed routing walked the whole die in its first two
+iterations, as a full route does, although only 758 nets were open.
+
+Sign-off of the ECO database
+============================
+
+With [files] of the sign-off configuration on the ECO round's database,
+``signoff run signoff/lto.toml -j 12 --record`` ended (pending rows of the base
+database still in place, so every row that no longer fails is reported)::
+
+  SIGNOFF FAIL lto (not signed off): ... open: clocks, goals
+  PASS  drop/VSS: 1.4016 % (at most 2), 9.81 mV at lto_cksink_34713944 (216.324, 77.22)
+  PASS  drop/VDD: 0.869 %  (at most 2), 6.08 mV at u_capture.u_bank_1.u_macro (202.846, 62.304)
+  PASS  power total: 60.35 mW on the run test=workload, mode func, corner TT
+  fail  hold/shift/SS: -0.16701 ns ... u_reg_bridge.rsp_xhold_q[1]/QN to u_reg_bridge.reg_rdata[1]/D;
+        36 of 20775 endpoints miss
+  fail  slew/func/SS (electrical): 18 pins over; worst _115505_/A 0.3534 ns (at most 0.32)
+  fail  slew/func/TT (clocks): 91.009 ps (at most 60), u_solver.colword_q[83]/CLK; 71 of 10053 pins over
+  fail  die_area_um2: 35541 (at most 35420)
+  figures: setup_slack_ns=0.006647 hold_slack_ns=-0.16701 power_mw=60.346
+
+Gate-level simulation, equivalence, the RTL and structure checks, crossings,
+parasitics, power and IR drop all pass on the renamed netlist, and func setup
+is met. The scan shift simulation of the final netlist passed on all eight
+chains, and the hand-off views were written and read back
+(runs/r09-skew-schedule.csv is the skew schedule).
+
+The 36 shift-mode hold endpoints are held core data sampled by reg-domain
+registers, a path that is false for hold in func and checked in shift. The
+ECO's shift session read every shift endpoint at +30 ps after its repair, so it
+did not see these paths as sign-off does; the cause was not found in this run.
+The static IR drop meets the limit on both rails, close to the figures of the
+study on r08 (1.38% and 0.90%), at the same point beside capture bank 2.
+
 Project checks
 ==============
 
-``make layout-checks`` on the final database, with the flow's parasitics::
+``make layout-checks`` on the ECO database, with its parasitics::
 
-  FAIL insertion core_clk ss: 444.1 ps ... limit 350 ps
-  FAIL skew core_clk ss: 138.6 ps from u_capture.samples_q[4] to u_solver.u_lane[0].u_mac.word0_q[40]
-  PASS insertion dsp_clk ss: 320.0 ps, skew 56.3 ps
-  PASS insertion core_clk ff: 319.1 ps (skew 135.8 ps, FAIL)
-  FAIL schedule: 8 of 12 sinks off plan, worst capture bank 0 read clock at -105.6 ps at FF (plan -33)
-  PASS hold share: 2.34% of standard-cell area in 4001 hold buffers
-  PASS slvt share: 1.24% of standard cells (1209 of 97263)
+  FAIL insertion core_clk ss: 437.4 ps ... limit 350 ps          (base database: 444.1)
+  FAIL skew core_clk ss: 138.5 ps from u_capture.samples_q[4] to u_solver.u_lane[0].u_mac.word0_q[40]
+  PASS insertion dsp_clk ss: 315.4 ps, skew 57.2 ps
+  PASS insertion core_clk ff: 315.7 ps (skew 136.6 ps, FAIL)
+  FAIL schedule: 8 of 12 sinks off plan, worst capture bank 0 read clock at -106.6 ps at FF (plan -33)
+  PASS hold share: 2.59% of standard-cell area in 4437 hold buffers   (base database: 2.34%, 4001)
+  PASS slvt share: 1.24% of standard cells (1209 of 97720)
   PASS utilization: final 57.93%, start 54.02% after the scan swap
 
 The tree step had balanced core_clk to 388 to 433 ps with placement estimates.
@@ -203,12 +259,13 @@ branches of the moved gates left their plan. The insertion delay came down by
 =====================================  ==========  ==========
 Figure                                 r08         r09
 =====================================  ==========  ==========
-core_clk insertion, SS (ps)            492.4       444.1
-core_clk skew, SS (ps)                 73.8        138.6
+core_clk insertion, SS (ps)            492.4       437.4
+core_clk skew, SS (ps)                 73.8        138.5
 scheduled sinks within 15 ps           9 of 12     4 of 12
-hold buffers (share of cell area)      14,413      4,001
-                                       (8.03%)     (2.34%)
+hold buffers (share of cell area)      14,413      4,437
+                                       (8.03%)     (2.59%)
 scan_en slew violations                10,155      0
+static IR drop VSS, VDD (%)            12.7, 10.3  1.40, 0.87
 route step (h:min)                     2:42        1:52
 final instances                        110,574     101,345
 =====================================  ==========  ==========
@@ -219,4 +276,6 @@ Next steps
 * Drive the clock gates from a buffered level of the root tree, not from its
   top net: group drivers placed among their gates, built and balanced by the
   tree builder (a -clk_nets list) rather than by delay buffers on shared nets.
-* Run the ECO stage to the end on this database and sign off its result.
+* Find why the ECO's shift session misses the 36 held-data hold paths that
+  sign-off reads, and repair them there.
+* Run the next base route with the fixed outline and the renamed enable gates.

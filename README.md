@@ -13,8 +13,10 @@ for the register port.
 The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with nine
 SRAM macros. It is not signed off. Run r09 (commit 3a2f264 and the tree-hook
 change of 4577dc1) took the fixes of the first full pass through a second
-route to GDS and a full sign-off run; every miss stands in `signoff/pending`
-with its figure.
+route to GDS, and its ECO round (commit 42a07de) repaired the routed database.
+The full sign-off run of the ECO database fails only on shift-mode hold, clock
+and signal slew and the die area; every miss stands in `signoff/pending` with
+its figure.
 
 ![Routed layout r09](doc/images/lto_route_r09.png)
 
@@ -42,32 +44,41 @@ need a reason from a report, a review or a failing test. The outline that the
 ## Targets and results
 
 Each figure names the run and commit that made it. Runs are recorded in
-[runs/](runs/README.rst). r09 is commit 3a2f264 with the tree hook of 4577dc1.
+[runs/](runs/README.rst). r09 is commit 3a2f264 with the tree hook of 4577dc1;
+"r09 ECO" is its ECO round (commit 42a07de), the database that sign-off reads.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | -7.8 ps on 4 of 20,775 endpoints (sign-off slack) | r09 | 4577dc1 |
-| Hold, func (SS, TT, FF) | slack not negative | met at every corner (sign-off slack) | r09 | 4577dc1 |
-| Hold, shift | slack not negative | -164 ps on 77 endpoints; shift output hold met | r09 | 4577dc1 |
-| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | signoff bench, test=workload | 4577dc1 |
-| Taps against the reference model | within one LSB | equal, every run, on RTL and synthesized netlist; the final netlist could not be read (see Status) | signoff bench and gatesim | 4577dc1 |
-| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,365 | r09 | 4577dc1 |
-| Die area | at most 35,420.1 um2 (the frozen outline) | 35,541 um2 (missed, box sized again; fixed since) | r09 | 4577dc1 |
+| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | +6.6 ps (sign-off slack; r09 before the ECO -7.8 ps on 4 endpoints) | r09 ECO | 42a07de |
+| Hold, func (SS, TT, FF) | slack not negative | met at every corner (sign-off slack) | r09 ECO | 42a07de |
+| Hold, shift | slack not negative | -167 ps on 36 endpoints (r09 before the ECO: -164 ps on 77); shift output hold met | r09 ECO | 42a07de |
+| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | signoff bench, test=workload | 42a07de |
+| Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | signoff bench and gatesim | 42a07de |
+| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,356 | r09 | 3a2f264 |
+| Die area | at most 35,420.1 um2 (the frozen outline) | 35,541 um2 (missed, box sized again; fixed since) | r09 | 3a2f264 |
 | Starting utilization after the scan swap | 54% | 54.02%; final 57.93% | r09 | 4577dc1 |
-| Insertion delay (core, dsp) at SS | at most 350 ps | 444.1 ps (missed), 320.0 ps | r09 | 4577dc1 |
-| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 138.6 ps (missed), 56.3 ps | r09 | 4577dc1 |
-| Insertion delay and skew at FF | 350 ps, 80 ps | core 319.1 and 135.8 ps (skew missed), dsp 201.3 and 38.8 ps | r09 | 4577dc1 |
-| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 72.6 ps off (capture bank 0 read clock at FF) | r09 | 4577dc1 |
-| Hold buffers | under 8% of cell area | 2.34% (4,001 buffers) | r09 | 4577dc1 |
-| SLVT share of cells | at most 25% | 1.24% (the clock tree) | r09 | 4577dc1 |
-| Static IR drop | at most 2% per rail | not read on r09 (see Status); the r09 grid and feed points on r08's database: 1.38% VSS, 0.90% VDD; r08: 12.7% VSS, 10.3% VDD | study on r08, r08 | 4577dc1, 49253a5 |
-| Clock slew at register pins (TT) | at most 60 ps | 90.7 ps at 71 pins (missed) | r09 | 4577dc1 |
-| Slew, capacitance, fanout | within Liberty limits | 85 pins over at SS, all on the test_mode and scan_clk nets into the root muxes (scan_en buffered) | r09 | 4577dc1 |
-| DRC, LVS, routing, antennas | clean | clean; detailed routing 1 h 52 min, antenna checks 1 min | r09 | 4577dc1 |
-| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | 4577dc1 |
-| Line and branch coverage | 90% | 99.0% and 96.9% | signoff coverage | 4577dc1 |
-| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate | r09 | 4577dc1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass; the final netlist could not be read, and parasitics, slack, clocks, electrical and goals fail, each miss listed in `signoff/pending` | r09 | 4577dc1 |
+| Insertion delay (core, dsp) at SS | at most 350 ps | 437.4 ps (missed), 315.4 ps | r09 ECO | 42a07de |
+| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 138.5 ps (missed), 57.2 ps | r09 ECO | 42a07de |
+| Insertion delay and skew at FF | 350 ps, 80 ps | core 315.7 and 136.6 ps (skew missed), dsp 200.4 and 39.6 ps | r09 ECO | 42a07de |
+| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 73.6 ps off (capture bank 0 read clock at FF); runs/r09-skew-schedule.csv | r09 ECO | 42a07de |
+| Hold buffers | under 8% of cell area | 2.59% (4,437 buffers) | r09 ECO | 42a07de |
+| SLVT share of cells | at most 25% | 1.24% (the clock tree) | r09 ECO | 42a07de |
+| Power on the workload (sign-off) | reported | 60.35 mW (estimate: typical-only macro views) | r09 ECO | 42a07de |
+| Static IR drop | at most 2% per rail | 1.40% VSS (9.8 mV), 0.87% VDD (6.1 mV); r08 12.7% and 10.3% | r09 ECO | 42a07de |
+| Clock slew at register pins (TT) | at most 60 ps | 91.0 ps at 71 pins (missed) | r09 ECO | 42a07de |
+| Slew, capacitance, fanout | within Liberty limits | 18 pins over at SS (worst 353 ps against 320), clean at TT and FF; scan_en buffered | r09 ECO | 42a07de |
+| DRC, LVS, routing, antennas | clean | clean; base route 1 h 52 min, ECO route 83 min | r09 ECO | 42a07de |
+| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | 42a07de |
+| Line and branch coverage | 90% | 99.0% and 96.9% | signoff coverage | 42a07de |
+| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; shift simulation of the final netlist passes | r09 ECO | 42a07de |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (shift hold), electrical (18 pins at SS) and the die-area goal fail, clock slew is open; bench, gatesim, equiv, crossings, power, IR, DRC, LVS and the rest pass | r09 ECO | 42a07de |
+
+![IR drop VSS r09](doc/images/lto_ir_vss_r09.png)
+
+Static IR drop of VSS on the r09 ECO database, from the sign-off run's pin
+voltages: dark blue is no drop, red is the 14 mV limit at TT; white has no
+cell pin. The r08 maps at the same scale are doc/images/lto_ir_vss_r08.png
+and lto_ir_vdd_r08.png, and VDD of r09 is lto_ir_vdd_r09.png.
 
 ## Status
 
@@ -85,21 +96,18 @@ three sessions (shift-mode hold, func repair with the mode pins free, route).
 
 Open, each with its figure in `signoff/pending`:
 
-* The tree hook named each of the 46 enable AND gates after its own net. The
-  final netlist of r09 cannot be read by yosys, so gatesim, equivalence, the
-  RTL and structure checks, crossings, power and IR drop did not run, and the
-  46 nets have no parasitics. The hook names them apart since, and the ECO
-  stage renames them on r09's database.
-* core_clk insertion delay is 444 ps and its skew 139 ps at SS. Fifty-four
+* core_clk insertion delay is 437 ps and its skew 139 ps at SS. Fifty-four
   clock gates hang on the root buffer's net, whose slew at the gates is 277 ps
-  at SS; the same net sets the clock-pin slew of 90.7 ps at TT, and eight
+  at SS; the same net sets the clock-pin slew of 91 ps at TT, and eight
   scheduled sinks are off their plan.
-* Shift-mode hold fails by up to 164 ps on 77 endpoints, and 85 pins on the
-  test_mode and scan_clk nets exceed the slew limit. The ECO stage repairs
-  both; its run on r09 has not finished.
-* Setup misses by 7.8 ps on 4 endpoints.
+* Shift-mode hold misses by up to 167 ps on 36 endpoints (held core data into
+  reg-domain registers). The ECO stage's shift session did not see these
+  paths; the cause is not found yet.
+* 18 pins exceed the slew limit at SS, by up to 33 ps.
 * The die is 35,541 um2 against the frozen 35,420.1 um2, because the outline
-  was sized again from r09's new netlist. The flow now fixes the box.
+  was sized again from r09's new netlist. The flow now fixes the box, and the
+  tree hook names its enable gates apart from their nets; no run has used
+  either change yet.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
@@ -122,14 +130,15 @@ simulation and its self-test, the self-test of the layout checks, and `signoff
 run --early` on the placed database. It took 22.6 minutes at 6 threads from a
 clean clone of commit 28634ed, beside a detailed route.
 
-`make signoff` rebuilds the block to GDS (`make final`), then runs `signoff run
-signoff/lto.toml` over every check, the project's layout checks (`make
-layout-checks`: utilization, insertion delay and skew, scheduled sinks,
-hold-buffer and SLVT share, clock slew where the SDC limits it), the scan shift
-simulation of the final netlist, the four-state reset simulation and the
-hand-off views (`make handoff`). It fails unless every step passes and the
-verdict is SIGNOFF PASS. The flow runs at 8 threads (NUM_CORES in the
-Makefile); the route step took 1 h 52 min in r09.
+`make signoff` rebuilds the block to GDS (`make final`), repairs it by the ECO
+round (`make eco`), then runs `signoff run signoff/lto.toml` over every check,
+the project's layout checks (`make layout-checks`: utilization, insertion delay
+and skew, scheduled sinks, hold-buffer and SLVT share, clock slew where the SDC
+limits it), the scan shift simulation of the final netlist, the four-state reset
+simulation and the hand-off views (`make handoff`), all on the ECO database. It
+fails unless every step passes and the verdict is SIGNOFF PASS. The flow runs at
+8 threads (NUM_CORES in the Makefile); in r09 the route step took 1 h 52 min and
+the ECO round about 95 minutes.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final` run the flow stages
