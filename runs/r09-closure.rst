@@ -235,6 +235,11 @@ did not see these paths as sign-off does; the cause was not found in this run.
 The static IR drop meets the limit on both rails, close to the figures of the
 study on r08 (1.38% and 0.90%), at the same point beside capture bank 2.
 
+With the pending list rewritten for this database, ``signoff run --only
+slack,clocks,electrical,goals`` read OPEN for slack, clocks and electrical. The
+die-area goal cannot be judged in a partial run (no figure is measured), and it
+stays open from the full run.
+
 Project checks
 ==============
 
