@@ -92,6 +92,10 @@ proc lto_balance {clock root_net} {
           puts [format "cts_post: %s %s registers %.1f ps early, %d buffers at %s" $clock $g $need $n $point]
         }
       }
+      # A delay ahead of the gate's own registers also moves the gates hung
+      # inside their tree
+      set arrivals [lto_sink_arrivals $clock]
+
       # Each child gate with everything below it
       foreach c $::lto_tree(gates,$clock) {
         if {$::lto_tree(parent,$c) ne $g} {
@@ -154,32 +158,205 @@ proc lto_own_point {clock gate} {
   return $::lto_own($clock,$gate)
 }
 
-# ---- Clock gates off the leaves ----
+# ---- Clock gates hooked by latency ----
 
-# The builder hangs each clock gate on a leaf of its parent's tree, so every
-# level of gating adds a whole tree to the latency (about 200 ps a level on
-# the solver). Each gate is moved up to the first net of its parent's tree
-# that fans out. A gate hung lower would also take the delay that balancing
-# later puts ahead of its parent's own registers.
-proc lto_rehook_gates {clock root_net} {
+# The builder hangs each clock gate on a leaf of the register tree, so a gate
+# with a large tree of its own adds that tree to the latency (517 ps at SS on
+# the solver in r09's placed database). Hung all on the top net, 53 gates
+# took its slew to 277 ps (r09). Each gate is moved instead to a nearby tree
+# net whose arrival, with the gate's own delay down to its latest register,
+# comes nearest to the aim without passing it. The aim is set by the gate of
+# the largest delay hung on the top net. The root registers are delayed to the
+# aim first, so the arrivals read for the choice already hold that delay.
+set ::lto_wire_ps_per_um 0.1
+set ::lto_hook_reach     60.0
+set ::lto_feed_delay     45.0
+
+proc lto_hook_cost {distance} {
+  if {$distance <= $::lto_hook_reach} {
+    return [expr {$::lto_wire_ps_per_um * $distance}]
+  }
+  return [expr {$::lto_feed_delay + $::lto_wire_ps_per_um * $distance / 2}]
+}
+
+# A buffer ahead of some load pins of a net; returns its instance name
+proc lto_feed {net_name pins x y} {
+  incr ::lto_inserted
+  set name "lto_ckfeed_$::lto_inserted"
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $net_name -load_pins [get_pins $pins] \
+    -location [list $x $y] -buffer_name $name -net_name $name
+  set inst [[[lto_find_iterm [lindex $pins 0]] getNet] getFirstOutput]
+  set inst_name [[$inst getInst] getName]
+  lto_to_slvt $inst_name
+  return $inst_name
+}
+
+# Split {pin x y} entries by place, halving the wider side, into groups of at
+# most size entries
+proc lto_split {entries size} {
+  if {[llength $entries] <= $size} {
+    return [expr {[llength $entries] ? [list $entries] : {}}]
+  }
+  set xs [lmap e $entries { lindex $e 1 }]
+  set ys [lmap e $entries { lindex $e 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [lto_split [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [lto_split [lrange $sorted $half end] $size]]
+}
+
+proc lto_hook_gates {clock root_net} {
   set block [ord::get_db_block]
   lto_walk_clock $clock $root_net
-  set moved 0
-  foreach g $::lto_tree(gates,$clock) {
-    set parent $::lto_tree(parent,$g)
-    if {$parent eq "root"} {
-      set top [lto_first_fanout_net [$block findNet $root_net]]
-    } else {
-      set top [lto_first_fanout_net [[[$block findInst $parent] findITerm GCLK] getNet]]
-    }
-    set clk [[$block findInst $g] findITerm CLK]
-    if {[[$clk getNet] getName] ne [$top getName]} {
-      $clk disconnect
-      $clk connect $top
-      incr moved
+  set top [lto_first_fanout_net [$block findNet $root_net]]
+  set top_name [$top getName]
+  set top_driver [lto_pin_name [$top getFirstOutput]]
+  set top_arrival [lto_arrival $top_driver]
+  lassign [lto_location [$top getFirstOutput]] top_x top_y
+
+  # Each gate's own delay, from its clock pin to its latest register
+  set latest_below {}
+  foreach a [lto_sink_arrivals $clock] {
+    lassign $a pin gate arrival
+    if {![dict exists $latest_below $gate] || $arrival > [dict get $latest_below $gate]} {
+      dict set latest_below $gate $arrival
     }
   }
-  puts "cts_post: $clock, $moved clock gates moved to the top of their parent's tree"
+  set own {}
+  foreach g $::lto_tree(gates,$clock) {
+    if {$::lto_tree(parent,$g) ne "root" || ![dict exists $latest_below $g]} {
+      continue
+    }
+    set delay [expr {[dict get $latest_below $g] - [lto_arrival $g/CLK]}]
+    lassign [lto_location [[$block findInst $g] findITerm CLK]] x y
+    lappend own [list $g $delay $x $y]
+  }
+  if {![llength $own]} {
+    return
+  }
+
+  # Aim: the latest of the root registers and of every gate hung on the top net
+  set root_latest [expr {[dict exists $latest_below root] ? [dict get $latest_below root] : 0.0}]
+  set aim $root_latest
+  foreach entry $own {
+    lassign $entry g delay x y
+    set cost [lto_hook_cost [expr {abs($x - $top_x) + abs($y - $top_y)}]]
+    set aim [expr {max($aim, $top_arrival + $cost + $delay)}]
+  }
+
+  # Root registers delayed to the aim
+  if {[dict exists $latest_below root] && $aim - $root_latest > $::lto_balance_tol} {
+    set point [lto_own_point $clock root]
+    set count [lto_delay_pin $point [string map {/A /Y} $point] [expr {$aim - $root_latest - $::lto_own_delay}]]
+    estimate_parasitics -placement
+    lto_walk_clock $clock $root_net
+    puts [format "cts_post: %s root registers %.1f ps early, %d buffers at %s" $clock [expr {$aim - $root_latest}] $count $point]
+  }
+
+  # Candidate nets: the top net and every net of a register tree buffer
+  set candidates {}
+  foreach n $::lto_tree(nets,$clock) {
+    lassign $n net_name gate driver
+    if {$gate ne "root" || $driver eq ""} {
+      continue
+    }
+    set inst [[lto_find_iterm $driver] getInst]
+    # Gates added to the upper nets of the register tree slowed every
+    # register below them, so gates hang only on the top net or on drivers
+    # of their own.
+    if {$net_name ne $top_name} {
+      continue
+    }
+    lassign [lto_location [lto_find_iterm $driver]] x y
+    lappend candidates [list $net_name [lto_arrival $driver] $x $y]
+  }
+
+  # Largest delay first. Each net takes a few gates at most, so the load
+  # added to the tree stays small.
+  set hooked {}
+  set feeds {}
+  set moved 0
+  foreach entry [lsort -real -decreasing -index 1 $own] {
+    lassign $entry g delay x y
+    set wanted [expr {$aim - $delay}]
+    set best ""
+    set best_arrival -1e9
+    foreach c $candidates {
+      lassign $c net_name arrival cx cy
+      set limit [expr {$net_name eq $top_name ? 4 : 2}]
+      if {[dict exists $hooked $net_name] && [dict get $hooked $net_name] >= $limit} {
+        continue
+      }
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance > $::lto_hook_reach} {
+        continue
+      }
+      set predicted [expr {$arrival + $::lto_wire_ps_per_um * $distance}]
+      if {$predicted <= $wanted + $::lto_balance_tol && $predicted > $best_arrival} {
+        set best $net_name
+        set best_arrival $predicted
+      }
+    }
+    set clk [[$block findInst $g] findITerm CLK]
+    if {$best eq ""} {
+      # Out of reach of every net early enough: a driver of its own on the
+      # top net, half way to the gate
+      lappend feeds [list $g $x $y $wanted]
+      set best $top_name
+      set best_arrival [expr {$top_arrival + [lto_hook_cost [expr {abs($x - $top_x) + abs($y - $top_y)}]]}]
+    } else {
+      dict incr hooked $best
+    }
+    if {[[$clk getNet] getName] ne $best} {
+      $clk disconnect
+      $clk connect [$block findNet $best]
+    }
+    incr moved
+    puts [format "cts_post: %s gate %s own delay %.1f ps, wants %.1f ps, on %s at %.1f ps" \
+      $clock $g $delay $wanted $best $best_arrival]
+  }
+
+  # The resizer's parasitics are brought up to date before it inserts
+  estimate_parasitics -placement
+  set single {}
+  set grouped {}
+  foreach feed $feeds {
+    lassign $feed g x y wanted
+    if {$wanted < $top_arrival + 2 * $::lto_feed_delay + $::lto_balance_tol} {
+      lappend single [list "$g/CLK" $x $y]
+    } else {
+      lappend grouped [list "$g/CLK" $x $y]
+    }
+  }
+  foreach feed $single {
+    lassign $feed pin x y
+    lto_feed $top_name [list $pin] [expr {($x + $top_x) / 2}] [expr {($y + $top_y) / 2}]
+  }
+
+  # The rest share drivers by place, and the drivers share a trunk buffer
+  # for each group of them
+  set drivers {}
+  foreach group [lto_split $grouped 4] {
+    set xs [lmap f $group { lindex $f 1 }]
+    set ys [lmap f $group { lindex $f 2 }]
+    lassign [lto_stats $xs] n lo hi mean_x
+    lassign [lto_stats $ys] n lo hi mean_y
+    set driver [lto_feed $top_name [lmap f $group { lindex $f 0 }] $mean_x $mean_y]
+    lappend drivers [list "$driver/A" $mean_x $mean_y]
+  }
+  if {[llength $drivers] > 2} {
+    foreach group [lto_split $drivers 4] {
+      set xs [lmap f $group { lindex $f 1 }]
+      set ys [lmap f $group { lindex $f 2 }]
+      lassign [lto_stats $xs] n lo hi mean_x
+      lassign [lto_stats $ys] n lo hi mean_y
+      lto_feed $top_name [lmap f $group { lindex $f 0 }] [expr {($mean_x + $top_x) / 2}] [expr {($mean_y + $top_y) / 2}]
+    }
+  }
+  set fed [llength $feeds]
+  puts [format "cts_post: %s aim %.1f ps, %d clock gates hooked, %d with a driver of their own" $clock $aim $moved $fed]
 }
 
 # Tree buffers left without a load
@@ -344,15 +521,10 @@ proc lto_schedule {plan} {
 # ---- Tree ----
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
-  lto_rehook_gates $clock $root
-}
-lto_remove_orphans
-
+# Tree buffers go to SLVT first, so the gates are hooked on final delays
 set swapped 0
-foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
+foreach {clock root} $::lto_clock_roots {
   lto_walk_clock $clock $root
   foreach n $::lto_tree(nets,$clock) {
     set driver [lindex $n 2]
@@ -370,16 +542,28 @@ foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_ro
 puts "cts_post: $swapped tree buffers to SLVT"
 estimate_parasitics -placement
 
+foreach {clock root} $::lto_clock_roots {
+  lto_hook_gates $clock $root
+}
+lto_remove_orphans
+estimate_parasitics -placement
+if {[info exists ::env(LTO_TREE_HOOKED_DB)]} {
+  write_db $::env(LTO_TREE_HOOKED_DB)
+}
+
 # In shift every tree hangs on scan_clk, so the reg and dsp trees are built
 # to the core tree's latency, which keeps hold between the domains in shift.
 # dsp_clk stays within its own 350 ps limit.
-foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
+foreach {clock root} $::lto_clock_roots {
   lto_walk_clock $clock $root
   set latest($clock) [tcl::mathfunc::max {*}[lmap a [lto_sink_arrivals $clock] { lindex $a 2 }]]
 }
-set ::lto_aim(core_clk) $latest(core_clk)
-set ::lto_aim(dsp_clk)  [expr {max($latest(dsp_clk), min($latest(core_clk), 320.0))}]
-set ::lto_aim(reg_clk)  [expr {max($latest(reg_clk), $latest(core_clk))}]
+# Balancing only adds delay, so no clock aims below its latest register
+foreach clock {core_clk dsp_clk reg_clk} {
+  set ::lto_aim($clock) $latest($clock)
+}
+set ::lto_aim(dsp_clk)  [expr {max($::lto_aim(dsp_clk), min($::lto_aim(core_clk), 320.0))}]
+set ::lto_aim(reg_clk)  [expr {max($::lto_aim(reg_clk), $::lto_aim(core_clk))}]
 foreach clock {core_clk dsp_clk reg_clk} {
   puts [format "cts_post: %s latest register %.1f ps, aim %.1f ps" $clock $latest($clock) $::lto_aim($clock)]
 }
