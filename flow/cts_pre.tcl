@@ -91,6 +91,18 @@ foreach pair $nested {
 }
 puts "cts_pre: [llength $nested] nested clock gates folded onto their parent's clock"
 
+# A grandchild handled ahead of its parent would stay nested, and the tree
+# hook leaves such a gate where the builder hangs it.
+foreach inst [$block getInsts] {
+  if {![lto_is_icg [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver != "NULL" && [lto_is_icg [[[$driver getInst] getMaster] getName]]} {
+    error "cts_pre: [$inst getName] is still clocked by gate [[$driver getInst] getName] after the fold"
+  }
+}
+
 # ---- Clock gates to SLVT ----
 
 foreach inst [$block getInsts] {

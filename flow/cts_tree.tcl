@@ -163,11 +163,12 @@ proc lto_own_point {clock gate} {
 # The builder hangs each clock gate on a leaf of the register tree, so a gate
 # with a large tree of its own adds that tree to the latency (517 ps at SS on
 # the solver in r09's placed database). Hung all on the top net, 53 gates
-# took its slew to 277 ps (r09). Each gate is moved instead to a nearby tree
-# net whose arrival, with the gate's own delay down to its latest register,
-# comes nearest to the aim without passing it. The aim is set by the gate of
-# the largest delay hung on the top net. The root registers are delayed to the
-# aim first, so the arrivals read for the choice already hold that delay.
+# took its slew to 277 ps (r09). The gates of largest own delay (down to their
+# latest register) that lie near the root buffer hang on the top net, at most
+# four. Every other gate gets a driver of its own: a single one half way from
+# the root buffer where it needs an early clock, else a shared one under a
+# trunk buffer. The aim is set by the gate of the largest delay, and the root
+# registers are delayed to it first.
 set ::lto_wire_ps_per_um 0.1
 set ::lto_hook_reach     60.0
 set ::lto_feed_delay     45.0
@@ -255,26 +256,12 @@ proc lto_hook_gates {clock root_net} {
     puts [format "cts_post: %s root registers %.1f ps early, %d buffers at %s" $clock [expr {$aim - $root_latest}] $count $point]
   }
 
-  # Candidate nets: the top net and every net of a register tree buffer
-  set candidates {}
-  foreach n $::lto_tree(nets,$clock) {
-    lassign $n net_name gate driver
-    if {$gate ne "root" || $driver eq ""} {
-      continue
-    }
-    set inst [[lto_find_iterm $driver] getInst]
-    # Gates added to the upper nets of the register tree slowed every
-    # register below them, so gates hang only on the top net or on drivers
-    # of their own.
-    if {$net_name ne $top_name} {
-      continue
-    }
-    lassign [lto_location [lto_find_iterm $driver]] x y
-    lappend candidates [list $net_name [lto_arrival $driver] $x $y]
-  }
+  # Gates added to the upper nets of the register tree slowed every register
+  # below them, so a gate hangs only on the top net or on a driver of its own.
+  set candidates [list [list $top_name [lto_arrival $top_driver] $top_x $top_y]]
 
-  # Largest delay first. Each net takes a few gates at most, so the load
-  # added to the tree stays small.
+  # Largest delay first. The top net takes four gates at most, so the load
+  # added to it stays small.
   set hooked {}
   set feeds {}
   set moved 0
@@ -285,8 +272,7 @@ proc lto_hook_gates {clock root_net} {
     set best_arrival -1e9
     foreach c $candidates {
       lassign $c net_name arrival cx cy
-      set limit [expr {$net_name eq $top_name ? 4 : 2}]
-      if {[dict exists $hooked $net_name] && [dict get $hooked $net_name] >= $limit} {
+      if {[dict exists $hooked $net_name] && [dict get $hooked $net_name] >= 4} {
         continue
       }
       set distance [expr {abs($x - $cx) + abs($y - $cy)}]
@@ -306,7 +292,9 @@ proc lto_hook_gates {clock root_net} {
       lappend feeds [list $g $x $y $wanted]
       set best $top_name
       set best_arrival [expr {$top_arrival + [lto_hook_cost [expr {abs($x - $top_x) + abs($y - $top_y)}]]}]
+      set where "a driver of its own"
     } else {
+      set where $best
       dict incr hooked $best
     }
     if {[[$clk getNet] getName] ne $best} {
@@ -315,7 +303,7 @@ proc lto_hook_gates {clock root_net} {
     }
     incr moved
     puts [format "cts_post: %s gate %s own delay %.1f ps, wants %.1f ps, on %s at %.1f ps" \
-      $clock $g $delay $wanted $best $best_arrival]
+      $clock $g $delay $wanted $where $best_arrival]
   }
 
   # The resizer's parasitics are brought up to date before it inserts
