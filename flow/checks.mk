@@ -59,10 +59,27 @@ layout-checks: $(LTO_CHECKS)/layout.json $(LTO_CHECKS)/func_ss.json $(LTO_CHECKS
 	  --plan flow/skew_plan.txt --func-sdc constraints/func.sdc --shift-sdc constraints/shift.sdc \
 	  > $(LTO_CHECKS)/layout_checks.txt; status=$$?; cat $(LTO_CHECKS)/layout_checks.txt; exit $$status
 
-skew-schedule: $(LTO_CHECKS)/func_ss.json $(LTO_CHECKS)/func_ff.json
+# Worst paths into and out of each macro, with sign-off's func constraints.
+# They need the routed parasitics: without a SPEF the target fails.
+LTO_SKEW_PATHS  = $(LTO_HANDOFF)/lto_skew_paths.csv
+LTO_PATH_SCRIPT = $(LTO_TOP_DIR)/scripts/handoff/skew_paths.tcl
+
+$(LTO_CHECKS)/paths_%.json: $(LTO_FINAL_ODB) $(LTO_FUNC_SDC) $(LTO_PATH_SCRIPT) $(LTO_TOP_DIR)/scripts/handoff/load.tcl
+	@test -n "$(strip $(LTO_FINAL_SPEF))" || { echo "skew-schedule: no SPEF beside $(LTO_FINAL_ODB)"; exit 1; }
+	@mkdir -p $(@D)
+	env HANDOFF_LIBS="$(call handoff_libs,$(if $(filter ss,$*),SS,FF))" HANDOFF_CORNER=$(if $(filter ss,$*),SS,FF) \
+	  HANDOFF_ODB=$(LTO_FINAL_ODB) HANDOFF_SPEF=$(LTO_FINAL_SPEF) HANDOFF_SDC=$(LTO_FUNC_SDC) \
+	  HANDOFF_OUT=$@.part LTO_TOP_DIR=$(LTO_TOP_DIR) \
+	  openroad -no_init -no_splash -exit -threads $(LTO_TREE_THREADS) $(LTO_PATH_SCRIPT) \
+	  > $(@:.json=.log) 2>&1 || { tail -20 $(@:.json=.log); exit 1; }
+	grep "^skew_paths:" $(@:.json=.log)
+	mv $@.part $@
+
+skew-schedule: $(LTO_CHECKS)/func_ss.json $(LTO_CHECKS)/func_ff.json $(LTO_CHECKS)/paths_ss.json $(LTO_CHECKS)/paths_ff.json
 	cd $(LTO_TOP_DIR) && $(PYTHON_EXE) scripts/skew_schedule.py --plan flow/skew_plan.txt \
 	  --ss $(LTO_CHECKS)/func_ss.json --ff $(LTO_CHECKS)/func_ff.json \
-	  --out $(LTO_SKEW_VIEW)
+	  --paths-ss $(LTO_CHECKS)/paths_ss.json --paths-ff $(LTO_CHECKS)/paths_ff.json \
+	  --out $(LTO_SKEW_VIEW) --paths-out $(LTO_SKEW_PATHS)
 
 # ----------------------------------------------------------------------------
 # Self-test

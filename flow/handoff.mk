@@ -5,6 +5,7 @@
 HANDOFF_DIR     ?= $(LTO_BUILD)/handoff
 HANDOFF_WORK    ?= $(LTO_BUILD)/handoff_work
 HANDOFF_SCRIPTS  = $(LTO_TOP_DIR)/scripts/handoff
+HANDOFF_READ     = $(HANDOFF_WORK)/read_back
 
 # HANDOFF_SPEF = estimate takes placement parasitics, for a database that is
 # not routed yet. Such a run writes no SPEF view, so 'handoff' fails.
@@ -12,12 +13,20 @@ HANDOFF_ODB  ?= $(LTO_RESULTS)/6_final.odb
 HANDOFF_SPEF ?= $(LTO_RESULTS)/6_final.spef
 HANDOFF_GDS  ?= $(LTO_RESULTS)/6_final.gds
 HANDOFF_SKEW ?= $(LTO_SKEW_VIEW)
+HANDOFF_SKEW_PATHS ?= $(LTO_SKEW_PATHS)
+
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics unless a corner's own SPEF is named.
+HANDOFF_SPEF_SS ?= $(HANDOFF_SPEF)
+HANDOFF_SPEF_FF ?= $(HANDOFF_SPEF)
 
 HANDOFF_MODES   = func shift
 HANDOFF_CORNERS = SS FF
+HANDOFF_MODELS  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
-HANDOFF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-HANDOFF_MACROS  = fakeregfile_128x64 fakeram7_128x64 fakeram_256x128
+HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
+HANDOFF_LIB_DIR  = $(HANDOFF_PLATFORM)/lib/NLDM
+HANDOFF_MACROS   = fakeregfile_128x64 fakeram7_128x64 fakeram_256x128
 
 # Every threshold voltage is read, so that a change of the flow's list can't
 # leave cells untimed. The file names are the platform's, which also skips
@@ -31,15 +40,20 @@ handoff_libs = \
     $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_LIB_DIR)/$(macro).lib)
 
+HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_PLATFORM)/lef/$(macro).lef)
+
 HANDOFF_VIEWS = \
   $(HANDOFF_DIR)/lto.gds \
   $(HANDOFF_DIR)/lto.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lto_$(corner).lib) \
+  $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lto_$(model).lib) \
   $(HANDOFF_DIR)/lto.v \
   $(HANDOFF_DIR)/lto_pg.v \
-  $(HANDOFF_DIR)/lto.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lto_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lto_$(mode).sdc) \
-  $(HANDOFF_DIR)/$(notdir $(HANDOFF_SKEW))
+  $(HANDOFF_DIR)/$(notdir $(HANDOFF_SKEW)) \
+  $(HANDOFF_DIR)/$(notdir $(HANDOFF_SKEW_PATHS))
 
 # Inputs of every session that times the block
 HANDOFF_TIMED = $(HANDOFF_ODB) $(filter-out estimate,$(HANDOFF_SPEF)) $(HANDOFF_SCRIPTS)/load.tcl
@@ -47,14 +61,17 @@ HANDOFF_TIMED = $(HANDOFF_ODB) $(filter-out estimate,$(HANDOFF_SPEF)) $(HANDOFF_
 # openroad or sta on a script, logged under the work folder:
 # $(call handoff_run,TOOL,SCRIPT,LOG,ENVIRONMENT)
 handoff_run = \
-  mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) && set -o pipefail && \
-  env $(4) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-    LTO_TOP_DIR=$(LTO_TOP_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_READ) && set -o pipefail && \
+  env $(4) HANDOFF_ODB=$(HANDOFF_ODB) LTO_TOP_DIR=$(LTO_TOP_DIR) PLATFORM_DIR=$(HANDOFF_PLATFORM) \
     $(1) -no_init -no_splash -exit -threads $(NUM_CORES) $(HANDOFF_SCRIPTS)/$(2) \
     2>&1 | tee $(HANDOFF_WORK)/$(3).log
 
+# The summary lines of a read-back, kept for the manifest:
+# $(call handoff_read,LOG,PATTERN,VIEW)
+handoff_read = grep -h "$(2)" $(HANDOFF_WORK)/$(1).log > $(HANDOFF_READ)/$(3).txt && test -s $(HANDOFF_READ)/$(3).txt
+
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
-  handoff-skew handoff-manifest handoff-inputs
+  handoff-timing handoff-skew handoff-manifest handoff-inputs
 
 handoff: handoff-manifest
 
@@ -74,16 +91,23 @@ handoff-inputs:
 
 handoff-gds: $(HANDOFF_DIR)/lto.gds
 
-$(HANDOFF_DIR)/lto.gds: $(HANDOFF_GDS)
+# The kit ships no layout for its SRAM macros, so their cells stay empty.
+$(HANDOFF_DIR)/lto.gds: $(HANDOFF_GDS) $(HANDOFF_DIR)/lto.lef $(HANDOFF_SCRIPTS)/check_gds.py
 	@test -s $< || { echo "handoff: $< is empty"; exit 1; }
-	mkdir -p $(@D)
-	cp $< $@
+	mkdir -p $(@D) $(HANDOFF_READ)
+	cp $< $@.part
+	set -o pipefail; $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_gds.py --gds $@.part --lef $(HANDOFF_DIR)/lto.lef \
+	  --macros $(HANDOFF_MACROS) --empty $(HANDOFF_MACROS) 2>&1 | tee $(HANDOFF_WORK)/check_gds.log
+	$(call handoff_read,check_gds,^check_gds: .*read by,lto.gds)
+	mv $@.part $@
 
 handoff-lef: $(HANDOFF_DIR)/lto.lef
 
-$(HANDOFF_DIR)/lto.lef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/abstract.tcl | handoff-inputs
+$(HANDOFF_DIR)/lto.lef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/check_lef.tcl | handoff-inputs
 	$(call handoff_run,openroad,abstract.tcl,abstract,HANDOFF_OUT=$@.part)
 	grep -q "^MACRO lto$$" $@.part
+	$(call handoff_run,openroad,check_lef.tcl,check_lef,HANDOFF_LEF=$@.part)
+	$(call handoff_read,check_lef,^check_lef: .*macro,lto.lef)
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
@@ -92,15 +116,27 @@ $(HANDOFF_DIR)/lto.lef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/abstract.tcl | handoff
 
 handoff-netlist: $(HANDOFF_DIR)/lto.v $(HANDOFF_DIR)/lto_pg.v
 
-$(HANDOFF_DIR)/lto.v $(HANDOFF_DIR)/lto_pg.v &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/netlist.tcl | handoff-inputs
-	$(call handoff_run,openroad,netlist.tcl,netlist,HANDOFF_OUT=$(HANDOFF_DIR)/lto.v.part HANDOFF_OUT_PG=$(HANDOFF_DIR)/lto_pg.v.part)
+# The netlist with supplies is linked against the kit's LEF here; the logical
+# one is read with the Liberty by every timing read-back below.
+$(HANDOFF_DIR)/lto.v $(HANDOFF_DIR)/lto_pg.v &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/netlist.tcl \
+    $(HANDOFF_SCRIPTS)/check_netlist.tcl | handoff-inputs
+	$(call handoff_run,openroad,netlist.tcl,netlist,HANDOFF_OUT=$(HANDOFF_DIR)/lto.v.part \
+	  HANDOFF_OUT_PG=$(HANDOFF_DIR)/lto_pg.v.part HANDOFF_COUNTS=$(HANDOFF_WORK)/netlist_counts.txt)
+	$(call handoff_run,openroad,check_netlist.tcl,check_netlist,HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/lto_pg.v.part HANDOFF_COUNTS=$(HANDOFF_WORK)/netlist_counts.txt)
+	$(call handoff_read,check_netlist,^check_netlist:,lto_pg.v)
 	mv $(HANDOFF_DIR)/lto.v.part $(HANDOFF_DIR)/lto.v
 	mv $(HANDOFF_DIR)/lto_pg.v.part $(HANDOFF_DIR)/lto_pg.v
 
-handoff-spef: $(HANDOFF_DIR)/lto.spef
+handoff-spef: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lto_$(corner).spef)
 
-$(HANDOFF_DIR)/lto.spef: $(filter-out estimate,$(HANDOFF_SPEF)) | handoff-inputs
-	@test "$(HANDOFF_SPEF)" != estimate || { echo "handoff: parasitics are estimated, so there is no SPEF to hand off"; exit 1; }
+$(HANDOFF_DIR)/lto_SS.spef: $(filter-out estimate,$(HANDOFF_SPEF_SS)) | handoff-inputs
+	@test "$(HANDOFF_SPEF_SS)" != estimate || { echo "handoff: parasitics are estimated, so there is no SPEF to hand off"; exit 1; }
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/lto_FF.spef: $(filter-out estimate,$(HANDOFF_SPEF_FF)) | handoff-inputs
+	@test "$(HANDOFF_SPEF_FF)" != estimate || { echo "handoff: parasitics are estimated, so there is no SPEF to hand off"; exit 1; }
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -109,49 +145,91 @@ $(HANDOFF_DIR)/lto.spef: $(filter-out estimate,$(HANDOFF_SPEF)) | handoff-inputs
 # ----------------------------------------------------------------------------
 
 # write_timing_model adds the clock port's driving cell to every arc, so the
-# models are written from a copy of func.sdc without set_driving_cell
+# models are written from a copy of each mode's SDC without set_driving_cell
 # (continued lines included).
-$(HANDOFF_WORK)/func_undriven.sdc: $(LTO_TOP_DIR)/constraints/func.sdc
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with
+# scan_en held every register behind a clock gate drops out of the shift
+# model, the scan ports of seven chains with them. The shift model leaves
+# scan_en free, and the gates then pass scan_clk as they do in shift.
+HANDOFF_MODEL_FREE = 's/^[[:space:]]*set_case_analysis 1 \[get_ports scan_en\]/\# &  (free for the model)/'
+
+$(HANDOFF_WORK)/%_undriven.sdc: $(LTO_TOP_DIR)/constraints/%.sdc
 	mkdir -p $(@D)
-	sed -e '/^[[:space:]]*set_driving_cell/{' -e ':join' -e '/\\$$/{' -e 'N' -e 'b join' -e '}' -e 'd' -e '}' $< > $@.part
+	sed -e '/^[[:space:]]*set_driving_cell/{' -e ':join' -e '/\\$$/{' -e 'N' -e 'b join' -e '}' -e 'd' -e '}' \
+	  $(if $(filter shift,$*),-e $(HANDOFF_MODEL_FREE)) $< > $@.part
 	! grep -n set_driving_cell $@.part
+	$(if $(filter shift,$*),! grep -n '^[[:space:]]*set_case_analysis.*scan_en' $@.part)
 	mv $@.part $@
 
-handoff-lib: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lto_$(corner).lib)
+handoff-lib: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lto_$(model).lib)
 
 # One corner a session: with both loaded, the fast model gets the slow
-# clock-to-output.
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lto_$(corner).lib): $(HANDOFF_DIR)/lto_%.lib: \
-    $(HANDOFF_TIMED) $(HANDOFF_WORK)/func_undriven.sdc $(HANDOFF_SCRIPTS)/timing_model.tcl \
-    $(HANDOFF_SCRIPTS)/check_lib.tcl | handoff-inputs
-	$(call handoff_run,openroad,timing_model.tcl,timing_model_$*,HANDOFF_CORNER=$* \
-	  HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SDC=$(HANDOFF_WORK)/func_undriven.sdc HANDOFF_OUT=$@.part)
-	$(call handoff_run,sta,check_lib.tcl,check_lib_$*,HANDOFF_LIB=$@.part)
-	mv $@.part $@
+# clock-to-output. Each model is then timed in a top of its own, and the fast
+# one's output arrivals must all lie below the slow one's.
+# $(call handoff_model,MODE,CORNER)
+define handoff_model
+$(HANDOFF_DIR)/lto_$(1)_$(2).lib: $(HANDOFF_TIMED) $(HANDOFF_WORK)/$(1)_undriven.sdc \
+    $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/check_lib.tcl \
+    $(if $(filter FF,$(2)),$(HANDOFF_DIR)/lto_$(1)_SS.lib) | handoff-inputs
+	$(call handoff_run,openroad,timing_model.tcl,timing_model_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/$(1)_undriven.sdc HANDOFF_OUT=$$@.part)
+	$(call handoff_run,sta,check_lib.tcl,check_lib_$(1)_$(2),HANDOFF_LIB=$$@.part \
+	  HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt \
+	  $(if $(filter FF,$(2)),HANDOFF_SLOW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_SS.txt))
+	$(call handoff_read,check_lib_$(1)_$(2),^lto_$(1)_$(2).lib.part: ,lto_$(1)_$(2).lib)
+	mv $$@.part $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model,$(mode),$(corner)))))
+
+handoff_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
 
 handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lto_$(mode).sdc)
 
-# Resolved at the slow corner, then read back on the hand-off netlist
+# Resolved at the slow corner; read back by the timing sessions below
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lto_$(mode).sdc): $(HANDOFF_DIR)/lto_%.sdc: \
-    $(LTO_TOP_DIR)/constraints/%.sdc $(HANDOFF_TIMED) $(HANDOFF_DIR)/lto.v \
-    $(HANDOFF_SCRIPTS)/sdc.tcl $(HANDOFF_SCRIPTS)/check_sdc.tcl | handoff-inputs
+    $(LTO_TOP_DIR)/constraints/%.sdc $(HANDOFF_TIMED) $(HANDOFF_SCRIPTS)/sdc.tcl | handoff-inputs
 	$(call handoff_run,openroad,sdc.tcl,sdc_$*,HANDOFF_CORNER=SS HANDOFF_MODE=$* \
-	  HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_SDC=$< HANDOFF_OUT=$@.part)
-	$(call handoff_run,sta,check_sdc.tcl,check_sdc_$*,HANDOFF_LIBS="$(call handoff_libs,SS)" \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/lto.v HANDOFF_SDC=$@.part)
+	  HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_SPEF=$(HANDOFF_SPEF_SS) HANDOFF_SDC=$< HANDOFF_OUT=$@.part)
 	mv $@.part $@
+
+# Netlist, constraints and parasitics of each mode and corner, read together
+# in sta as a top would read them
+handoff-timing: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_READ)/timing_$(model).txt)
+
+$(foreach model,$(HANDOFF_MODELS),$(HANDOFF_READ)/timing_$(model).txt): $(HANDOFF_READ)/timing_%.txt: \
+    $(HANDOFF_DIR)/lto.v $(HANDOFF_DIR)/lto_SS.spef $(HANDOFF_DIR)/lto_FF.spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lto_$(mode).sdc) $(HANDOFF_SCRIPTS)/check_timing.tcl
+	$(call handoff_run,sta,check_timing.tcl,check_timing_$*,HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lto.v \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/lto_$(call handoff_mode,$*).sdc \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/lto_$(call handoff_corner,$*).spef HANDOFF_COUNTS=$(HANDOFF_WORK)/netlist_counts.txt)
+	$(call handoff_read,check_timing_$*,^check_timing: lto.v,timing_$*)
 
 # ----------------------------------------------------------------------------
 # Skew schedule and manifest
 # ----------------------------------------------------------------------------
 
 handoff-skew:
-	$(MAKE) skew-schedule
-	@test -s $(HANDOFF_SKEW) || { echo "handoff: skew-schedule wrote no $(HANDOFF_SKEW)"; exit 1; }
+	$(MAKE) --no-print-directory skew-schedule
+	@for view in $(HANDOFF_SKEW) $(HANDOFF_SKEW_PATHS); do \
+	  test -s $$view || { echo "handoff: skew-schedule wrote no $$view"; exit 1; }; done
 	mkdir -p $(HANDOFF_DIR)
-	[ $(abspath $(dir $(HANDOFF_SKEW))) = $(abspath $(HANDOFF_DIR)) ] || cp $(HANDOFF_SKEW) $(HANDOFF_DIR)/
+	for view in $(HANDOFF_SKEW) $(HANDOFF_SKEW_PATHS); do \
+	  [ $$(dirname $$(realpath $$view)) = $$(realpath $(HANDOFF_DIR)) ] || cp $$view $(HANDOFF_DIR)/; done
 
-handoff-manifest: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-skew
-	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/manifest.py --database $(HANDOFF_ODB) \
-	  --out $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_VIEWS)
+# Notes on what the kit does not allow, with each view's read-back
+HANDOFF_NOTES = \
+  --note "lto.gds: the kit ships no layout for $(HANDOFF_MACROS) (LEF and Liberty only), so their cells are empty and take the memories' own layout at the top; the register files (fakeregfile_128x64) have none in any kit view" \
+  --note "lto.lef: LEF has no L-shaped SIZE and the kit's OVERLAP layer is commented out, so SIZE is the bounding box and the L is the M1 to M7 obstructions; the notch holds no pin, strap or obstruction" \
+  --note "lto_SS.spef, lto_FF.spef: the kit has one set of extraction rules, so both are the same extraction unless HANDOFF_SPEF_SS or HANDOFF_SPEF_FF names another" \
+  --note "lto_*.lib: the header comment of each model says whether any arc rests on the SRAM macros' typical-only views, and each such pin is marked 'estimate'" \
+  --note "$(notdir $(HANDOFF_SKEW_PATHS)): every slack rests on the SRAM macros' typical-only views and is an estimate"
+
+handoff-manifest: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-timing handoff-skew
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/manifest.py --database $(HANDOFF_ODB) --read-back $(HANDOFF_READ) \
+	  --out $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_NOTES) $(HANDOFF_VIEWS)
 	cat $(HANDOFF_DIR)/MANIFEST.txt

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# manifest.py  Size and checksum of every hand-off view
+# manifest.py  Size, checksum and read-back of every hand-off view
 # ----------------------------------------------------------------------------
 
 import argparse
+import csv
 import hashlib
 import os
 import sys
@@ -17,8 +18,23 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def read_table(path):
+    """Rows of a view in CSV with '#' comment lines, as a reader would take them"""
+    with open(path, newline="") as stream:
+        rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
+    if not rows:
+        sys.exit(f"manifest: {path} holds no rows")
+    width = {len(row) for row in rows}
+    if len(width) != 1 or None in rows[0] or None in rows[0].values():
+        sys.exit(f"manifest: {path} has rows of unequal width")
+    pins = sorted({row["pin"] for row in rows})
+    return f"{os.path.basename(path)}: {len(rows)} rows of {width.pop()} columns, {len(pins)} scheduled sinks, read with csv"
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--database", required=True)
+parser.add_argument("--read-back", required=True, help="folder of the read-back summary lines")
+parser.add_argument("--note", action="append", default=[])
 parser.add_argument("--out", required=True)
 parser.add_argument("views", nargs="+")
 args = parser.parse_args()
@@ -26,6 +42,20 @@ args = parser.parse_args()
 missing = [view for view in args.views if not os.path.isfile(view) or not os.path.getsize(view)]
 if missing:
     sys.exit("manifest: missing or empty view: " + " ".join(missing))
+
+# Read-backs
+checks = []
+for name in sorted(os.listdir(args.read_back)):
+    with open(os.path.join(args.read_back, name)) as stream:
+        text = stream.read().strip()
+    checks += [line.replace(".part:", ":").replace(".part ", " ") for line in text.splitlines() if line]
+for view in args.views:
+    if view.endswith(".csv"):
+        checks.append(read_table(view))
+unread = [os.path.basename(view) for view in args.views
+          if not any(os.path.basename(view) in check for check in checks)]
+if unread:
+    sys.exit("manifest: no read-back names " + " ".join(unread))
 
 width = max(len(os.path.basename(view)) for view in args.views)
 lines = [
@@ -38,6 +68,12 @@ lines = [
 ]
 for view in args.views:
     lines.append(f"{os.path.basename(view):<{width}}  {os.path.getsize(view):>12}  {sha256(view)}")
+
+lines += ["", "Read back:"]
+lines += [f"  {check}" for check in checks]
+if args.note:
+    lines += ["", "Notes:"]
+    lines += [f"  {note}" for note in args.note]
 
 with open(args.out, "w") as stream:
     stream.write("\n".join(lines) + "\n")

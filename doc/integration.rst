@@ -1,0 +1,472 @@
+=================================
+Wellspring-LTO Integration Notes
+=================================
+
+1 Design
+========
+
+Wellspring-LTO (block ``lto``) is the link-training optimizer of one eight-lane,
+200G-per-lane SerDes port. It is delivered as a hard block in ASAP7, flat, with nine
+SRAM macros inside, and a 51.2 Tb/s switch holds 32 instances of it, one per port.
+The block runs at 850 MHz at SS, 0.63 V, 100 C. Its function, ports and protocols
+are specified in the Wellspring-LTO Interface Specification, and its structure and
+physical plan in the Wellspring-LTO Specification.
+
+The block is not signed off. The open items that concern the integrator are listed
+in section 10.
+
+1.1 Sources of the figures
+--------------------------
+
+Figures that depend on a layout run carry the run in every table. The runs are
+given in the following table. A later run replaces the figures of the rows that name
+r09.
+
+================ ============================================================ ==========
+Run              Database and checks                                          Commit
+================ ============================================================ ==========
+r09 ECO          final database of the ECO round on run r09                   42a07de
+r09 ECO signoff  full sign-off run on that database                           f57487a
+r09 ECO views    ``make handoff`` and the clock-tree measurement on that      this commit
+                 database
+================ ============================================================ ==========
+
+1.2 Hand-off views
+------------------
+
+``make handoff`` writes the views below from the final database of ``make
+signoff``, and each is read back by a tool that uses it. MANIFEST.txt beside them
+gives the size, checksum and read-back result of every view.
+
+=========================== ============================================== =========================================
+View                        Content                                        Read back by
+=========================== ============================================== =========================================
+lto.gds                     layout, every layer, SRAM cells empty          KLayout: extent, empty notch, macros
+                            (section 8)
+lto.lef                     abstract: pins, supply pins on M8 and M9,      OpenROAD, against the database: size, L,
+                            obstructions M1 to M7 over the L               pins, layers, supply straps
+lto_func_SS.lib,            timing model of each mode at SS and FF, one    OpenSTA: a top with one instance is
+lto_func_FF.lib,            corner per session, from an SDC without        timed, and every fast output arrival
+lto_shift_SS.lib,           set_driving_cell                               must lie below the slow one
+lto_shift_FF.lib
+lto.v, lto_pg.v             netlist without and with supplies              OpenSTA with the Liberty (lto.v),
+                                                                           OpenROAD with the kit LEF (lto_pg.v)
+lto_SS.spef, lto_FF.spef    parasitics of each corner                      OpenSTA, with the netlist and SDC
+lto_func.sdc, lto_shift.sdc constraints of each mode, resolved             OpenSTA, with the netlist and SPEF
+lto_skew_schedule.csv       scheduled sinks, planned and achieved latency  Python csv
+lto_skew_paths.csv          paths served by each scheduled sink            Python csv
+=========================== ============================================== =========================================
+
+The two SPEF views are the same extraction, because the kit has one set of
+extraction rules. Every view was read back cleanly in run r09 ECO views. The netlist,
+SDC and SPEF read together gave the sign-off figures of func setup at SS (+6.6 ps)
+and func hold at FF (+1.3 ps).
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is an L: its bounding box less a notch at the northeast corner that
+holds the port PLL. The notch holds no cell, wire, pin, strap or obstruction of the
+block on any layer. The origin is the lower left corner of the bounding box, and
+the standard-cell core lies 1.08 um inside the die on every side. The outline is
+given in the following table.
+
+=================================== ================================= =============
+Item                                Value                             Run
+=================================== ================================= =============
+bounding box (LEF SIZE)             238.464 x 149.040 um, 35,540.7    r09 ECO views
+                                    um2
+notch                               (143.100, 82.080) to the          r09 ECO views
+                                    northeast corner, 95.364 x
+                                    66.960 um
+L-shaped die                        29,155.1 um2                      r09 ECO views
+frozen outline (from run r10)       238.086 x 148.770 um, notch       plan
+                                    95.256 x 66.960 um from
+                                    (142.830, 81.810)
+=================================== ================================= =============
+
+LEF has no L-shaped SIZE, and the kit's technology LEF leaves its OVERLAP layer
+out, so the L is given by the obstructions (section 2.3). A placer takes SIZE as
+the block's footprint, so the PLL is placed into the notch by hand, inside the
+bounding box, and the top's overlap checks must allow it there.
+
+2.2 Pin map
+-----------
+
+Every signal pin is a 0.024 um by 0.4 um shape at the die edge, on M5 on the south
+edge and on M4 on the west and east edges. No pin lies on the north edge or in the
+notch. Buses are placed in ascending bit order, west to east on the south edge and
+from the north end down on the west and east edges. The following table gives the
+pin groups in order along each edge, with the centre of the first and last pin.
+
+=========== ==================== ===== ===== ========== ==================== =============
+Edge        Pins                 Count Layer Pitch (um) Span (um)            Run
+=========== ==================== ===== ===== ========== ==================== =============
+south       tap_valid            1     M5    0.768      x 16.044             r09 ECO views
+south       tap_data[0:63]       64    M5    0.768      x 16.812 to 65.196   r09 ECO views
+south       tap_ready            1     M5    0.768      x 65.964             r09 ECO views
+south       far_status[0:31]     32    M5    0.768      x 66.924 to 90.732   r09 ECO views
+south       dsp_clk, dsp_rst_n   2     M5    0.768      x 91.692, 92.460     r09 ECO views
+south       cap_valid            1     M5    0.768      x 93.420             r09 ECO views
+south       cap_data[0:162]      163   M5    0.768      x 94.188 to 218.604  r09 ECO views
+south       cap_ready            1     M5    0.768      x 219.372            r09 ECO views
+west        reg_req, reg_we      2     M4    0.576      y 147.372, 146.796   r09 ECO views
+west        reg_addr[0:11]       12    M4    0.576      y 146.220 to 139.884 r09 ECO views
+west        reg_wdata[0:31]      32    M4    0.576      y 139.308 to 121.452 r09 ECO views
+west        reg_ack              1     M4    0.576      y 120.876            r09 ECO views
+west        reg_rdata[0:31]      32    M4    0.576      y 120.300 to 102.444 r09 ECO views
+west        reg_irq              1     M4    0.576      y 101.868            r09 ECO views
+west        reg_clk, reg_rst_n   2     M4    0.576      y 101.292, 100.716   r09 ECO views
+east        core_clk, core_rst_n 2     M4    1.920      y 78.252, 76.332     r09 ECO views
+east        test_mode, scan_en,  3     M4    1.920      y 74.412 to 70.572   r09 ECO views
+            scan_clk
+east        scan_in[0:7]         8     M4    1.920      y 68.652 to 55.212   r09 ECO views
+east        scan_out[0:7]        8     M4    1.920      y 53.292 to 39.852   r09 ECO views
+=========== ==================== ===== ===== ========== ==================== =============
+
+The south groups (tap bus, far-end status and dsp clock and reset, capture bus) are
+0.96 um apart. The east pins lie below the notch. Exact shapes are in lto.lef.
+
+2.3 Layers and obstructions
+---------------------------
+
+Signals of the block route on M2 to M7, and M8 and M9 carry only its supplies. The
+abstract obstructs M1 to M7 over the whole L, pins included, and obstructs nothing
+in the notch. M8 and M9 are free for the top between the supply straps of the
+block, which are its supply pins (section 3.1).
+
+3 Power
+=======
+
+3.1 Supply pins
+---------------
+
+VDD and VSS are pins on the block's own M8 and M9 straps. On each layer the two
+rails alternate every 2.7 um, and no strap enters the notch. The following table
+gives them.
+
+====== ===== ============ ============ ===== ============================= =============
+Rail   Layer Direction    Width (um)   Count Position (um)                 Run
+====== ===== ============ ============ ===== ============================= =============
+VSS    M8    horizontal   1.6          27    y = 2.28 + 5.4 k              r09 ECO views
+VDD    M8    horizontal   1.6          27    y = 4.98 + 5.4 k              r09 ECO views
+VSS    M9    vertical     1.6          44    x = 2.28 + 5.4 k              r09 ECO views
+VDD    M9    vertical     1.6          43    x = 4.98 + 5.4 k              r09 ECO views
+====== ===== ============ ============ ===== ============================= =============
+
+The block's grid below them runs on M5 to M7 at 5.4 um pitch and on the M1 and M2
+rails (Wellspring-LTO Specification, section 9.4). The supply is 0.7 V at TT and
+0.63 V at SS. The block has one supply domain and no power switch.
+
+3.2 Feed points
+---------------
+
+The drop figures below hold for a micro-bump array over the die, with its bumps
+placed as in the Wellspring-LTO Specification, section 9.5, relative to the block's
+origin. Each rail has bumps on a square grid of 43.2 um pitch, VDD at (7.2 + 43.2 i,
+32.4 + 43.2 j) um and VSS shifted by 21.6 um in x and in y. A bump belongs to the
+block where the centre of its 16 um pad lies inside the L, which gives 16 bumps for
+each rail. Each pad lands on every M9 strap of its rail that runs under it, and the
+analysis feeds each such strap at points 3 um apart within the pad (219 points on
+VDD and 240 on VSS). A top that places its bumps otherwise must run the drop
+analysis again with its own feed points.
+
+3.3 Drop and power
+------------------
+
+The static drop is analysed at TT, where the limit of 2% of 0.7 V is 14 mV. The
+block is one level, so it takes the whole 2% on each rail. Drop in the bumps, the
+package and the top's straps comes on top of these figures, which are given in the
+following table.
+
+========================== =============================================== =================
+Figure                     Value                                           Run
+========================== =============================================== =================
+static drop, VSS           1.40%, 9.8 mV, at (216.324, 77.220) between     r09 ECO signoff
+                           capture banks 1 and 2
+static drop, VDD           0.87%, 6.1 mV, at capture bank 1 (202.846,      r09 ECO signoff
+                           62.304)
+power on the workload, TT  60.35 mW, estimate (section 8)                  r09 ECO signoff
+SRAM power in the analysis 2 mW for each 128 x 64 macro, 4 mW for the      plan
+                           256 x 128 macro, 20 mW in all
+========================== =============================================== =================
+
+4 Clocks
+========
+
+4.1 Insertion delay
+-------------------
+
+Each functional clock pin drives one root mux (test_mode selects scan_clk) and then
+its own tree. Insertion delay is counted from the clock pin to the register clock
+pins, without the driving cell of the block's SDC. The following table gives it at
+each corner. The scheduled sinks (section 4.3) are left out.
+
+========== ====== ========= ============ ============ ============ =============
+Clock      Corner Registers Minimum (ps) Mean (ps)    Maximum (ps) Run
+========== ====== ========= ============ ============ ============ =============
+core_clk   SS     9,289     298.8        373.9        437.4        r09 ECO views
+core_clk   FF     9,289     179.1        257.9        315.7        r09 ECO views
+dsp_clk    SS     651       258.2        288.0        315.4        r09 ECO views
+dsp_clk    FF     651       160.8        183.9        200.4        r09 ECO views
+reg_clk    SS     113       395.4        400.5        410.7        r09 ECO views
+reg_clk    FF     113       235.6        239.4        246.2        r09 ECO views
+========== ====== ========= ============ ============ ============ =============
+
+scan_clk reaches every register in shift mode. Its tree is not measured
+separately. The clock-tree arcs of the shift Liberty views give 391 to 755 ps at SS
+and 218 to 413 ps at FF, rise and fall together.
+
+4.2 Latency to budget at the top
+--------------------------------
+
+Port budgets count from the mean register arrival of each domain (section 5), so the
+top must reach each clock pin of the block earlier than its own registers on that
+clock by the mean insertion delay of section 4.1. The spread between minimum and
+maximum is the block's own skew, which the top does not balance. The Liberty views carry the
+same tree as min_clock_tree_path and max_clock_tree_path arcs on each clock pin, so
+a top timed with propagated clocks sees it. With ideal clocks at the top the timer
+takes those arcs out of every clock-to-output arc, and the port figures of section
+5.3 no longer hold.
+
+The three functional clocks are asynchronous to each other inside the block. Every
+crossing is bounded by a set_max_delay of one destination period without clock
+latency, so their relative latency at the top does not matter for the block.
+
+In shift mode every domain runs on scan_clk through its root mux, and the reg and
+dsp trees are built to the latency of the core tree (the dsp tree to at most
+320 ps at placement). The shift-mode Liberty views carry scan_clk's tree.
+
+4.3 Skew schedule
+-----------------
+
+The clock pins of the nine SRAM macros are scheduled sinks: each is clocked at a
+planned offset before the mean register arrival of its domain, 60 ps at SS and
+33 ps at FF. The offsets are internal to the block and need nothing from the top.
+lto_skew_schedule.csv gives each sink's planned and achieved latency at SS and FF,
+and lto_skew_paths.csv the start and end groups that it serves, with their worst
+setup and hold slack as built and with the sink moved to zero offset. At zero
+offset the hold into the capture banks and the results macro turns negative at FF
+(down to -77 ps in run r09 ECO views), which is the reason for the early clock.
+Eight of the twelve sinks miss their plan by 15 ps or more in run r09 ECO (section
+10).
+
+5 Port timing
+=============
+
+5.1 Reference
+-------------
+
+Every outside delay counts from the mean clock arrival at the block's registers of
+the port's domain, not from the clock pin. The block's SDC computes that mean when
+it is read on the built tree. The resolved SDC views name one register of each
+clock whose arrival is nearest the mean at SS as the -reference_pin of every port
+delay. The following table gives these registers.
+
+========== ====== ================================================ =============
+Clock      Mode   Reference register                               Run
+========== ====== ================================================ =============
+core_clk   func   u_solver.u_lane[3].u_mac.addend2[19]$_DFF_P_     r09 ECO views
+dsp_clk    func   u_capture.buffer_q[0][160]$_DFFE_PP_             r09 ECO views
+reg_clk    func   u_reg_bridge.reg_irq$_SDFF_PP0_                  r09 ECO views
+scan_clk   shift  u_sequencer.st_noise_acc[42]$_SDFFE_PP0P_        r09 ECO views
+========== ====== ================================================ =============
+
+The reference is chosen at SS. At FF the core_clk register arrives about 5 ps
+after the mean of its domain, and the dsp_clk and reg_clk registers within 2 ps of
+theirs (r09 ECO views), so budgets read from the resolved SDC at FF are shifted by
+that much against the definition above.
+
+5.2 Budgets
+-----------
+
+The outside delays of the Wellspring-LTO Interface Specification, section 3, are
+repeated in the following table. Every minimum outside delay is 0, every input is
+driven by BUFx4_ASAP7_75t_R and every output carries 5 fF in the block's SDC.
+
+================ ============================================ ========= ======== ========
+Interface        Ports                                        Clock     In (ps)  Out (ps)
+================ ============================================ ========= ======== ========
+capture bus      cap_valid, cap_data, cap_ready               dsp_clk   530      480
+tap bus          tap_ready, tap_valid, tap_data               dsp_clk   590      590
+far-end status   far_status                                   dsp_clk   470
+register port    reg_req, reg_we, reg_addr, reg_wdata,        reg_clk   2000     2200
+                 reg_ack, reg_rdata, reg_irq
+shift            every port but the clocks, test_mode and     scan_clk  4000     4000
+                 scan_en
+================ ============================================ ========= ======== ========
+
+tap_ready is the one input without its own register: it drives the output stage of
+the tap bus through two gate levels. Every other data port is registered right
+behind its pin.
+
+5.3 Figures at the pins
+-----------------------
+
+The Liberty views give each port's requirement at the block's pins, with the
+block's own clock tree inside. Setup and hold are counted from the clock edge at the
+block's clock pin (a negative setup lets the data arrive after that edge), and
+clock-to-output is taken at the 5 fF load of the block's SDC. The following table
+gives the worst of each interface, and the views give each pin.
+
+============== ===== ====== ========== ========= =================== =============
+Interface      Mode  Corner Setup (ps) Hold (ps) Clock to out (ps)   Run
+============== ===== ====== ========== ========= =================== =============
+capture bus    func  SS     -96        211       416 to 424          r09 ECO views
+capture bus    func  FF     -90        136       254                 r09 ECO views
+tap bus        func  SS     -67        138       430 to 492          r09 ECO views
+tap bus        func  FF     -77        123       266 to 289          r09 ECO views
+far-end status func  SS     -93        177                           r09 ECO views
+far-end status func  FF     -94        130                           r09 ECO views
+register port  func  SS     66         51        514 to 537          r09 ECO views
+register port  func  FF     -22        63        295 to 303          r09 ECO views
+resets         func  SS     60                                       r09 ECO views
+resets         func  FF     -23                                      r09 ECO views
+every port     shift SS     -171       473       575 to 1115         r09 ECO views
+every port     shift FF     -70        316       332 to 613          r09 ECO views
+============== ===== ====== ========== ========= =================== =============
+
+The input hold requirements are large because the block's tree delays the capture
+edge: with the block's clock pin reached early by the mean insertion delay (section
+4.2), they fall to the registers' own hold time and a short wire. The reset pins
+have no hold arc, since the block's SDC checks no hold on them. In the shift views
+scan_en is left free so that OpenSTA passes scan_clk through the clock gates
+(section 9). Its arcs there come only from that, and scan_en is held at 1
+throughout shift.
+
+6 Resets
+========
+
+Each domain has an active-low reset pin, asynchronous at the pin, which only the
+two-stage synchronizer of its own domain samples. Every register of the domain is
+reset synchronously from there, so all three functional clocks must run during every
+reset. In func mode the path from each reset pin is bounded to one period of its
+domain and has no hold check. Each pin must stay low for at least the time in the
+following table (Wellspring-LTO Interface Specification, section 9.1).
+
+=========== ======== ===================================================
+Reset       Minimum  Reason
+=========== ======== ===================================================
+core_rst_n  30 ns    eight core_clk cycles and six reg_clk cycles
+dsp_rst_n   10 ns    eight dsp_clk cycles and six core_clk cycles
+reg_rst_n   40 ns    eight reg_clk cycles and six core_clk cycles
+=========== ======== ===================================================
+
+Any combination may be asserted together or overlap. A reset of one domain alone
+has the effects in the following table. The full rules, with the latencies at the
+ports, are in the Wellspring-LTO Interface Specification, sections 9.2 and 9.3.
+
+=========== ============================================================================
+Reset       Effect
+=========== ============================================================================
+core_rst_n  A running pass is abandoned without an end word. Registers take their reset
+            values, the results memory keeps its content, and cap_ready, tap_valid,
+            reg_ack and reg_irq are held inactive.
+dsp_rst_n   Capture and the tap-word queue return to idle, and a running pass ends with
+            ABORTED once the solver operation in progress completes. cap_ready and
+            tap_valid are low. The register port keeps working.
+reg_rst_n   The register bridge returns to idle and an access in flight is not
+            acknowledged. reg_irq is low. A running pass continues, and the registers
+            keep their values.
+=========== ============================================================================
+
+7 Scan
+======
+
+All 10,053 flip-flops are in eight chains, each inside one domain, so no chain
+needs a lockup latch. Chain k runs from scan_in[k] to scan_out[k]. Every link joins
+QN to the next SI, so a chain of odd length inverts its data. The chains are given
+in the following table.
+
+====== ========== ======= ======== ==========================================
+Chain  Domain     Length  Inverts  Run
+====== ========== ======= ======== ==========================================
+0 to 4 core_clk   1,548   no       r09 (stitch), r09 ECO (shift simulation)
+5      core_clk   1,549   yes      r09 (stitch), r09 ECO (shift simulation)
+6      dsp_clk    651     yes      r09 (stitch), r09 ECO (shift simulation)
+7      reg_clk    113     yes      r09 (stitch), r09 ECO (shift simulation)
+====== ========== ======= ======== ==========================================
+
+To shift, test_mode and scan_en are held at 1 and scan_clk runs at up to 100 MHz
+(10 ns period). The root muxes then put scan_clk on every tree, so the functional
+clocks are not used. Every input, the resets included, and every output takes an
+outside delay of 4.0 ns against the mean scan_clk arrival, with 300 ps of setup
+uncertainty. The scan shift simulation of the final netlist passed on all eight
+chains (r09 ECO). scan_en is buffered inside the block and reaches 10,110 pins, and
+scan_in, scan_out and test_mode have a buffer at their pin.
+
+The block has no constraint for capture with test_mode at 1 and scan_en at 0, so
+capture at speed is not timed (section 10).
+
+8 SRAM macros
+=============
+
+The nine macros are the kit's fakeram views: three fakeregfile_128x64 (capture
+banks), five fakeram7_128x64 (four vector memories and the results memory) and one
+fakeram_256x128 (matrix memory). Their limits are:
+
+* Liberty: one typical view each, read at SS and at FF alike. The SDC derates
+  their cell delays by 10% early and late against 5% for the rest. Every figure that
+  rests on them is an estimate: the macros' input hold (about 50 ps), every slack in
+  lto_skew_paths.csv, and the power figure of section 3.3. The header of each
+  Liberty view says whether any of its arcs passes a macro, and marks each such pin
+  'estimate'. In run r09 ECO views none does, because every port is registered in
+  standard cells.
+* Layout: the kit ships LEF abstracts only, so the three macro cells in lto.gds are
+  empty. The register files (fakeregfile_128x64) have no layout in any kit view.
+  The top must replace all three cells with the memories' own layout before DRC,
+  LVS or fill.
+* Function: the project's own behavioural models, which carry the kit's module
+  and pin names, are used in every simulation of the netlist, because the kit's
+  models are incomplete. A write replaces the word, and read data is registered.
+* Power: the drop analysis takes the fixed figures of section 3.3, not a model.
+
+9 Top-level checks
+==================
+
+The following items are the integrator's to check at the top, because the block's
+views cannot show them.
+
+* Hold at every block input at FF with the top's clock latency of section 4.2, from
+  the fast Liberty views loaded alone (a session with several corners gives the fast
+  view the slow clock-to-output).
+* Shift mode in OpenSTA: with scan_en held at 1 every register behind a clock gate
+  loses its clock there, so a flat top timed with lto_shift.sdc as written misses
+  those registers. Either free scan_en for that analysis or use a timer that passes
+  the gate.
+* The drop of the top's bumps, package and straps, added to section 3.3.
+* The PLL and its routing inside the notch, which the block leaves empty.
+
+10 Open items
+=============
+
+The block is not signed off: the sign-off run ended SIGNOFF FAIL. The following
+table lists every open item, with its figure, that an integrator meets in the views.
+
+======================================= ============================================ =================
+Item                                    Figure                                       Run
+======================================= ============================================ =================
+shift-mode hold                         -167 ps on 36 endpoints at SS, -102 ps at    r09 ECO signoff
+                                        TT, -67 ps on 37 at FF (held core data into
+                                        reg-domain registers, e.g.
+                                        u_reg_bridge.rsp_xhold_q to reg_rdata)
+clock slew at register pins, TT         91.0 ps at 71 of 10,053 pins (limit 60 ps)   r09 ECO signoff
+signal slew at SS                       18 pins over, worst 353 ps (limit 320 ps)    r09 ECO signoff
+die area                                35,541 um2 (frozen outline 35,420.1 um2).    r09
+                                        The outline, pin positions and straps move
+                                        with the frozen outline from run r10.
+core_clk insertion delay at SS          437.4 ps (limit 350 ps)                      r09 ECO views
+core_clk skew                           138.5 ps at SS, 136.6 ps at FF (limit 80 ps) r09 ECO views
+scheduled sinks                         8 of 12 off plan by 15 ps or more, worst     r09 ECO views
+                                        73.6 ps (capture bank 0 read clock at FF)
+SRAM views                              typical-only Liberty, no layout (section 8)  kit
+parasitics                              one extraction for SS and FF                 kit
+outline in LEF                          bounding box as SIZE, L by obstructions      kit
+capture mode                            not constrained, so not timed                plan
+======================================= ============================================ =================
+
+The shift-mode hold miss is not in the Liberty views, which hold only the port
+arcs, but a flat top sees it.

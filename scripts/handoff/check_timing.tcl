@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# check_timing.tcl  Times the hand-off netlist, SDC and SPEF at one corner
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design lto
+
+set counts {}
+set stream [open $::env(HANDOFF_COUNTS)]
+foreach line [split [string trim [read $stream]] \n] {
+  dict set counts {*}$line
+}
+close $stream
+set logical [expr {[dict get $counts instances] - [dict get $counts physical]}]
+set instances [llength [get_cells *]]
+
+# Any warning means an object or option that did not survive the round trip.
+set log ""
+sta::with_output_to_variable log { read_sdc $::env(HANDOFF_SDC) }
+puts $log
+set warnings [regexp -all -line -nocase {^.*warning.*$} $log]
+
+# A driver without a load (an unread input, an unused macro output) has no
+# wire and so no parasitics. Only drivers with loads count.
+read_spef $::env(HANDOFF_SPEF)
+set annotation ""
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unloaded 0
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match -nocase "found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set port [get_ports -quiet [get_full_name $net]]
+    if {$port ne "" && [get_property $port direction] eq "output"} {
+      lappend loads $port
+    }
+  }
+  if {[llength $loads]} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
+  }
+}
+puts "check_timing: unannotated drivers without a load: $unloaded, with loads: [llength $unannotated] [lrange $unannotated 0 9]"
+
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+
+puts "check_timing: [file tail $::env(HANDOFF_NETLIST)] $instances instances (database $logical without physical cells),\
+  [file tail $::env(HANDOFF_SDC)] [llength [all_clocks]] clocks and $warnings warnings,\
+  [file tail $::env(HANDOFF_SPEF)] [llength $unannotated] unannotated drivers with loads ($unloaded without); $::env(HANDOFF_CORNER) setup [format %.1f $setup] ps,\
+  hold [format %.1f $hold] ps"
+if {$instances != $logical || $warnings || ![llength [all_clocks]] || [llength $unannotated]} {
+  error "check_timing: the views do not read back cleanly"
+}
