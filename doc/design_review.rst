@@ -142,6 +142,33 @@ argument. A covering run that does not exist yet is marked planned.
        and dropped (Interface 4.4).
      - test=b2b (stall between windows), test=traffic (beats after window 8 and of
        other lanes)
+   * - AC-1
+     - Architecture change after the plan: the clock-gating structure. Nested
+       gates are folded onto their parent's clock with the two enables joined
+       by an AND gate (r09), and each gate is hooked to the tree by latency,
+       either on the top net or on a driver of its own (r10). This row was
+       reviewed apart from the change's design, against the constraints, the
+       tree scripts and both runs' databases.
+     - medium
+     - The fold is equivalent at every rising edge in func, shift and capture:
+       both forms close their latches on the same edge and give the AND of the
+       two enables, and the gate's own setup and hold checks on ENA time the
+       AND path (r09: 46 folded gates, worst setup 21.2 ps, worst hold 204 ps).
+       No folded enable is reached from another clock, a crossing exception
+       or a port. Gates clocked early take margin from their enable paths
+       (r10 after the tree: +5.4 ps at _170505_/ENA, the enable launched at
+       320.5 ps and the gate clocked at 177.7 ps). Timing repair reads these
+       checks as setup endpoints (r10's global-route repair worked on
+       _170505_/ENA). The fold now stops the run on a
+       gate left nested. The balance is done at SS with LVT delay buffers, so
+       the FF spread is judged only by the sign-off run.
+     - sign-off equivalence and gate-level simulation of the final netlist
+       (scan_en 0); make layout-checks for insertion and skew at SS and FF;
+       sign-off slack for the ENA checks. Not covered: scan capture
+       (test_mode 1, scan_en 0) has no timing mode and no simulation, the
+       final-netlist scan simulation holds scan_en high so no folded enable
+       is exercised, the CI scan simulation reads the placed database before
+       the fold, and the reset simulation reads the RTL only
 
 2 Verification figures
 ======================
