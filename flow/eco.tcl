@@ -12,30 +12,77 @@ file mkdir $out
 # OpenSTA here accepts set_mode and define_scene, but timing the two modes in
 # one session crashed (SIGSEGV in ArrivalVisitor::enqueueRefPinInputDelays),
 # since both SDCs give port delays a -reference_pin. Each mode is therefore
-# repaired in a session of its own: shift hold first, then func.
+# repaired in a session of its own: func first, because its design repair
+# rebuffers the scan_clk gate net into the root muxes and so moves the shift
+# clocks, then shift hold on the result.
 set mode_sdc [dict create func $::env(LTO_ECO_FUNC_SDC) shift $::env(LTO_ECO_SHIFT_SDC)]
+
+# Sign-off times every mode at SS, TT and FF
+set corner_libs [dict create \
+  slow    [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+  fast    [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+set corners $::env(LTO_ECO_CORNERS)
+
+set hold_margin $::env(LTO_ECO_HOLD_MARGIN)
+set slew_margin $::env(LTO_ECO_SLEW_MARGIN)
 
 # ============================================================================
 # Procedures
 # ============================================================================
 
-# Liberty of both corners, the database, the routed parasitics of each corner
-# and one mode's SDC, in the order that sign-off uses
-proc eco_load {odb mode} {
-  global block mode_sdc
+# The ICG cells' falling CLK to GCLK arc carries 'when (ENA) + (!ENA * SE)'.
+# With scan_en held at 1 in shift mode OpenSTA then passes no clock through
+# any clock gate, and every gated register launched and captured nothing: r09
+# read +30 ps on shift hold while sign-off found -167 ps behind the gates. The
+# condition is dropped in a run-time copy of each SEQ library.
+proc eco_liberty {file} {
+  if {![string match *_SEQ_* [file tail $file]]} {
+    return $file
+  }
+  set copy $::out/liberty/[file tail [regsub {\.gz$} $file {}]]
+  file mkdir [file dirname $copy]
+  set chan [open $file rb]
+  if {[file extension $file] eq ".gz"} {
+    zlib push gunzip $chan
+  }
+  set text [read $chan]
+  close $chan
+  set count [regsub -all {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";[^\n]*\n} \
+    $text {\1} text]
+  if {!$count} {
+    error "eco: no clock gate arc condition found in $file"
+  }
+  set chan [open $copy w]
+  puts -nonewline $chan $text
+  close $chan
+  return $copy
+}
+
+# Liberty of every corner, the database, the parasitics and one mode's SDC.
+# A later parasitics file replaces the nets it holds, which is how the nets
+# that an earlier session changed get their estimates over the routed ones.
+proc eco_load {odb mode spefs} {
+  global block mode_sdc corner_libs corners
   source $::env(PLATFORM_TCL)
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner [eco_liberty $lib]
+    }
+  }
   read_db $odb
   set block [ord::get_db_block]
 
   # Each corner reads the parasitics itself, because one shared read reduces
   # the wires with one corner's drivers (fast-corner hold 6 ps off sign-off's).
-  foreach corner {slow fast} {
-    set spef $::env(LTO_ECO_SPEF_[string toupper $corner])
+  foreach spef $spefs {
     if {![file exists $spef]} {
-      error "eco: no parasitics $spef for the $corner corner"
+      error "eco: no parasitics $spef"
     }
-    read_spef -corner $corner $spef
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
   }
 
   set ::clock_tree_built 1
@@ -47,9 +94,9 @@ proc eco_load {odb mode} {
 
 # Worst slack, total negative slack and failing endpoints per corner, in ps
 proc eco_slack {label} {
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     set scene [sta::find_scene $corner]
-    set line [format "eco: %-14s %-4s" $label $corner]
+    set line [format "eco: %-14s %-7s" $label $corner]
     foreach side {max min} {
       set failing [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -85,8 +132,176 @@ proc eco_changed {before} {
   return $changed
 }
 
+# Signal nets on the named instances
+proc eco_nets {names} {
+  set nets {}
+  foreach name $names {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Copy of a parasitics file with only the named nets
+proc eco_spef_subset {from to names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set in  [open $from]
+  set dst [open $to w]
+  set keep 1
+  set count 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set keep [dict exists $wanted [string map {\\ {}} [lindex [split $line] 1]]]
+      incr count $keep
+    }
+    if {$keep} {
+      puts $dst $line
+    }
+  }
+  close $in
+  close $dst
+  return $count
+}
+
+proc eco_read_list {file} {
+  set chan [open $file]
+  set names [split [string trim [read $chan]] \n]
+  close $chan
+  return $names
+}
+
+proc eco_write_list {file names} {
+  set chan [open $file w]
+  puts $chan [join $names \n]
+  close $chan
+}
+
 proc eco_time {part start} {
   puts [format "eco: %s took %.1f min" $part [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+# Slew and capacitance repair with the margin, at every loaded corner. New
+# nets carry no wires here, so a pass can leave pins over; it runs again
+# while that lowers the count.
+proc eco_repair_design {label} {
+  set left -1
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin -verbose
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "eco: %-14s pass %d, slew violations %d, capacitance violations %d" $label $pass \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    if {!$count || $count == $left} {
+      break
+    }
+    set left $count
+  }
+  if {$count} {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+}
+
+# A glob pattern that matches exactly one name
+proc eco_pattern {name} {
+  return [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# repair_design judges the nets it would edit without their wires, so it
+# leaves pins over the limit where a weak driver meets a long routed wire
+# (_141181_/A2 at 337 ps on r09's base). Each such driver is taken one
+# size up, or, where its library has no larger cell, its loads get a buffer.
+proc eco_mend_slew {label} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach term [[$iterm getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set drivers [[$term getInst] getName] [$iterm getNet]
+      }
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {name net} $drivers {
+    set master [[[$::block findInst $name] getMaster] getName]
+    set bigger ""
+    if {[regexp {^(.*x)(\d+)f?(_ASAP7_75t_[RL])$} $master -> prefix size suffix]} {
+      foreach step {3 4 5 6 8 10 12 16} {
+        foreach candidate [list $prefix$step$suffix ${prefix}${step}f$suffix] {
+          if {$step > $size && $bigger eq "" && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+            set bigger $candidate
+          }
+        }
+      }
+    }
+    if {$bigger ne ""} {
+      replace_cell [get_cells [eco_pattern $name]] [lindex [get_lib_cells */$bigger] 0]
+      incr resized
+      continue
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [get_pins [eco_pattern [$term getName]]]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [concat {*}$loads] \
+      -buffer_name "eco_slew_$buffered" -net_name "eco_slew_net_$buffered"
+    incr buffered
+  }
+  puts [format "eco: %-14s %d slew drivers sized up, %d given a buffer, slew violations %d" $label \
+    $resized $buffered [sta::max_slew_violation_count]]
+}
+
+# Hold buffers ahead of each endpoint pin still short of the margin
+proc eco_hold_rounds {prefix margin args} {
+  set round 0
+  while {$round < $::env(LTO_ECO_HOLD_ROUNDS)} {
+    set failing [find_timing_paths {*}$args -path_delay min -slack_max $margin -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $failing]} {
+      break
+    }
+    incr round
+    set index 0
+    set ports 0
+    foreach path $failing {
+      set pin [$path pin]
+      if {[$pin is_top_level_port]} {
+        incr ports
+        continue
+      }
+      insert_buffer -buffer_cell $::env(LTO_ECO_HOLD_CELL) -load_pins [list $pin] \
+        -buffer_name "${prefix}_${round}_$index" -net_name "${prefix}_net_${round}_$index"
+      incr index
+    }
+    puts "eco: $prefix round $round, $index pins given a buffer, $ports output ports left"
+    if {!$index} {
+      break
+    }
+  }
 }
 
 # ============================================================================
@@ -94,95 +309,33 @@ proc eco_time {part start} {
 # ============================================================================
 
 if {$step eq "report"} {
-  eco_load $::env(LTO_ECO_ODB) $::env(LTO_ECO_MODE)
+  eco_load $::env(LTO_ECO_ODB) $::env(LTO_ECO_MODE) [list $::env(LTO_ECO_SPEF)]
   eco_slack "$::env(LTO_ECO_MODE)"
-  report_checks -path_delay max -scenes slow -format end -group_path_count 5
-  report_checks -path_delay min -scenes fast -format end -group_path_count 5
-  report_checks -path_delay min -scenes slow -format end -group_path_count 5
+  foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+  }
+  report_check_types -max_slew -violators
   exit
 }
 
 # ============================================================================
-# Shift-mode hold
-# ============================================================================
-
-set hold_margin $::env(LTO_ECO_HOLD_MARGIN)
-
-if {$step eq "shift"} {
-  set start [clock seconds]
-  eco_load $::env(LTO_RESULTS)/6_final.odb shift
-  eco_slack "shift before"
-  eco_time "shift load" $start
-  set before [eco_cells]
-
-  set start [clock seconds]
-  repair_timing -hold -hold_margin $hold_margin -verbose
-
-  # repair_timing can leave endpoints short of hold (RSZ-0064). Those get a
-  # buffer of their own ahead of the pin, one round at a time.
-  set round 0
-  while {$round < $::env(LTO_ECO_HOLD_ROUNDS)} {
-    set failing [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint]
-    if {![llength $failing]} {
-      break
-    }
-    incr round
-    set index 0
-    foreach path $failing {
-      set pin [get_full_name [$path pin]]
-      if {[[$path pin] is_top_level_port]} {
-        continue
-      }
-      insert_buffer -buffer_cell $::env(LTO_ECO_HOLD_CELL) -load_pins [get_pins $pin] \
-        -buffer_name "eco_hold_${round}_$index" -net_name "eco_hold_net_${round}_$index"
-      incr index
-    }
-    puts "eco: hold round $round, $index pins given a buffer"
-    if {!$index} {
-      break
-    }
-  }
-  eco_slack "shift after"
-  eco_time "shift repair" $start
-
-  set changed [eco_changed $before]
-  set added 0
-  foreach name $changed {
-    if {![dict exists $before $name]} {
-      incr added
-    }
-  }
-  puts "eco: shift mode changed [llength $changed] instances, $added new"
-  set file [open $out/6_eco_shift.txt w]
-  puts $file [join $changed \n]
-  close $file
-  write_db $out/6_eco_shift.odb
-  exit
-}
-
-# ============================================================================
-# Func mode: repair and legalize
+# Func mode: design repair, hold and setup
 # ============================================================================
 
 if {$step eq "func"} {
   set start [clock seconds]
-  set shift_odb $out/6_eco_shift.odb
-  if {![file exists $shift_odb]} {
-    error "eco: run the shift step first ($shift_odb)"
-  }
-  eco_load $shift_odb func
+  eco_load $::env(LTO_RESULTS)/6_final.odb func [list $::env(LTO_ECO_SPEF)]
   eco_slack "func before"
   eco_time "func load" $start
   set before [eco_cells]
-  set file [open $out/6_eco_shift.txt]
-  set shift_changed [split [string trim [read $file]] \n]
-  close $file
-
-  # ---- Repair ----
 
   set start [clock seconds]
   remove_fillers
+
+  # Register clock pins at the end of a long routed leaf wire
+  source $::env(LTO_FLOW)/eco_clock.tcl
+  eco_clock_slew $::env(LTO_ECO_CLOCK_SLEW)
 
   # Case analysis holds the mode pins, which hides their nets from design
   # repair. The test_mode inverter and the scan_clk gate read up to 1,090 ps of
@@ -197,24 +350,89 @@ if {$step eq "func"} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name "lto_eco_${port}" -net_name "${port}_buffered"
     }
   }
-  repair_design -verbose
+  eco_repair_design "func free"
   foreach port {scan_en test_mode} {
     set_case_analysis 0 [get_ports $port]
   }
+  eco_repair_design "func held"
+  eco_mend_slew "func held"
 
+  # Hold follows the slew repair, whose larger drivers speed up short paths
   repair_timing -hold -hold_margin $hold_margin -verbose
 
-  # Buffer removal would take out the shift-mode hold buffers, which this
-  # session does not time.
+  # Buffer removal would take out hold buffers of the base run that only
+  # shift mode needs, and this session does not time shift mode.
   repair_timing -setup -setup_margin $::env(LTO_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+  eco_repair_design "func repaired"
   eco_slack "func repaired"
   eco_time "func repair" $start
 
+  set changed [eco_changed $before]
+  set added 0
+  foreach name $changed {
+    if {![dict exists $before $name]} {
+      incr added
+    }
+  }
+  puts "eco: func mode changed [llength $changed] instances, $added new"
+  eco_write_list $out/6_eco_func.txt $changed
+  write_db $out/6_eco_func.odb
+  write_sdc -no_timestamp $out/6_1_fill.sdc
+
+  # The routed parasitics no longer fit the nets that changed here, and the
+  # shift session must see the rebuffered scan_clk nets with their wires. Those
+  # nets are written with placement estimates for it.
+  estimate_parasitics -placement -spef_file $out/6_eco_estimated.spef
+  set estimated [lindex [glob $out/6_eco_estimated*.spef] 0]
+  set nets [eco_spef_subset $estimated $out/6_eco_func.spef [dict keys [eco_nets $changed]]]
+  file delete {*}[glob $out/6_eco_estimated*.spef]
+  puts "eco: $nets changed nets written with estimated parasitics"
+  exit
+}
+
+# ============================================================================
+# Shift-mode hold, slew check and legalization
+# ============================================================================
+
+if {$step eq "shift"} {
+  set start [clock seconds]
+  set func_odb $out/6_eco_func.odb
+  if {![file exists $func_odb]} {
+    error "eco: run the func step first ($func_odb)"
+  }
+  eco_load $func_odb shift [list $::env(LTO_ECO_SPEF) $out/6_eco_func.spef]
+  eco_slack "shift before"
+  eco_time "shift load" $start
+  set before [eco_cells]
+
+  set start [clock seconds]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # repair_timing can leave endpoints short of hold (RSZ-0064). Those get a
+  # buffer of their own ahead of the pin, one round at a time. An output port
+  # cannot take a load-pin buffer, so it is only counted.
+  eco_hold_rounds eco_hold $hold_margin
+
+  # Port paths count from the register nearest the mean clock arrival, which
+  # sign-off picks at each corner alone and this session once for all three;
+  # at FF the two differed by some 30 ps on r09's base (scan_in[2] to
+  # SI pins). Paths from ports therefore keep a margin of their own.
+  eco_hold_rounds eco_port_hold $::env(LTO_ECO_PORT_HOLD_MARGIN) -from [all_inputs]
+  eco_slack "shift hold"
+
+  # The hold buffers load nets that were near the slew limit, and the slew
+  # repair can in turn speed up short paths again
+  eco_repair_design "shift repaired"
+  eco_mend_slew "shift repaired"
+  eco_hold_rounds eco_hold_last $hold_margin
+  eco_time "shift repair" $start
+
   # ---- Legalize ----
 
-  # Unchanged cells stay where they are; only new, resized and shift-mode cells move
+  # Unchanged cells stay where they are; only new, resized and func-mode cells move
   set start [clock seconds]
-  set changed [lsort -unique [concat [eco_changed $before] $shift_changed]]
+  set func_changed [eco_read_list $out/6_eco_func.txt]
+  set changed [lsort -unique [concat [eco_changed $before] $func_changed]]
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -sorted -exact $changed [$inst getName]] < 0} {
@@ -227,21 +445,19 @@ if {$step eq "func"} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  set changed [lsort -unique [concat [eco_changed $before] $shift_changed]]
+  eco_time "legalize" $start
+  eco_slack "shift placed"
+
+  set changed [lsort -unique [concat [eco_changed $before] $func_changed]]
   set added 0
-  foreach name $changed {
+  foreach name [eco_changed $before] {
     if {![dict exists $before $name]} {
       incr added
     }
   }
-  puts "eco: [llength $changed] instances new, moved or resized, $added new in func mode"
-  eco_time "legalize" $start
-
-  set file [open $out/6_eco_placed.txt w]
-  puts $file [join $changed \n]
-  close $file
+  puts "eco: [llength $changed] instances new, moved or resized, $added new in shift mode"
+  eco_write_list $out/6_eco_placed.txt $changed
   write_db $out/6_eco_placed.odb
-  write_sdc -no_timestamp $out/6_1_fill.sdc
   exit
 }
 
@@ -266,10 +482,16 @@ foreach inst [$block getInsts] {
     $inst rename [string map {lto_gate_enable_ lto_gate_and_} $name]
   }
 }
-set file [open $out/6_eco_placed.txt]
-set changed [split [string trim [read $file]] \n]
-close $file
+set changed [eco_read_list $out/6_eco_placed.txt]
 
+# ---- Global route ----
+
+# Only the nets on new, moved or resized cells lose their wires, and the
+# global router then routes exactly the nets without wires (2,966 in 0.1 min
+# on r09's base), keeping every other net's wires and guides. Its incremental
+# marks do not serve here, because the edits were made in the timing
+# sessions: between -start_incremental and -end_incremental, 1,548 of 2,288
+# such nets, all made by those sessions, were left without guides.
 proc eco_unroute {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -277,31 +499,19 @@ proc eco_unroute {nets} {
       odb::dbWire_destroy $wire
     }
   }
+  global_route -allow_congestion -verbose
 }
 
-# The wires of every net on a changed cell are routed again
 set start [clock seconds]
-set touched {}
-foreach name $changed {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
 }
-eco_unroute [dict values $touched]
+set touched [eco_nets $changed]
 puts "eco: [dict size $touched] nets routed again"
-set grt_args {}
-if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
-  set grt_args $::env(GLOBAL_ROUTE_ARGS)
-}
-global_route {*}$grt_args
+eco_unroute [dict values $touched]
 eco_time "global route" $start
+
+# ---- Detailed route ----
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
@@ -310,18 +520,20 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 
 # A routed block can stop the router with DRT-1231 (a pin without access
-# point) on nets that were not touched, which only the log names. Their wires
-# are destroyed too, and the router runs again.
+# point) on nets that were not touched. Their wires are destroyed too, and
+# the router runs again.
 set start [clock seconds]
 set attempt 0
 while {[catch {detailed_route {*}$route_args} message]} {
   incr attempt
   puts "eco: detailed_route stopped ($message)"
-  set file [open $route_log]
-  set text [read $file]
-  close $file
+  flush stdout
+  after 2000
+  set chan [open $route_log]
+  set text "[read $chan]\n$message"
+  close $chan
   set stuck {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+  foreach {line pin} [regexp -all -inline {DRT-1231\]? Pin (\S+) does not have access point} $text] {
     foreach name [list $pin [string map {\\ {}} $pin]] {
       set iterm [$block findITerm $name]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {

@@ -87,38 +87,43 @@ final: route
 # ECO round on the routed database
 # ----------------------------------------------------------------------------
 
-# Hold and the last setup misses are repaired on 6_final of the base run,
-# timed with the parasitics named here, and the result is finished as the
-# flow variant 'eco'. Shift-mode hold is
-# repaired first, in a session of its own, then func mode in another, and a
-# third session routes. Each mode is timed with sign-off's own constraints.
-LTO_ECO_DIR           = $(LTO_BUILD)/results/asap7/lto/eco
-LTO_ECO_SPEF_SLOW    ?= $(LTO_RESULTS)/6_final.spef
-LTO_ECO_SPEF_FAST    ?= $(LTO_RESULTS)/6_final.spef
-LTO_ECO_HOLD_MARGIN  ?= 10
-LTO_ECO_SETUP_MARGIN ?= 5
-LTO_ECO_HOLD_CELL    ?= BUFx2_ASAP7_75t_R
-LTO_ECO_HOLD_ROUNDS  ?= 8
-LTO_ECO_PORT_FANOUT  ?= 20
+# Hold and the last setup misses are repaired on 6_final of the base run and
+# the result is finished as the flow variant 'eco'. Func mode is repaired
+# first, in a session of its own, then shift-mode hold in another on its
+# result at SS, TT and FF, and a third session routes. Each mode is timed with
+# sign-off's own constraints and the routed parasitics; the shift session
+# reads estimates for the nets that func mode changed over them.
+LTO_ECO_DIR               = $(LTO_BUILD)/results/asap7/lto/eco
+LTO_ECO_SPEF             ?= $(LTO_RESULTS)/6_final.spef
+LTO_ECO_CORNERS          ?= slow typical fast
+LTO_ECO_HOLD_MARGIN      ?= 10
+LTO_ECO_PORT_HOLD_MARGIN ?= 35
+LTO_ECO_SETUP_MARGIN     ?= 5
+LTO_ECO_SLEW_MARGIN      ?= 15
+LTO_ECO_CLOCK_SLEW       ?= 60
+LTO_ECO_HOLD_CELL        ?= BUFx2_ASAP7_75t_R
+LTO_ECO_HOLD_ROUNDS      ?= 8
+LTO_ECO_PORT_FANOUT      ?= 20
 
 LTO_ECO_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(LTO_FLOW_DIR)/eco.tcl \
   LTO_RESULTS=$(LTO_RESULTS) LTO_ECO_DIR=$(LTO_ECO_DIR) \
   LTO_ECO_FUNC_SDC=$(LTO_TOP_DIR)/constraints/func.sdc LTO_ECO_SHIFT_SDC=$(LTO_TOP_DIR)/constraints/shift.sdc \
-  LTO_ECO_SPEF_SLOW=$(LTO_ECO_SPEF_SLOW) LTO_ECO_SPEF_FAST=$(LTO_ECO_SPEF_FAST) \
-  LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN) LTO_ECO_SETUP_MARGIN=$(LTO_ECO_SETUP_MARGIN) \
-  LTO_ECO_HOLD_CELL=$(LTO_ECO_HOLD_CELL) LTO_ECO_HOLD_ROUNDS=$(LTO_ECO_HOLD_ROUNDS) \
-  LTO_ECO_PORT_FANOUT=$(LTO_ECO_PORT_FANOUT)
+  LTO_ECO_CORNERS='$(LTO_ECO_CORNERS)' \
+  LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN) LTO_ECO_PORT_HOLD_MARGIN=$(LTO_ECO_PORT_HOLD_MARGIN) \
+  LTO_ECO_SETUP_MARGIN=$(LTO_ECO_SETUP_MARGIN) \
+  LTO_ECO_SLEW_MARGIN=$(LTO_ECO_SLEW_MARGIN) LTO_ECO_CLOCK_SLEW=$(LTO_ECO_CLOCK_SLEW) LTO_ECO_HOLD_CELL=$(LTO_ECO_HOLD_CELL) \
+  LTO_ECO_HOLD_ROUNDS=$(LTO_ECO_HOLD_ROUNDS) LTO_ECO_PORT_FANOUT=$(LTO_ECO_PORT_FANOUT)
 
 .PHONY: eco eco-shift eco-func eco-route eco-finish eco-report
 
-eco: eco-shift eco-func eco-route eco-finish
-
-eco-shift:
-	test -f $(LTO_RESULTS)/6_final.odb
-	$(LTO_ECO_RUN) LTO_ECO_STEP=shift RUN_LOG_NAME_STEM=6_eco_shift
+eco: eco-func eco-shift eco-route eco-finish
 
 eco-func:
-	$(LTO_ECO_RUN) LTO_ECO_STEP=func RUN_LOG_NAME_STEM=6_eco_func
+	test -f $(LTO_RESULTS)/6_final.odb
+	$(LTO_ECO_RUN) LTO_ECO_STEP=func LTO_ECO_SPEF=$(LTO_ECO_SPEF) RUN_LOG_NAME_STEM=6_eco_func
+
+eco-shift:
+	$(LTO_ECO_RUN) LTO_ECO_STEP=shift LTO_ECO_SPEF=$(LTO_ECO_SPEF) RUN_LOG_NAME_STEM=6_eco_shift
 
 eco-route:
 	$(LTO_ECO_RUN) LTO_ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route
@@ -127,13 +132,15 @@ eco-finish:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Slack of one mode on a routed database, e.g. the base run's before the
-# round: LTO_ECO_ODB=.../base/6_final.odb LTO_ECO_MODE=shift
-LTO_ECO_ODB  ?= $(LTO_ECO_DIR)/6_final.odb
-LTO_ECO_MODE ?= func
+# round: LTO_ECO_ODB=.../base/6_final.odb LTO_ECO_MODE=shift. The round's
+# own result is read with its own parasitics.
+LTO_ECO_ODB         ?= $(LTO_ECO_DIR)/6_final.odb
+LTO_ECO_MODE        ?= func
+LTO_ECO_REPORT_SPEF ?= $(if $(filter $(LTO_ECO_DIR)/%,$(LTO_ECO_ODB)),$(LTO_ECO_DIR)/6_final.spef,$(LTO_ECO_SPEF))
 
 eco-report:
 	$(LTO_ECO_RUN) LTO_ECO_STEP=report LTO_ECO_ODB=$(LTO_ECO_ODB) LTO_ECO_MODE=$(LTO_ECO_MODE) \
-	  RUN_LOG_NAME_STEM=6_eco_report_$(LTO_ECO_MODE)
+	  LTO_ECO_SPEF=$(LTO_ECO_REPORT_SPEF) RUN_LOG_NAME_STEM=6_eco_report_$(LTO_ECO_MODE)
 
 # The count per unit (cells) is left out of CI for time: it synthesizes again.
 flow-ci: place check-floorplan
