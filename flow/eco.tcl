@@ -213,7 +213,7 @@ proc eco_repair_design {label} {
 
 # A glob pattern that matches exactly one name
 proc eco_pattern {name} {
-  return [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
+  return [string map [list "\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]" "*" "\\*" "?" "\\?"] $name]
 }
 
 # repair_design judges the nets it would edit without their wires, so it
