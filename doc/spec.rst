@@ -959,8 +959,13 @@ accumulators.
 
 The tree builder is run without its own delay chains between the macro and register
 trees, and the scheduled sinks are off the nets while it runs. Each root mux is an
-SLVT x2 cell placed beside its clock pin, so the core_clk trunk runs from the east pin
-to the tree's root buffer at the centre of the core_clk registers.
+SLVT x2 cell. It is placed beside its clock pin before the build, but the builder
+moves the core_clk and dsp_clk muxes beside their root buffers, so each of those pins
+drives its trunk wire directly (core_clk about 117 um and 25 fF in r10). Insertion
+delay counts from the clock's arrival at the mux input as the timer reports it, so
+the trunk wire (65 ps at SS in r10, with the BUFx4 driver that the constraints
+assume) is not part of the 350 ps and is given to the integrator as the pin's own
+latency.
 
 Synthesis nests the gates that it infers behind the unit gates of the solver and the
 noise unit, which put two gates and two trees on a register's clock path (492 ps at
@@ -970,11 +975,18 @@ scan_en on their test enable, so shift is unchanged. Each gate is placed at the 
 of the registers that it clocks.
 
 The builder treats a clock gate as a leaf, so each gate would add a whole tree to the
-latency. After the build, each gate is moved to the first net of the root tree that
-fans out, and the tree buffers are swapped to SLVT. The branches are then balanced
-top-down by gate depth against a fixed aim. A gate whose registers all arrive early
-gets LVT buffers ahead of its clock pin, and the registers of a gate's own tree get
-them ahead of that tree. Last, each scheduled sink is joined to the net of its own
+latency. After the build the tree buffers are swapped to SLVT, and each gate is hooked
+by latency. A gate's own delay runs from its clock pin to its latest register (67 ps
+for 15 registers, 192 ps for the solver's 3,564). The aim is the latest arrival that
+any gate reaches from the top net with its own delay, and the root registers are
+delayed to it. Up to four gates of the largest own delay within 60 um of the root
+buffer hang on the top net. Every other gate gets a driver of its own, an SLVT
+BUFx24: half way from the root buffer for a gate that needs an early clock, or shared
+by up to four nearby gates under a trunk buffer. Gates are never hung on the inner
+nets of the register tree, because the load they add there slows every register
+below. The branches are then balanced against the latest register. A gate whose
+registers all arrive early gets LVT buffers ahead of its clock pin, and the registers
+of a gate's own tree get them ahead of that tree. Last, each scheduled sink is joined to the net of its own
 gate's tree that reaches nearest below its planned latency, through an x12 driver for
 the macro's 25 fF clock pin and any delay buffers that are needed.
 

@@ -26,6 +26,7 @@ r07      6152765                detailed place   91,810      -16.5       -0.08  
 r08      49253a5                sign-off (GDS)   110,574     -16.9       -0.03     met func  0    17,261
 r09      3a2f264 + 4577dc1      sign-off (GDS)   101,345     -7.8        -0.02     met func  0    16,627
 r09 ECO  42a07de                sign-off (GDS)   101,802     +6.6        0.00      met func  0    16,660
+r10      9c24b51 + eca74d7      sign-off (GDS)   95,446      -45.7       -0.20     met func  0    16,378
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -44,3 +45,5 @@ Records:
   first full sign-off run (r08-skew-schedule.csv is its skew schedule).
 * r09-closure.rst: the r08 misses fixed by class in one run to GDS and
   sign-off, with the clock-tree trials and the hold-buffer breakdown.
+* r10-tree.rst: clock gates hooked by latency, the tree trials, the routed
+  base with its sign-off run, and the ECO round that did not finish routing.

@@ -11,21 +11,22 @@ the far-end coefficient request leave on the tap bus, and the results are kept
 for the register port.
 
 The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with nine
-SRAM macros. It is not signed off. Run r09 (commit 3a2f264 and the tree-hook
-change of 4577dc1) took the fixes of the first full pass through a second
-route to GDS, and its ECO round (commit 42a07de) repaired the routed database.
-The full sign-off run of the ECO database fails only on shift-mode hold, clock
-and signal slew and the die area; every miss stands in `signoff/pending` with
+SRAM macros. It is not signed off. Run r10 rebuilt the clock trees with the
+gates hooked by latency (commit eca74d7 on 9c24b51) and routed to GDS inside the
+frozen outline. Its ECO round (commit 81ab4ae) repaired timing, slew and the
+clock pins before routing, but its detailed route stopped twice on DRT-1231
+and was stopped, so sign-off read the base database. The figures below name
+the run each comes from, and every open item stands in `signoff/pending` with
 its figure.
 
-![Routed layout r09](doc/images/lto_route_r09.png)
+![Routed layout r10](doc/images/lto_route_r10.png)
 
-Routed layout of run r09: the L-shaped outline with the PLL notch (hatched) in
-the northeast, the matrix macro on the west edge, the four vector macros east of
-the lane channel, the results macro against the notch and the three capture
-banks under it. Flip-flops are coloured by unit (lanes 0 to 3 red to
-green-yellow, solver green, correlator blue, noise purple, capture magenta,
-register bridge brown, sequencer cyan); gates are grey.
+Routed layout of run r10 (base database): the L-shaped outline with the PLL
+notch (hatched) in the northeast, the matrix macro on the west edge, the four
+vector macros east of the lane channel, the results macro against the notch
+and the three capture banks under it. Flip-flops are coloured by unit (lanes 0
+to 3 red to green-yellow, solver green, correlator blue, noise purple, capture
+magenta, register bridge brown, sequencer cyan); gates are grey.
 
 ## RTL freeze
 
@@ -44,34 +45,38 @@ need a reason from a report, a review or a failing test. The outline that the
 ## Targets and results
 
 Each figure names the run and commit that made it. Runs are recorded in
-[runs/](runs/README.rst). r09 is commit 3a2f264 with the tree hook of 4577dc1;
-"r09 ECO" is its ECO round (commit 42a07de), the database that sign-off reads.
+[runs/](runs/README.rst). r10 is commit 9c24b51 through placement with the tree
+hook of eca74d7, routed to GDS ("r10 base"). Sign-off read the r10 base
+database through a copy of the configuration that names it (the committed one
+names the ECO database, which r10 did not finish); the project's layout checks
+read it with the flow's parasitics. "r09 ECO" is commit 42a07de, signed off on
+f57487a.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | +6.6 ps (sign-off slack; r09 before the ECO -7.8 ps on 4 endpoints) | r09 ECO | 42a07de |
-| Hold, func (SS, TT, FF) | slack not negative | met at every corner (sign-off slack) | r09 ECO | 42a07de |
-| Hold, shift | slack not negative | -167 ps on 36 endpoints (r09 before the ECO: -164 ps on 77); shift output hold met | r09 ECO | 42a07de |
+| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | -45.7 ps on 21 endpoints (worst the clock-gating check of _170505_); the ECO's func session read +5.2 ps after its repair, before routing. r09 ECO: +6.6 ps | r10 base | eca74d7 |
+| Hold, func (SS, TT, FF) | slack not negative | met at every corner | r10 base | eca74d7 |
+| Hold, shift | slack not negative | before the ECO round -162, -120 and -97 ps at SS, TT and FF (88, 92, 221 endpoints). r09 ECO: -167 ps on 36, because its shift session timed no register behind a clock gate; the fixed session met all three corners on r10 before routing | r10 base / r10 ECO (unrouted) | eca74d7 / 81ab4ae |
 | One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | signoff bench, test=workload | 42a07de |
 | Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | signoff bench and gatesim | 42a07de |
-| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,356 | r09 | 3a2f264 |
-| Die area | at most 35,420.1 um2 (the frozen outline) | 35,541 um2 (missed, box sized again; fixed since) | r09 | 3a2f264 |
-| Starting utilization after the scan swap | 54% | 54.02%; final 57.93% | r09 | 4577dc1 |
-| Insertion delay (core, dsp) at SS | at most 350 ps | 437.4 ps (missed), 315.4 ps | r09 ECO | 42a07de |
-| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 138.5 ps (missed), 57.2 ps | r09 ECO | 42a07de |
-| Insertion delay and skew at FF | 350 ps, 80 ps | core 315.7 and 136.6 ps (skew missed), dsp 200.4 and 39.6 ps | r09 ECO | 42a07de |
-| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 73.6 ps off (capture bank 0 read clock at FF); runs/r09-skew-schedule.csv | r09 ECO | 42a07de |
-| Hold buffers | under 8% of cell area | 2.59% (4,437 buffers) | r09 ECO | 42a07de |
-| SLVT share of cells | at most 25% | 1.24% (the clock tree) | r09 ECO | 42a07de |
-| Power on the workload (sign-off) | reported | 60.35 mW (estimate: typical-only macro views) | r09 ECO | 42a07de |
-| Static IR drop | at most 2% per rail | 1.40% VSS (9.8 mV), 0.87% VDD (6.1 mV); r08 12.7% and 10.3% | r09 ECO | 42a07de |
-| Clock slew at register pins (TT) | at most 60 ps | 91.0 ps at 71 pins (missed) | r09 ECO | 42a07de |
-| Slew, capacitance, fanout | within Liberty limits | 18 pins over at SS (worst 353 ps against 320), clean at TT and FF; scan_en buffered | r09 ECO | 42a07de |
-| DRC, LVS, routing, antennas | clean | clean; base route 1 h 52 min, ECO route 83 min | r09 ECO | 42a07de |
+| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,365 (as r09) | r10 | 9c24b51 |
+| Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r10 base | 9c24b51 |
+| Starting utilization after the scan swap | 54% | 54.24%; final 57.70% | r10 base | eca74d7 |
+| Insertion delay (core, dsp) at SS | at most 350 ps | 360.8 ps (missed; r09 437.4, r08 492.4), 344.0 ps | r10 base | eca74d7 |
+| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 118.3 ps (missed; r09 138.5), 83.3 ps (missed) | r10 base | eca74d7 |
+| Insertion delay and skew at FF | 350 ps, 80 ps | core 258.1 and 102.4 ps (skew missed), dsp 206.5 and 44.8 ps | r10 base | eca74d7 |
+| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 38.3 ps off (lane 2 vector macro at SS) | r10 base | eca74d7 |
+| Hold buffers | under 8% of cell area | 1.45% (2,450 buffers) before the ECO round | r10 base | eca74d7 |
+| SLVT share of cells | at most 25% | 1.25% (the clock tree) | r10 base | eca74d7 |
+| Power on the workload (sign-off) | reported | 60.72 mW (estimate: typical-only macro views) | r10 base | eca74d7 |
+| Static IR drop | at most 2% per rail | 1.38% (9.6 mV), worst rail; r09 ECO 1.40% VSS and 0.87% VDD; r08 12.7% and 10.3% | r10 base | eca74d7 |
+| Clock slew at register pins | at most 60 ps at TT | 245.4 ps at 71 pins on 11 routed leaf nets (r09 ECO 91.0 ps at 71 pins); the ECO round gives them drivers of their own, not yet routed | r10 base | eca74d7 |
+| Slew, capacitance, fanout | within Liberty limits | before the ECO round 149, 36 and 33 pins over at SS, TT and FF, worst 1,017 ps at the reg root mux input (test_mode and scan_clk nets, which only the ECO repairs). The ECO's func session left 5 pins at SS before routing (r09 ECO: 18) | r10 base / r10 ECO (unrouted) | eca74d7 / 81ab4ae |
+| DRC, LVS, routing, antennas | clean | clean; route 1 h 30 min. The r10 ECO route stopped twice on DRT-1231, and each restart walks the whole die | r10 base | eca74d7 |
 | Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | 42a07de |
 | Line and branch coverage | 90% | 99.0% and 96.9% | signoff coverage | 42a07de |
-| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; shift simulation of the final netlist passes | r09 ECO | 42a07de |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (shift hold), electrical (18 pins at SS) and the die-area goal fail, clock slew is open; bench, gatesim, equiv, crossings, power, IR, DRC, LVS and the rest pass | r09 ECO | 42a07de |
+| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; shift simulation of the routed netlist passes | r10 base | eca74d7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, shift hold) and electrical (before the ECO round), record (runs/signoff.csv holds r09's figures), and the die-area pending row, which no longer fails and is removed since; clock slew open; 24 checks pass, among them bench, gatesim, equiv, crossings, IR, DRC, LVS and routing | r10 base | eca74d7 |
 
 ![IR drop VSS r09](doc/images/lto_ir_vss_r09.png)
 
@@ -82,37 +87,52 @@ and lto_ir_vdd_r08.png, and VDD of r09 is lto_ir_vdd_r09.png.
 
 ## Status
 
-Closed: the specification, interface and review documents; the bit-exact
-reference model and its generated cases; the full RTL (frozen) and the
-self-checking testbench; constraints for func and shift; the flow from RTL to
-GDS with the designed floorplan, scan swap, chains stitched by clock gate and
-buffered scan ports, the project's own clock-tree hooks (nested gates folded,
-SLVT tree, trees of the three domains built to one latency) with the skew
-schedule, the power grid at 5.4 um pitch up to M9 with the bump-array feed
-points, routing and fill; `make signoff` with the project's own layout checks,
-the scan shift simulation of the final netlist, the four-state reset
-simulation and the hand-off views; an ECO stage for the routed database in
-three sessions (shift-mode hold, func repair with the mode pins free, route).
+Closed: the specification, interface, integration notes and review
+documents; the bit-exact reference model and its generated cases; the full RTL
+(frozen) and the self-checking testbench; constraints for func and shift; the
+flow from RTL to GDS with the designed floorplan fixed to the frozen outline,
+scan swap, chains stitched by clock gate and buffered scan ports, the
+project's own clock-tree hooks (nested gates folded, SLVT tree, gates hooked by
+latency on the top net or on drivers of their own, trees of the three domains
+built to one latency) with the skew schedule, the power grid at 5.4 um pitch up
+to M9 with the bump-array feed points, routing and fill; `make signoff` with
+the project's own layout checks, the scan shift simulation of the final
+netlist, the four-state reset simulation and the hand-off views, each read back
+by a tool that uses it; an ECO stage for the routed database in three sessions
+(func repair with the mode pins free and clock-pin slew, shift-mode hold at SS,
+TT and FF, route of the changed nets).
 
 Open, each with its figure in `signoff/pending`:
 
-* core_clk insertion delay is 437 ps and its skew 139 ps at SS. Fifty-four
-  clock gates hang on the root buffer's net, whose slew at the gates is 277 ps
-  at SS; the same net sets the clock-pin slew of 91 ps at TT, and eight
-  scheduled sinks are off their plan.
-* Shift-mode hold misses by up to 167 ps on 36 endpoints (held core data into
-  reg-domain registers). The ECO stage's shift session did not see these
-  paths; the cause is not found yet.
-* 18 pins exceed the slew limit at SS, by up to 33 ps.
-* The die is 35,541 um2 against the frozen 35,420.1 um2, because the outline
-  was sized again from r09's new netlist. The flow now fixes the box, and the
-  tree hook names its enable gates apart from their nets; no run has used
-  either change yet.
+* The r10 ECO round's detailed route stopped twice on DRT-1231 (a
+  scan-enable pin of an untouched flip-flop without an access point), and each
+  restart of the router walks the whole die (about 50 minutes). It was stopped,
+  so sign-off read the base database, before the round's repairs.
+* core_clk insertion delay is 360.8 ps and its skew 118.3 ps at SS on the r10
+  base (r08 492.4 and 73.8 ps, r09 437.4 and 138.5 ps: three tree designs, each
+  recorded in runs/). Routing added about 54 ps to the latest register through
+  the solver gate's own five-level tree, whose hops of 24 to 27 um read 27 to
+  34 ps routed. dsp_clk skew is 83.3 ps at SS. Eight scheduled sinks are off
+  their plan by up to 38.3 ps.
+* Register clock pins read up to 246 ps of slew at SS on 11 routed leaf nets of
+  r10 base (245.4 ps at TT by sign-off). The ECO round adds a driver for each
+  group; its result is not measured yet.
+* Shift-mode hold and signal slew: the base misses them (-162 ps, 149 pins at
+  SS), as the ECO round expects. r09's round missed shift hold because its
+  shift session timed no register behind a clock gate; the fixed session met
+  all three corners on r10 before routing (2,547 hold buffers), not yet
+  confirmed by sign-off.
+* Setup after the r10 base route is -45.7 ps, worst on the enable of a clock
+  gate that the hook clocks early; the ECO's func session read +5.2 ps before
+  routing.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
   Toeplitz operation changes no output; the design review gives the argument
   (doc/design_review.rst, section 2).
+* Scan capture (test_mode 1, scan_en 0) has no timing mode and no simulation,
+  the CI scan simulation reads the placed database ahead of the gate fold, and
+  the reset simulation reads the RTL only (design review, row AC-1).
 
 ## Building and testing
 
@@ -137,8 +157,9 @@ and skew, scheduled sinks, hold-buffer and SLVT share, clock slew where the SDC
 limits it), the scan shift simulation of the final netlist, the four-state reset
 simulation and the hand-off views (`make handoff`), all on the ECO database. It
 fails unless every step passes and the verdict is SIGNOFF PASS. The flow runs at
-8 threads (NUM_CORES in the Makefile); in r09 the route step took 1 h 52 min and
-the ECO round about 95 minutes.
+8 threads (NUM_CORES in the Makefile). In r10 the run to GDS took 2 h 04 min,
+1 h 30 min of it in detailed routing; the ECO round's sessions before routing
+took about 15 minutes, and its route is open (see Status).
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final` run the flow stages
