@@ -27,8 +27,10 @@ Run              Database and checks                                          Co
 ================ ============================================================ ==========
 r09 ECO          final database of the ECO round on run r09                   42a07de
 r09 ECO signoff  full sign-off run on that database                           f57487a
-r09 ECO views    ``make handoff`` and the clock-tree measurement on that      this commit
+r09 ECO views    ``make handoff`` and the clock-tree measurement on that      1f9e09a    
                  database
+r10 base         routed database of run r10 before its ECO round, with its    eca74d7
+                 sign-off run and layout checks
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -208,13 +210,20 @@ each corner. The scheduled sinks (section 4.3) are left out.
 ========== ====== ========= ============ ============ ============ =============
 Clock      Corner Registers Minimum (ps) Mean (ps)    Maximum (ps) Run
 ========== ====== ========= ============ ============ ============ =============
-core_clk   SS     9,289     298.8        373.9        437.4        r09 ECO views
-core_clk   FF     9,289     179.1        257.9        315.7        r09 ECO views
-dsp_clk    SS     651       258.2        288.0        315.4        r09 ECO views
-dsp_clk    FF     651       160.8        183.9        200.4        r09 ECO views
-reg_clk    SS     113       395.4        400.5        410.7        r09 ECO views
-reg_clk    FF     113       235.6        239.4        246.2        r09 ECO views
+core_clk   SS     9,289     242.5        277.2        360.8        r10 base
+core_clk   FF     9,289     155.7        183.1        258.1        r10 base
+dsp_clk    SS     651       260.6        300.0        344.0        r10 base
+dsp_clk    FF     651       161.7        186.2        206.5        r10 base
+reg_clk    SS     113       335.6        346.7        353.0        r10 base
+reg_clk    FF     113       200.5        206.7        210.9        r10 base
 ========== ====== ========= ============ ============ ============ =============
+
+The r10 figures are read from the routed base database, before its ECO round,
+with the flow's parasitics. The tree builder moves the core_clk and dsp_clk root
+muxes beside their root buffers, so each of those pins drives its trunk wire
+itself. The wire is not part of the figures above and reads 51.0 ps for core_clk
+and 21.3 ps for dsp_clk at SS (32.9 and 11.4 ps at FF) with the BUFx4 driver that
+the block's SDC assumes. The core_clk pin load is about 25 fF.
 
 scan_clk reaches every register in shift mode. Its tree is not measured
 separately. The clock-tree arcs of the shift Liberty views give 391 to 755 ps at SS
@@ -443,25 +452,31 @@ views cannot show them.
 10 Open items
 =============
 
-The block is not signed off: the sign-off run ended SIGNOFF FAIL. The following
-table lists every open item, with its figure, that an integrator meets in the views.
+The block is not signed off. The last sign-off run read run r10's routed base
+database, before its ECO round, and ended SIGNOFF FAIL. The following table lists
+every open item, with its figure, that an integrator meets in the views.
 
 ======================================= ============================================ =================
 Item                                    Figure                                       Run
 ======================================= ============================================ =================
-shift-mode hold                         -167 ps on 36 endpoints at SS, -102 ps at    r09 ECO signoff
-                                        TT, -67 ps on 37 at FF (held core data into
-                                        reg-domain registers, e.g.
-                                        u_reg_bridge.rsp_xhold_q to reg_rdata)
-clock slew at register pins, TT         91.0 ps at 71 of 10,053 pins (limit 60 ps)   r09 ECO signoff
-signal slew at SS                       18 pins over, worst 353 ps (limit 320 ps)    r09 ECO signoff
-die area                                35,541 um2 (frozen outline 35,420.1 um2).    r09
-                                        The outline, pin positions and straps move
-                                        with the frozen outline from run r10.
-core_clk insertion delay at SS          437.4 ps (limit 350 ps)                      r09 ECO views
-core_clk skew                           138.5 ps at SS, 136.6 ps at FF (limit 80 ps) r09 ECO views
-scheduled sinks                         8 of 12 off plan by 15 ps or more, worst     r09 ECO views
-                                        73.6 ps (capture bank 0 read clock at FF)
+setup, func                             -45.7 ps on 21 endpoints at SS (an enable    r10 base signoff
+                                        of a clock gate); +5.2 ps after the ECO
+                                        round's repair, before routing
+shift-mode hold                         -162 ps at SS, -120 ps at TT, -97 ps at FF   r10 base signoff
+                                        before the ECO round, which met all three
+                                        before routing
+clock slew at register pins, TT         245.4 ps at 71 of 10,053 pins (limit 60)     r10 base signoff
+signal slew                             149 pins over at SS, worst 1,017 ps at the   r10 base signoff
+                                        reg root mux (mode nets, repaired only by
+                                        the ECO round)
+core_clk insertion delay at SS          360.8 ps (limit 350 ps)                      r10 base
+core_clk skew                           118.3 ps at SS, 102.4 ps at FF (limit 80 ps) r10 base
+dsp_clk skew at SS                      83.3 ps (limit 80 ps)                        r10 base
+scheduled sinks                         8 of 12 off plan by more than 15 ps, worst   r10 base
+                                        38.3 ps (lane 2 vector macro at SS)
+hand-off views                          built and read back on r09's ECO database    r09 ECO views
+                                        only; the r10 outline is the frozen one of
+                                        section 2.1
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit
