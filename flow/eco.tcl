@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set step  $::env(LTO_ECO_STEP)
 set out   $::env(LTO_ECO_DIR)
 set block ""
+set eco_slew_index 0
 file mkdir $out
 
 # OpenSTA here accepts set_mode and define_scene, but timing the two modes in
@@ -220,7 +221,20 @@ proc eco_pattern {name} {
 # leaves pins over the limit where a weak driver meets a long routed wire
 # (_141181_/A2 at 337 ps on r09's base). Each such driver is taken one
 # size up, or, where its library has no larger cell, its loads get a buffer.
+# One step was not always enough (r10: 30 pins to 5, the worst 337 ps against
+# 320), so the step repeats while it lowers the count, up to three times.
 proc eco_mend_slew {label} {
+  set left -1
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set count [eco_mend_slew_pass "$label $pass"]
+    if {!$count || $count == $left} {
+      break
+    }
+    set left $count
+  }
+}
+
+proc eco_mend_slew_pass {label} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
@@ -267,12 +281,15 @@ proc eco_mend_slew {label} {
     if {![llength $loads]} {
       continue
     }
+    set index [incr ::eco_slew_index]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [concat {*}$loads] \
-      -buffer_name "eco_slew_$buffered" -net_name "eco_slew_net_$buffered"
+      -buffer_name "eco_slew_${::step}_$index" -net_name "eco_slew_net_${::step}_$index"
     incr buffered
   }
+  set count [sta::max_slew_violation_count]
   puts [format "eco: %-14s %d slew drivers sized up, %d given a buffer, slew violations %d" $label \
-    $resized $buffered [sta::max_slew_violation_count]]
+    $resized $buffered $count]
+  return $count
 }
 
 # Hold buffers ahead of each endpoint pin still short of the margin
@@ -512,6 +529,43 @@ eco_unroute [dict values $touched]
 eco_time "global route" $start
 
 # ---- Detailed route ----
+
+# A detailed route on the routed base reads every untouched net's wires and
+# still walks the whole die in its first passes (21 minutes each on r10). On
+# r10 it stopped twice with DRT-1231 (a pin without access point) in its
+# third pass, on scan-enable pins of flip-flops that the round had not
+# touched, and each restart walked the whole die again. With every signal
+# wire destroyed and the guides kept, the router starts as the flow's own
+# route does, from guides alone, where no run has met DRT-1231 (the r10 base
+# route took 86 minutes). LTO_ECO_REROUTE = changed keeps the untouched wires.
+if {$::env(LTO_ECO_REROUTE) eq "all"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of all $destroyed routed signal nets destroyed, guides kept"
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    error "eco: $unguided nets of two or more pins have no guides"
+  }
+} elseif {$::env(LTO_ECO_REROUTE) ne "changed"} {
+  error "eco: LTO_ECO_REROUTE is all or changed, not $::env(LTO_ECO_REROUTE)"
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
