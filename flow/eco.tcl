@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(LTO_FLOW)/eco_clock.tcl
 
 set step  $::env(LTO_ECO_STEP)
 set out   $::env(LTO_ECO_DIR)
@@ -219,10 +220,11 @@ proc eco_pattern {name} {
 
 # repair_design judges the nets it would edit without their wires, so it
 # leaves pins over the limit where a weak driver meets a long routed wire
-# (_141181_/A2 at 337 ps on r09's base). Each such driver is taken one
-# size up, or, where its library has no larger cell, its loads get a buffer.
-# One step was not always enough (r10: 30 pins to 5, the worst 337 ps against
-# 320), so the step repeats while it lowers the count, up to three times.
+# (_141181_/A2 at 337 ps on r09's base). Each such driver is taken one size
+# up, once. A net that still reads over the limit is bound by its wire (r10:
+# net12051, 82 um long, at 337 ps behind a BUFx10 and again behind a BUFx12),
+# so its pins over the limit get a buffer halfway between the driver and
+# their centre. The step repeats while it lowers the count, up to three times.
 proc eco_mend_slew {label} {
   set left -1
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -234,29 +236,55 @@ proc eco_mend_slew {label} {
   }
 }
 
+# The reports print names without the escapes that the database keeps
+proc eco_iterm {pin} {
+  foreach name [list $pin [string map {\[ \\[ \] \\]} $pin]] {
+    set iterm [$::block findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set eco_slew_sized [dict create]
+
 proc eco_mend_slew_pass {label} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set drivers {}
+  set nets {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
       continue
     }
-    set iterm [$::block findITerm $pin]
+    set iterm [eco_iterm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco: $label: no pin $pin in the database"
       continue
     }
-    foreach term [[$iterm getNet] getITerms] {
-      if {[$term isOutputSignal]} {
-        dict set drivers [[$term getInst] getName] [$iterm getNet]
-      }
+    if {[$iterm isInputSignal]} {
+      dict lappend nets [[$iterm getNet] getName] $iterm
+    } elseif {![dict exists $nets [[$iterm getNet] getName]]} {
+      dict set nets [[$iterm getNet] getName] {}
     }
   }
   set resized 0
   set buffered 0
-  dict for {name net} $drivers {
-    set master [[[$::block findInst $name] getMaster] getName]
+  dict for {name loads} $nets {
+    set net [$::block findNet $name]
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts "eco: $label: net $name has no driving cell"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
     set bigger ""
     if {[regexp {^(.*x)(\d+)f?(_ASAP7_75t_[RL])$} $master -> prefix size suffix]} {
       foreach step {3 4 5 6 8 10 12 16} {
@@ -267,22 +295,30 @@ proc eco_mend_slew_pass {label} {
         }
       }
     }
-    if {$bigger ne ""} {
-      replace_cell [get_cells [eco_pattern $name]] [lindex [get_lib_cells */$bigger] 0]
+    if {$bigger ne "" && ![dict exists $::eco_slew_sized $name]} {
+      replace_cell [get_cells [eco_pattern [$inst getName]]] [lindex [get_lib_cells */$bigger] 0]
+      dict set ::eco_slew_sized $name 1
       incr resized
       continue
-    }
-    set loads {}
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        lappend loads [get_pins [eco_pattern [$term getName]]]
-      }
     }
     if {![llength $loads]} {
       continue
     }
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach term $loads {
+      lappend pins [get_pins [eco_pattern [$term getName]]]
+      lassign [lto_location $term] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [lto_stats $xs] n lo hi x
+    lassign [lto_stats $ys] n lo hi y
+    lassign [lto_location $driver] dx dy
     set index [incr ::eco_slew_index]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [concat {*}$loads] \
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pins \
+      -location [list [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]] \
       -buffer_name "eco_slew_${::step}_$index" -net_name "eco_slew_net_${::step}_$index"
     incr buffered
   }
@@ -351,7 +387,6 @@ if {$step eq "func"} {
   remove_fillers
 
   # Register clock pins at the end of a long routed leaf wire
-  source $::env(LTO_FLOW)/eco_clock.tcl
   eco_clock_slew $::env(LTO_ECO_CLOCK_SLEW)
 
   # Case analysis holds the mode pins, which hides their nets from design
