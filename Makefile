@@ -79,7 +79,7 @@ ci: check-model docs function reset-x-sim reset-x-selftest flow-ci check-floorpl
 # the verdict is SIGNOFF PASS (an OPEN verdict, with every miss on the pending
 # list, still fails).
 SIGNOFF_LOG = $(SO_OUT)/signoff.log
-SIGNOFF_STEPS = layout-checks scan-sim-final reset-x-sim handoff
+SIGNOFF_STEPS = layout-checks scan-sim-final reset-x-sim reset-x-sim-final reset-x-selftest-final handoff
 
 .PHONY: signoff signoff-run scan-sim-final
 

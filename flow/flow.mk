@@ -185,7 +185,12 @@ LTO_SCAN_SIM    = $(PYTHON_EXE) $(LTO_TOP_DIR)/scripts/scan_shift_sim.py --odb $
   --chains $(LTO_SCAN_CHAINS) --out $(LTO_BUILD)/scan_sim --threads $(NUM_CORES)
 LTO_RESET_SIM   = $(PYTHON_EXE) $(LTO_TOP_DIR)/scripts/reset_x_sim.py --out $(LTO_BUILD)/reset_x
 
+# Netlist of the final database, written beside it by the report step
+LTO_RESET_NETLIST  ?= $(LTO_FINAL_ODB:.odb=.v)
+LTO_RESET_SIM_FINAL = $(PYTHON_EXE) $(LTO_TOP_DIR)/scripts/reset_x_sim.py --netlist $(LTO_RESET_NETLIST)
+
 .PHONY: scan-stitch scan-sim scan-sim-selftest reset-x-sim reset-x-selftest
+.PHONY: reset-x-netlist reset-x-sim-final reset-x-selftest-final
 
 scan-stitch: floorplan
 	$(ORFS) $(LTO_RESULTS)/3_3_place_gp.odb
@@ -216,3 +221,27 @@ reset-x-selftest:
 	  { cat $(LTO_BUILD)/reset_x/selftest.log; echo "selftest: failed for another reason"; exit 1; }
 	@tail -3 $(LTO_BUILD)/reset_x/selftest.log
 	@echo "selftest: unknown outputs caught without core reset"
+
+# A netlist older than the database beside it is stale
+reset-x-netlist:
+	@test -f "$(LTO_RESET_NETLIST)" || { echo "reset_x: FAIL (no netlist at '$(LTO_RESET_NETLIST)')"; exit 1; }
+	@test ! "$(LTO_RESET_NETLIST:.v=.odb)" -nt "$(LTO_RESET_NETLIST)" || \
+	  { echo "reset_x: FAIL ($(LTO_RESET_NETLIST) is older than its database)"; exit 1; }
+
+reset-x-sim-final: reset-x-netlist
+	$(LTO_RESET_SIM_FINAL) --out $(LTO_BUILD)/reset_x_final
+
+# core_rst_n is never asserted on the final netlist. scan_out is left out of
+# the match, so findings at the chain ends alone cannot pass the selftest.
+reset-x-selftest-final: reset-x-netlist
+	@mkdir -p $(LTO_BUILD)/reset_x_final_selftest
+	@if $(LTO_RESET_SIM_FINAL) --out $(LTO_BUILD)/reset_x_final_selftest --skip-reset core \
+	  > $(LTO_BUILD)/reset_x_final_selftest/selftest.log 2>&1; then \
+	  cat $(LTO_BUILD)/reset_x_final_selftest/selftest.log; echo "selftest: the run without core reset passed"; exit 1; fi
+	@grep -q "reset_x: FAIL ([0-9]* findings)" $(LTO_BUILD)/reset_x_final_selftest/selftest.log || \
+	  { cat $(LTO_BUILD)/reset_x_final_selftest/selftest.log; echo "selftest: failed for another reason"; exit 1; }
+	@grep -q "ns \(cap_ready\|tap_valid\|tap_data\|reg_ack\|reg_rdata\|reg_irq\) \|no reg_ack" \
+	  $(LTO_BUILD)/reset_x_final_selftest/selftest.log || \
+	  { cat $(LTO_BUILD)/reset_x_final_selftest/selftest.log; echo "selftest: no unknown output besides scan_out"; exit 1; }
+	@tail -3 $(LTO_BUILD)/reset_x_final_selftest/selftest.log
+	@echo "selftest: unknown outputs caught without core reset on the final netlist"
