@@ -127,8 +127,13 @@ eco-func:
 eco-shift:
 	$(LTO_ECO_RUN) LTO_ECO_STEP=shift LTO_ECO_SPEF=$(LTO_ECO_SPEF) RUN_LOG_NAME_STEM=6_eco_shift
 
+# The route starts from guides with every wire destroyed, as long as the
+# base route (1 h 57 min at 8 threads in r11), so it has a thread count of
+# its own. It peaked at 33 GB at 8 threads.
+LTO_ECO_ROUTE_CORES ?= 12
+
 eco-route:
-	$(LTO_ECO_RUN) LTO_ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route
+	$(LTO_ECO_RUN) LTO_ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route NUM_CORES=$(LTO_ECO_ROUTE_CORES)
 
 eco-finish:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
