@@ -79,16 +79,20 @@ given in the following table.
 =================================== ================================= =============
 Item                                Value                             Run
 =================================== ================================= =============
-bounding box (LEF SIZE)             238.464 x 149.040 um, 35,540.7    r09 ECO views
+bounding box (LEF SIZE)             238.086 x 148.770 um, 35,420.1    r10 base
                                     um2
-notch                               (143.100, 82.080) to the          r09 ECO views
-                                    northeast corner, 95.364 x
+notch                               (142.830, 81.810) to the          r10 base
+                                    northeast corner, 95.256 x
                                     66.960 um
-L-shaped die                        29,155.1 um2                      r09 ECO views
-frozen outline (from run r10)       238.086 x 148.770 um, notch       plan
-                                    95.256 x 66.960 um from
-                                    (142.830, 81.810)
+L-shaped die                        29,041.7 um2                      r10 base
+standard-cell core                  (1.080, 1.080) to (237.006,       r10 base
+                                    147.690), less the notch
 =================================== ================================= =============
+
+The outline is frozen from run r10 on, and the ECO round moves no pin, strap or
+edge. The abstract writes the die box of the database as SIZE without rounding,
+so a view built on r10 carries SIZE 238.086 BY 148.77. That box is a whole number
+of placement sites (4,409 of 0.054 um by 551 rows of 0.27 um).
 
 LEF has no L-shaped SIZE, and the kit's technology LEF leaves its OVERLAP layer
 out, so the L is given by the obstructions (section 2.3). A placer takes SIZE as
@@ -107,30 +111,34 @@ pin groups in order along each edge, with the centre of the first and last pin.
 =========== ==================== ===== ===== ========== ==================== =============
 Edge        Pins                 Count Layer Pitch (um) Span (um)            Run
 =========== ==================== ===== ===== ========== ==================== =============
-south       tap_valid            1     M5    0.768      x 16.044             r09 ECO views
-south       tap_data[0:63]       64    M5    0.768      x 16.812 to 65.196   r09 ECO views
-south       tap_ready            1     M5    0.768      x 65.964             r09 ECO views
-south       far_status[0:31]     32    M5    0.768      x 66.924 to 90.732   r09 ECO views
-south       dsp_clk, dsp_rst_n   2     M5    0.768      x 91.692, 92.460     r09 ECO views
-south       cap_valid            1     M5    0.768      x 93.420             r09 ECO views
-south       cap_data[0:162]      163   M5    0.768      x 94.188 to 218.604  r09 ECO views
-south       cap_ready            1     M5    0.768      x 219.372            r09 ECO views
-west        reg_req, reg_we      2     M4    0.576      y 147.372, 146.796   r09 ECO views
-west        reg_addr[0:11]       12    M4    0.576      y 146.220 to 139.884 r09 ECO views
-west        reg_wdata[0:31]      32    M4    0.576      y 139.308 to 121.452 r09 ECO views
-west        reg_ack              1     M4    0.576      y 120.876            r09 ECO views
-west        reg_rdata[0:31]      32    M4    0.576      y 120.300 to 102.444 r09 ECO views
-west        reg_irq              1     M4    0.576      y 101.868            r09 ECO views
-west        reg_clk, reg_rst_n   2     M4    0.576      y 101.292, 100.716   r09 ECO views
-east        core_clk, core_rst_n 2     M4    1.920      y 78.252, 76.332     r09 ECO views
-east        test_mode, scan_en,  3     M4    1.920      y 74.412 to 70.572   r09 ECO views
+south       tap_valid            1     M5    0.768      x 15.852             r10 base
+south       tap_data[0:63]       64    M5    0.768      x 16.620 to 65.004   r10 base
+south       tap_ready            1     M5    0.768      x 65.772             r10 base
+south       far_status[0:31]     32    M5    0.768      x 66.732 to 90.540   r10 base
+south       dsp_clk, dsp_rst_n   2     M5    0.768      x 91.500, 92.268     r10 base
+south       cap_valid            1     M5    0.768      x 93.228             r10 base
+south       cap_data[0:162]      163   M5    0.768      x 93.996 to 218.412  r10 base
+south       cap_ready            1     M5    0.768      x 219.180            r10 base
+west        reg_req, reg_we      2     M4    0.576      y 147.132, 146.556   r10 base
+west        reg_addr[0:11]       12    M4    0.576      y 145.980 to 139.644 r10 base
+west        reg_wdata[0:31]      32    M4    0.576      y 139.068 to 121.212 r10 base
+west        reg_ack              1     M4    0.576      y 120.636            r10 base
+west        reg_rdata[0:31]      32    M4    0.576      y 120.060 to 102.204 r10 base
+west        reg_irq              1     M4    0.576      y 101.628            r10 base
+west        reg_clk, reg_rst_n   2     M4    0.576      y 101.052, 100.476   r10 base
+east        core_clk, core_rst_n 2     M4    1.920      y 77.964, 76.044     r10 base
+east        test_mode, scan_en,  3     M4    1.920      y 74.124 to 70.284   r10 base
             scan_clk
-east        scan_in[0:7]         8     M4    1.920      y 68.652 to 55.212   r09 ECO views
-east        scan_out[0:7]        8     M4    1.920      y 53.292 to 39.852   r09 ECO views
+east        scan_in[0:7]         8     M4    1.920      y 68.364 to 54.924   r10 base
+east        scan_out[0:7]        8     M4    1.920      y 53.004 to 39.564   r10 base
 =========== ==================== ===== ===== ========== ==================== =============
 
 The south groups (tap bus, far-end status and dsp clock and reset, capture bus) are
-0.96 um apart. The east pins lie below the notch. Exact shapes are in lto.lef.
+0.96 um apart. The east pins lie below the notch. Against run r09, every pin keeps
+its edge, layer, order and pitch and has moved with the smaller outline, by
+0.192 um west on the south edge and by 0.240 um (west edge) and 0.288 um (east
+edge) down. Exact shapes are in lto.lef, and only a view built on run r10 or later
+carries these positions (section 10).
 
 2.3 Layers and obstructions
 ---------------------------
@@ -148,16 +156,21 @@ block, which are its supply pins (section 3.1).
 
 VDD and VSS are pins on the block's own M8 and M9 straps. On each layer the two
 rails alternate every 2.7 um, and no strap enters the notch. The following table
-gives them.
+gives them, with the south edge of each M8 strap and the west edge of each M9
+strap.
 
 ====== ===== ============ ============ ===== ============================= =============
-Rail   Layer Direction    Width (um)   Count Position (um)                 Run
+Rail   Layer Direction    Width (um)   Count Edge (um)                     Run
 ====== ===== ============ ============ ===== ============================= =============
-VSS    M8    horizontal   1.6          27    y = 2.28 + 5.4 k              r09 ECO views
-VDD    M8    horizontal   1.6          27    y = 4.98 + 5.4 k              r09 ECO views
-VSS    M9    vertical     1.6          44    x = 2.28 + 5.4 k              r09 ECO views
-VDD    M9    vertical     1.6          43    x = 4.98 + 5.4 k              r09 ECO views
+VSS    M8    horizontal   1.6          27    y = 2.28 + 5.4 k              r10 base
+VDD    M8    horizontal   1.6          27    y = 4.98 + 5.4 k              r10 base
+VSS    M9    vertical     1.6          44    x = 2.28 + 5.4 k              r10 base
+VDD    M9    vertical     1.6          43    x = 4.98 + 5.4 k              r10 base
 ====== ===== ============ ============ ===== ============================= =============
+
+The M9 straps run from y = 1.071 to 147.699 um, and the 35 that pass under the
+notch (18 VSS, 17 VDD) stop at y = 80.810 um, 1 um below it. The M8 straps that
+reach the notch's height (12 VSS, 13 VDD) end west of x = 142.830 um.
 
 The block's grid below them runs on M5 to M7 at 5.4 um pitch and on the M1 and M2
 rails (Wellspring-LTO Specification, section 9.4). The supply is 0.7 V at TT and

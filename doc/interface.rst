@@ -53,8 +53,14 @@ test_mode    in    1               0 in func, 1 in shift, selects scan_clk for e
 scan_en      in    1               0 in func, 1 in shift
 scan_clk     in    1               scan shift clock, 100 MHz
 scan_in      in    8     scan_clk  scan chain inputs, chain k on bit k
-scan_out     out   8     scan_clk  scan chain outputs, chain k on bit k
+scan_out     out   8     scan_clk  scan chain outputs, chain k on bit k, not gated (below)
 ============ ===== ===== ========= ==========================================================
+
+Each scan_out bit is driven by the last flip-flop of its chain through a port
+buffer in every mode. In func mode it therefore follows that flip-flop's data
+and, where the flip-flop has no reset, is unknown after reset until the
+flip-flop is first written. The top must not use scan_out outside test mode.
+The RTL ties scan_out to 0, so only a netlist shows this.
 
 3 Port timing
 =============

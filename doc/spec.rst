@@ -59,7 +59,8 @@ root clock of the domain. The correlator, the noise estimator and the solver eac
 run behind an ``lto_clock_gate``, which wraps ICGx1_ASAP7_75t_L with scan_en on its
 test enable. In the register bridge a fourth gate clocks only the request capture
 register. Synthesis adds an ICGx1_ASAP7_75t_L wherever at least eight registers share
-an enable, 57 gates in the flow run of the committed configuration. Their test enable
+an enable, 57 gates in run r10, the flow run of the committed configuration
+with the frozen outline. Their test enable
 is tied low in the netlist and is moved to scan_en by the scan swap.
 
 2.2 Modes
@@ -1055,7 +1056,7 @@ Edge          Pins, in order                                               Count
 south         tap bus (tap_valid, tap_data, tap_ready), far_status,        265   M5    0.768 um
               dsp_clk and dsp_rst_n, capture bus (cap_valid, cap_data,
               cap_ready), west to east in four groups, centred
-west          reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata,    82    M4    0.624 um
+west          reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata,    82    M4    0.576 um
               reg_irq, reg_clk, reg_rst_n, from the core top down
 east          core_clk, core_rst_n, test_mode, scan_en, scan_clk,          21    M4    1.920 um
               scan_in[0] to [7], scan_out[0] to [7], from the notch down
@@ -1063,7 +1064,7 @@ notch, north  none                                                         0
 ============= ============================================================ ===== ===== ==========
 
 Buses are placed in ascending bit order. The south groups are 0.96 um apart, so the
-south pins span about 206 um of the 239.6 um core width. The west pins lie above the
+south pin centres span 203.3 um of the 235.9 um core width. The west pins lie above the
 matrix macro. Signals route on M2 to M7, and M8 and M9 carry only power.
 
 9.3 Macro placement
@@ -1081,10 +1082,10 @@ vector, lane 0   u_solver.u_lane[0].u_mac.u_vector.u_macro   59.940    12.960   
 vector, lane 1   u_solver.u_lane[1].u_mac.u_vector.u_macro   59.940    38.880    R0     west
 vector, lane 2   u_solver.u_lane[2].u_mac.u_vector.u_macro   59.940    64.800    R0     west
 vector, lane 3   u_solver.u_lane[3].u_mac.u_vector.u_macro   59.940    90.720    R0     west
-results          u_reg_bridge.u_results.u_macro              126.144   127.440   R0     west
-capture bank 0   u_capture.u_bank_0.u_macro                  181.602   45.360    R0     west
-capture bank 1   u_capture.u_bank_1.u_macro                  201.960   45.360    R0     west
-capture bank 2   u_capture.u_bank_2.u_macro                  222.318   45.360    R0     west
+results          u_reg_bridge.u_results.u_macro              123.930   125.280   R0     west
+capture bank 0   u_capture.u_bank_0.u_macro                  177.930   45.360    R0     west
+capture bank 1   u_capture.u_bank_1.u_macro                  198.288   45.360    R0     west
+capture bank 2   u_capture.u_bank_2.u_macro                  218.646   45.360    R0     west
 ================ =========================================== ========= ========= ====== =====
 
 The matrix macro is flush with the west edge of the core, above a south strip of
@@ -1154,7 +1155,11 @@ are in the core domain, chain 6 in the dsp domain and chain 7 in the reg domain,
 no chain needs a lockup latch. Chain k runs from scan_in[k] to scan_out[k]. The
 project's own script inserts scan on the database, because the flow's scan_replace
 fails on ASAP7. No chain ends on a synchronizer's first stage. In RTL scan_out is
-tied to 0.
+tied to 0. In the netlist each bit is driven by its chain's last flip-flop
+through a port buffer, with no gate, so in func mode it follows that
+flip-flop's data. Gating it with test_mode in the stitch is the fix for the next
+full run. The func constraints' scan_out bound then has no path, and would
+need a reason of its own.
 
 The swap runs after the power grid. It replaces every DFFHQNx1, x2 or x3 and
 DFFLQNx1, x2 or x3 by the SDFH or SDFL flip-flop of the same drive and threshold

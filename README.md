@@ -155,7 +155,9 @@ round (`make eco`), then runs `signoff run signoff/lto.toml` over every check,
 the project's layout checks (`make layout-checks`: utilization, insertion delay
 and skew, scheduled sinks, hold-buffer and SLVT share, clock slew where the SDC
 limits it), the scan shift simulation of the final netlist, the four-state reset
-simulation and the hand-off views (`make handoff`), all on the ECO database. It
+simulation of the RTL and of the final netlist (with a self-test that leaves
+core reset released) and the hand-off views (`make handoff`), all on the ECO
+database. It
 fails unless every step passes and the verdict is SIGNOFF PASS. The flow runs at
 8 threads (NUM_CORES in the Makefile). In r10 the run to GDS took 2 h 04 min,
 1 h 30 min of it in detailed routing; the ECO round's sessions before routing
