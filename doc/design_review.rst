@@ -167,8 +167,9 @@ argument. A covering run that does not exist yet is marked planned.
        sign-off slack for the ENA checks. Not covered: scan capture
        (test_mode 1, scan_en 0) has no timing mode and no simulation, the
        final-netlist scan simulation holds scan_en high so no folded enable
-       is exercised, the CI scan simulation reads the placed database before
-       the fold, and the reset simulation reads the RTL only
+       is exercised, and the CI scan simulation reads the placed database
+       before the fold. The four-state reset simulation reads the final
+       netlist too since run r11
 
 2 Verification figures
 ======================
@@ -238,7 +239,15 @@ PASS_DONE stay 0 through such a reset.
 
 The four-state reset simulation (``make reset-x-sim``) and the scan shift simulation
 of the placed netlist (``make scan-sim``) run in CI, each with a self-test that must
-fail on a bad input. In the full sign-off run of r08, gate-level simulation from
+fail on a bad input. ``make signoff`` runs the reset simulation on the final netlist
+as well (``make reset-x-sim-final``), with the kit's cell models and a self-test
+that never asserts core reset. On run r11's netlist it found a fault that the RTL
+hides. The RTL ties scan_out to 0, but the scan stitch drives each bit from its
+chain's last flip-flop without a gate, so in func mode scan_out shows that
+flip-flop's state. Five chains end on a flip-flop without reset, whose bit stays
+unknown after reset (7,064 findings). The fix, a test_mode gate in the stitch, waits
+for the next full run, and the Interface Specification states the behaviour until
+then. In the full sign-off run of r08, gate-level simulation from
 all-ones and random starts passed on the synthesized and the final netlist, and the
 scan shift simulation passed on the final netlist.
 

@@ -31,6 +31,9 @@ r09 ECO views    ``make handoff`` and the clock-tree measurement on that      1f
                  database
 r10 base         routed database of run r10 before its ECO round, with its    eca74d7
                  sign-off run and layout checks
+r11 ECO          final database of run r11, ``make signoff`` from a clean     10ed225
+                 clone (r10's base rebuilt, then the ECO round), with its
+                 sign-off run and layout checks
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -200,11 +203,11 @@ following table.
 ========================== =============================================== =================
 Figure                     Value                                           Run
 ========================== =============================================== =================
-static drop, VSS           1.40%, 9.8 mV, at (216.324, 77.220) between     r09 ECO signoff
+static drop, VSS           1.38%, 9.65 mV, at (215.946, 77.220) between    r11 ECO
                            capture banks 1 and 2
-static drop, VDD           0.87%, 6.1 mV, at capture bank 1 (202.846,      r09 ECO signoff
+static drop, VDD           0.89%, 6.26 mV, at capture bank 1 (202.468,     r11 ECO
                            62.304)
-power on the workload, TT  60.35 mW, estimate (section 8)                  r09 ECO signoff
+power on the workload, TT  60.94 mW, estimate (section 8)                  r11 ECO
 SRAM power in the analysis 2 mW for each 128 x 64 macro, 4 mW for the      plan
                            256 x 128 macro, 20 mW in all
 ========================== =============================================== =================
@@ -223,19 +226,19 @@ each corner. The scheduled sinks (section 4.3) are left out.
 ========== ====== ========= ============ ============ ============ =============
 Clock      Corner Registers Minimum (ps) Mean (ps)    Maximum (ps) Run
 ========== ====== ========= ============ ============ ============ =============
-core_clk   SS     9,289     242.5        277.2        360.8        r10 base
-core_clk   FF     9,289     155.7        183.1        258.1        r10 base
-dsp_clk    SS     651       260.6        300.0        344.0        r10 base
-dsp_clk    FF     651       161.7        186.2        206.5        r10 base
-reg_clk    SS     113       335.6        346.7        353.0        r10 base
-reg_clk    FF     113       200.5        206.7        210.9        r10 base
+core_clk   SS     9,289     237.3        270.9        352.1        r11 ECO
+core_clk   FF     9,289     155.0        181.3        254.4        r11 ECO
+dsp_clk    SS     651       254.9        292.0        336.9        r11 ECO
+dsp_clk    FF     651       160.0        182.4        203.7        r11 ECO
+reg_clk    SS     113       328.9        339.9        346.6        r11 ECO
+reg_clk    FF     113       197.9        204.1        208.6        r11 ECO
 ========== ====== ========= ============ ============ ============ =============
 
-The r10 figures are read from the routed base database, before its ECO round,
-with the flow's parasitics. The tree builder moves the core_clk and dsp_clk root
-muxes beside their root buffers, so each of those pins drives its trunk wire
-itself. The wire is not part of the figures above and reads 51.0 ps for core_clk
-and 21.3 ps for dsp_clk at SS (32.9 and 11.4 ps at FF) with the BUFx4 driver that
+The figures are read from the final database with the flow's parasitics. The
+tree builder moves the core_clk and dsp_clk root muxes beside their root
+buffers, so each of those pins drives its trunk wire itself. The wire is not
+part of the figures above and reads 47.6 ps for core_clk and 21.4 ps for
+dsp_clk at SS (30.8 and 11.5 ps at FF, run r11 ECO) with the BUFx4 driver that
 the block's SDC assumes. The core_clk pin load is about 25 fF.
 
 scan_clk reaches every register in shift mode. Its tree is not measured
@@ -273,7 +276,7 @@ and lto_skew_paths.csv the start and end groups that it serves, with their worst
 setup and hold slack as built and with the sink moved to zero offset. At zero
 offset the hold into the capture banks and the results macro turns negative at FF
 (down to -77 ps in run r09 ECO views), which is the reason for the early clock.
-Eight of the twelve sinks miss their plan by 15 ps or more in run r09 ECO (section
+Eight of the twelve sinks miss their plan by 15 ps or more in run r11 ECO (section
 10).
 
 5 Port timing
@@ -465,31 +468,26 @@ views cannot show them.
 10 Open items
 =============
 
-The block is not signed off. The last sign-off run read run r10's routed base
-database, before its ECO round, and ended SIGNOFF FAIL. The following table lists
-every open item, with its figure, that an integrator meets in the views.
+The block is not signed off. The release run r11 read the final database of
+its ECO round and ended SIGNOFF FAIL. The following table lists every open
+item, with its figure, that an integrator meets in the views.
 
 ======================================= ============================================ =================
 Item                                    Figure                                       Run
 ======================================= ============================================ =================
-setup, func                             -45.7 ps on 21 endpoints at SS (an enable    r10 base signoff
-                                        of a clock gate); +5.2 ps after the ECO
-                                        round's repair, before routing
-shift-mode hold                         -162 ps at SS, -120 ps at TT, -97 ps at FF   r10 base signoff
-                                        before the ECO round, which met all three
-                                        before routing
-clock slew at register pins, TT         245.4 ps at 71 of 10,053 pins (limit 60)     r10 base signoff
-signal slew                             149 pins over at SS, worst 1,017 ps at the   r10 base signoff
-                                        reg root mux (mode nets, repaired only by
-                                        the ECO round)
-core_clk insertion delay at SS          360.8 ps (limit 350 ps)                      r10 base
-core_clk skew                           118.3 ps at SS, 102.4 ps at FF (limit 80 ps) r10 base
-dsp_clk skew at SS                      83.3 ps (limit 80 ps)                        r10 base
-scheduled sinks                         8 of 12 off plan by more than 15 ps, worst   r10 base
-                                        38.3 ps (lane 2 vector macro at SS)
-hand-off views                          built and read back on r09's ECO database    r09 ECO views
-                                        only; the r10 outline is the frozen one of
-                                        section 2.1
+setup, func                             -49.7 ps on 22 endpoints at SS, the enables  r11 ECO
+                                        of early clock gates
+hold, func and shift                    -14.6 ps at TT and -29.4 ps at FF on one     r11 ECO
+                                        scan-input path inside the correlator
+signal slew                             2 pins at 326.8 ps at SS (limit 320 ps)      r11 ECO
+core_clk insertion delay at SS          352.1 ps (limit 350 ps)                      r11 ECO
+core_clk skew                           114.8 ps at SS, 99.4 ps at FF (limit 80 ps)  r11 ECO
+dsp_clk skew at SS                      82.0 ps (limit 80 ps)                        r11 ECO
+scheduled sinks                         8 of 12 off plan by more than 15 ps, worst   r11 ECO
+                                        40.8 ps (lane 2 vector macro at SS)
+scan_out in func mode                   follows each chain's last flip-flop, unknown r11 ECO
+                                        after reset where that flip-flop has none
+                                        (Interface Specification, section 2)
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit

@@ -27,6 +27,7 @@ r08      49253a5                sign-off (GDS)   110,574     -16.9       -0.03  
 r09      3a2f264 + 4577dc1      sign-off (GDS)   101,345     -7.8        -0.02     met func  0    16,627
 r09 ECO  42a07de                sign-off (GDS)   101,802     +6.6        0.00      met func  0    16,660
 r10      9c24b51 + eca74d7      sign-off (GDS)   95,446      -45.7       -0.20     met func  0    16,378
+r11      10ed225 (clean clone)  sign-off (GDS)   98,149      -49.7       -0.36     -29.4 ps  0    16,580
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -47,3 +48,5 @@ Records:
   sign-off, with the clock-tree trials and the hold-buffer breakdown.
 * r10-tree.rst: clock gates hooked by latency, the tree trials, the routed
   base with its sign-off run, and the ECO round that did not finish routing.
+* r11-release.rst: the release run from a clean clone, with the ECO round
+  routed from guides and its sign-off run.

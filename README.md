@@ -11,22 +11,24 @@ the far-end coefficient request leave on the tap bus, and the results are kept
 for the register port.
 
 The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with nine
-SRAM macros. It is not signed off. Run r10 rebuilt the clock trees with the
-gates hooked by latency (commit eca74d7 on 9c24b51) and routed to GDS inside the
-frozen outline. Its ECO round (commit 81ab4ae) repaired timing, slew and the
-clock pins before routing, but its detailed route stopped twice on DRT-1231
-and was stopped, so sign-off read the base database. The figures below name
-the run each comes from, and every open item stands in `signoff/pending` with
-its figure.
+SRAM macros. It is not signed off. Release 1.0 rests on run r11, `make
+signoff` from a clean clone at 8 threads: the r10 flow rebuilt to GDS stage
+for stage, then the ECO round of commit 10ed225 on the routed database. Its
+sign-off verdict is SIGNOFF FAIL, with 24 checks passing. What remains is a
+clock-gating setup miss of 49.7 ps, one scan-input hold path at TT and FF, two
+slew pins 7 ps over, the core clock's insertion (2.1 ps over) and skew, dsp
+skew (2.0 ps over), eight scheduled sinks, and scan_out in the final-netlist
+reset simulation. Every open item stands in `signoff/pending` with its figure.
 
-![Routed layout r10](doc/images/lto_route_r10.png)
+![Routed layout r11](doc/images/lto_route_r11.png)
 
-Routed layout of run r10 (base database): the L-shaped outline with the PLL
-notch (hatched) in the northeast, the matrix macro on the west edge, the four
-vector macros east of the lane channel, the results macro against the notch
-and the three capture banks under it. Flip-flops are coloured by unit (lanes 0
-to 3 red to green-yellow, solver green, correlator blue, noise purple, capture
-magenta, register bridge brown, sequencer cyan); gates are grey.
+Routed layout of run r11 (final database of the ECO round): the L-shaped
+outline with the PLL notch (hatched) in the northeast, the matrix macro on the
+west edge, the four vector macros east of the lane channel, the results macro
+against the notch and the three capture banks under it. Flip-flops are
+coloured by unit (lanes 0 to 3 red to green-yellow, solver green, correlator
+blue, noise purple, capture magenta, register bridge brown, sequencer cyan);
+gates are grey, and hatched strips between macros are soft blockages.
 
 ## RTL freeze
 
@@ -45,38 +47,37 @@ need a reason from a report, a review or a failing test. The outline that the
 ## Targets and results
 
 Each figure names the run and commit that made it. Runs are recorded in
-[runs/](runs/README.rst). r10 is commit 9c24b51 through placement with the tree
-hook of eca74d7, routed to GDS ("r10 base"). Sign-off read the r10 base
-database through a copy of the configuration that names it (the committed one
-names the ECO database, which r10 did not finish); the project's layout checks
-read it with the flow's parasitics. "r09 ECO" is commit 42a07de, signed off on
-f57487a.
+[runs/](runs/README.rst). r11 is `make signoff` from a clean clone: its base is
+r10's flow (9c24b51 through placement, tree hook eca74d7), rebuilt stage for
+stage, and its ECO round is that of commit 10ed225 ("r11 ECO", the final
+database). "r10 base" is r10's routed database before any ECO round.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | -45.7 ps on 21 endpoints (worst the clock-gating check of _170505_); the ECO's func session read +5.2 ps after its repair, before routing. r09 ECO: +6.6 ps | r10 base | eca74d7 |
-| Hold, func (SS, TT, FF) | slack not negative | met at every corner | r10 base | eca74d7 |
-| Hold, shift | slack not negative | before the ECO round -162, -120 and -97 ps at SS, TT and FF (88, 92, 221 endpoints). r09 ECO: -167 ps on 36, because its shift session timed no register behind a clock gate; the fixed session met all three corners on r10 before routing | r10 base / r10 ECO (unrouted) | eca74d7 / 81ab4ae |
-| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | signoff bench, test=workload | 42a07de |
-| Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | signoff bench and gatesim | 42a07de |
-| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,365 (as r09) | r10 | 9c24b51 |
-| Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r10 base | 9c24b51 |
-| Starting utilization after the scan swap | 54% | 54.24%; final 57.70% | r10 base | eca74d7 |
-| Insertion delay (core, dsp) at SS | at most 350 ps | 360.8 ps (missed; r09 437.4, r08 492.4), 344.0 ps | r10 base | eca74d7 |
-| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 118.3 ps (missed; r09 138.5), 83.3 ps (missed) | r10 base | eca74d7 |
-| Insertion delay and skew at FF | 350 ps, 80 ps | core 258.1 and 102.4 ps (skew missed), dsp 206.5 and 44.8 ps | r10 base | eca74d7 |
-| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 38.3 ps off (lane 2 vector macro at SS) | r10 base | eca74d7 |
-| Hold buffers | under 8% of cell area | 1.45% (2,450 buffers) before the ECO round | r10 base | eca74d7 |
-| SLVT share of cells | at most 25% | 1.25% (the clock tree) | r10 base | eca74d7 |
-| Power on the workload (sign-off) | reported | 60.72 mW (estimate: typical-only macro views) | r10 base | eca74d7 |
-| Static IR drop | at most 2% per rail | 1.38% (9.6 mV), worst rail; r09 ECO 1.40% VSS and 0.87% VDD; r08 12.7% and 10.3% | r10 base | eca74d7 |
-| Clock slew at register pins | at most 60 ps at TT | 245.4 ps at 71 pins on 11 routed leaf nets (r09 ECO 91.0 ps at 71 pins); the ECO round gives them drivers of their own, not yet routed | r10 base | eca74d7 |
-| Slew, capacitance, fanout | within Liberty limits | before the ECO round 149, 36 and 33 pins over at SS, TT and FF, worst 1,017 ps at the reg root mux input (test_mode and scan_clk nets, which only the ECO repairs). The ECO's func session left 5 pins at SS before routing (r09 ECO: 18) | r10 base / r10 ECO (unrouted) | eca74d7 / 81ab4ae |
-| DRC, LVS, routing, antennas | clean | clean; route 1 h 30 min. The r10 ECO route stopped twice on DRT-1231, and each restart walks the whole die | r10 base | eca74d7 |
-| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | 42a07de |
-| Line and branch coverage | 90% | 99.0% and 96.9% | signoff coverage | 42a07de |
-| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; shift simulation of the routed netlist passes | r10 base | eca74d7 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, shift hold) and electrical (before the ECO round), record (runs/signoff.csv holds r09's figures), and the die-area pending row, which no longer fails and is removed since; clock slew open; 24 checks pass, among them bench, gatesim, equiv, crossings, IR, DRC, LVS and routing | r10 base | eca74d7 |
+| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | -49.7 ps on 22 endpoints, worst the clock-gating check of _170505_, which the tree clocks 208 ps before the enable's register (the ECO's func session read +5.2 ps before routing). r10 base -45.7 ps | r11 ECO | 10ed225 |
+| Hold, func (SS, TT, FF) | slack not negative | +7.2, -14.6 and -29.4 ps; TT and FF miss on 1 and 2 endpoints, the scan input of u_correlator.front_h_q[42] | r11 ECO | 10ed225 |
+| Hold, shift | slack not negative | +7.2, -14.6 and -29.4 ps at SS, TT and FF on the same scan-input path; r10 base -162, -120 and -97 ps on 88, 92 and 221 endpoints | r11 ECO | 10ed225 |
+| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | r11 signoff bench, test=workload | 10ed225 |
+| Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | r11 signoff bench and gatesim | 10ed225 |
+| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,356 | r11 | 10ed225 |
+| Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r11 ECO | 10ed225 |
+| Starting utilization after the scan swap | 54% | 54.24%; final 58.41% | r11 ECO | 10ed225 |
+| Insertion delay (core, dsp) at SS | at most 350 ps | 352.1 ps (missed; r10 base 360.8, r09 437.4, r08 492.4), 336.9 ps | r11 ECO | 10ed225 |
+| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 114.8 ps (missed; r10 base 118.3, r09 138.5), 82.0 ps (missed) | r11 ECO | 10ed225 |
+| Insertion delay and skew at FF | 350 ps, 80 ps | core 254.4 and 99.4 ps (skew missed), dsp 203.7 and 43.8 ps | r11 ECO | 10ed225 |
+| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 40.8 ps off (lane 2 vector macro at SS) | r11 ECO | 10ed225 |
+| Hold buffers | under 8% of cell area | 2.61% (4,483 buffers) | r11 ECO | 10ed225 |
+| SLVT share of cells | at most 25% | 1.23% (1,207 of 98,149, the clock tree) | r11 ECO | 10ed225 |
+| Power on the workload (sign-off) | reported | 60.94 mW (estimate: typical-only macro views) | r11 ECO | 10ed225 |
+| Static IR drop | at most 2% per rail | 1.38% (9.6 mV), worst rail; r08 12.7% and 10.3% | r11 ECO | 10ed225 |
+| Clock slew at register pins | at most 60 ps at TT | 53.8 ps (r10 base 245.4 ps at 71 pins) | r11 ECO | 10ed225 |
+| Slew, capacitance, fanout | within Liberty limits | 2 pins over at SS, 326.8 ps against 320 ps (_150871_/A, _150783_/A); TT and FF clean. r10 base 149 pins, worst 1,017 ps | r11 ECO | 10ed225 |
+| DRC, LVS, routing, antennas | clean | clean; base detailed route 1 h 57 min at 8 threads, ECO route from guides 73.9 min at 12 threads, no DRT-1231 | r11 | 10ed225 |
+| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | r11 signoff mutants | 10ed225 |
+| Line and branch coverage | 90% | 99.0% and 96.9% | r11 signoff coverage | 10ed225 |
+| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; the shift simulation of the final netlist passes (10,053 flip-flops, 1,805 clocks) | r11 ECO | 10ed225 |
+| Four-state reset simulation | no control output unknown after reset | RTL passes; the final netlist fails on scan_out only (7,064 findings), which the stitch drives ungated from each chain's last flip-flop | r11 ECO, simulation run apart from make signoff | 00127a5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, func and shift hold at TT and FF) and clocks (two clock-slew pending rows that no longer fail); electrical and record open; 24 checks pass, among them bench, gatesim, equiv, crossings, IR, DRC, LVS and routing | r11 | 10ed225 |
 
 ![IR drop VSS r09](doc/images/lto_ir_vss_r09.png)
 
@@ -95,44 +96,50 @@ scan swap, chains stitched by clock gate and buffered scan ports, the
 project's own clock-tree hooks (nested gates folded, SLVT tree, gates hooked by
 latency on the top net or on drivers of their own, trees of the three domains
 built to one latency) with the skew schedule, the power grid at 5.4 um pitch up
-to M9 with the bump-array feed points, routing and fill; `make signoff` with
-the project's own layout checks, the scan shift simulation of the final
-netlist, the four-state reset simulation and the hand-off views, each read back
-by a tool that uses it; an ECO stage for the routed database in three sessions
-(func repair with the mode pins free and clock-pin slew, shift-mode hold at SS,
-TT and FF, route of the changed nets).
+to M9 with the bump-array feed points, routing and fill; the ECO round on the
+routed database (func repair with the mode pins free, clock-pin slew and slew
+mending, shift-mode hold at SS, TT and FF, and a route from guides); `make
+signoff` with the project's layout checks, the scan shift simulation and the
+four-state reset simulation of the final netlist, and the hand-off views, each
+read back by a tool that uses it. Release 1.0 is the commit that names run r11.
 
 Open, each with its figure in `signoff/pending`:
 
-* The r10 ECO round's detailed route stopped twice on DRT-1231 (a
-  scan-enable pin of an untouched flip-flop without an access point), and each
-  restart of the router walks the whole die (about 50 minutes). It was stopped,
-  so sign-off read the base database, before the round's repairs.
-* core_clk insertion delay is 360.8 ps and its skew 118.3 ps at SS on the r10
-  base (r08 492.4 and 73.8 ps, r09 437.4 and 138.5 ps: three tree designs, each
-  recorded in runs/). Routing added about 54 ps to the latest register through
-  the solver gate's own five-level tree, whose hops of 24 to 27 um read 27 to
-  34 ps routed. dsp_clk skew is 83.3 ps at SS. Eight scheduled sinks are off
-  their plan by up to 38.3 ps.
-* Register clock pins read up to 246 ps of slew at SS on 11 routed leaf nets of
-  r10 base (245.4 ps at TT by sign-off). The ECO round adds a driver for each
-  group; its result is not measured yet.
-* Shift-mode hold and signal slew: the base misses them (-162 ps, 149 pins at
-  SS), as the ECO round expects. r09's round missed shift hold because its
-  shift session timed no register behind a clock gate; the fixed session met
-  all three corners on r10 before routing (2,547 hold buffers), not yet
-  confirmed by sign-off.
-* Setup after the r10 base route is -45.7 ps, worst on the enable of a clock
-  gate that the hook clocks early; the ECO's func session read +5.2 ps before
-  routing.
+* Setup: -49.7 ps on 22 endpoints at SS, all ahead of early clock gates, worst
+  the enable of _170505_. The tree hook gives that gate a driver of its own
+  that clocks it 208 ps before the enable's register, and a BUFx2 on the path
+  drives 27.9 fF at 188 ps of slew. The ECO's func session read +5.2 ps with
+  the estimated wires of the nets it changed, so its estimates were 55 ps
+  optimistic on this path.
+* Hold at TT and FF, in func and shift: one scan-input path
+  (u_correlator.front_h_q[89] to front_h_q[42]) at -14.6 and -29.4 ps. The
+  capture register's leaf buffer takes 84.7 ps at FF, so its clock arrives
+  86 ps after the launching register's, and the routed scan wire adds only
+  3.4 ps. The base read 356 ps of slew at this pin, and the slew mend sized its
+  driver to SDFHx3. The ECO sessions read the path within their 10 ps hold
+  margin before routing.
+* Two pins read 326.8 ps of slew at SS against 320 ps.
+* core_clk insertion delay is 352.1 ps and its skew 114.8 ps at SS (r08 492.4
+  and 73.8 ps, r09 437.4 and 138.5 ps, r10 base 360.8 and 118.3 ps: three tree
+  designs, each recorded in runs/). Routing adds about 54 ps to the latest
+  register through the solver gate's own five-level tree. dsp_clk skew is
+  82.0 ps at SS. Eight scheduled sinks are off their plan by up to 40.8 ps.
+* The four-state reset simulation of the final netlist finds scan_out unknown
+  in func mode: the stitch drives each bit from its chain's last flip-flop
+  without a gate, and five of those flip-flops have no reset. The fix for the
+  next full run is a test_mode gate in the stitch, and the func constraints'
+  bound on scan_out then needs a reason of its own.
+* The record check: runs/signoff.csv is recorded again from r11's ECO
+  database. r11 itself read the earlier record of r09.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
   Toeplitz operation changes no output; the design review gives the argument
   (doc/design_review.rst, section 2).
-* Scan capture (test_mode 1, scan_en 0) has no timing mode and no simulation,
-  the CI scan simulation reads the placed database ahead of the gate fold, and
-  the reset simulation reads the RTL only (design review, row AC-1).
+* Scan capture (test_mode 1, scan_en 0) has no timing mode of its own and no
+  simulation, though shift mode times every D pin as well, and the CI scan
+  simulation reads the placed database ahead of the gate fold (design review,
+  row AC-1).
 
 ## Building and testing
 
@@ -159,9 +166,11 @@ simulation of the RTL and of the final netlist (with a self-test that leaves
 core reset released) and the hand-off views (`make handoff`), all on the ECO
 database. It
 fails unless every step passes and the verdict is SIGNOFF PASS. The flow runs at
-8 threads (NUM_CORES in the Makefile). In r10 the run to GDS took 2 h 04 min,
-1 h 30 min of it in detailed routing; the ECO round's sessions before routing
-took about 15 minutes, and its route is open (see Status).
+8 threads (NUM_CORES in the Makefile), and the ECO route at 12
+(LTO_ECO_ROUTE_CORES), since it routes every net from the guides again. In r11
+the run to the base GDS took 2 h 35 min (1 h 57 min in detailed routing), the
+ECO round 1 h 34 min (its route 73.9 min) and the sign-off run 22 minutes; r10's
+base took 2 h 04 min on the same machine a day earlier.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final` run the flow stages
