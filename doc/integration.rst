@@ -34,6 +34,8 @@ r10 base         routed database of run r10 before its ECO round, with its    ec
 r11 ECO          final database of run r11, ``make signoff`` from a clean     10ed225
                  clone (r10's base rebuilt, then the ECO round), with its
                  sign-off run and layout checks
+r11 views        ``make handoff`` and the clock-tree measurement on that      10ed225
+                 database (r11 ECO)
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -63,9 +65,9 @@ lto_skew_paths.csv          paths served by each scheduled sink            Pytho
 =========================== ============================================== =========================================
 
 The two SPEF views are the same extraction, because the kit has one set of
-extraction rules. Every view was read back cleanly in run r09 ECO views. The netlist,
-SDC and SPEF read together gave the sign-off figures of func setup at SS (+6.6 ps)
-and func hold at FF (+1.3 ps).
+extraction rules. Every view was read back cleanly in run r11 views. The netlist,
+SDC and SPEF read together gave the sign-off figures of func setup at SS (-49.7 ps)
+and func hold at FF (-29.4 ps).
 
 2 Outline and pins
 ==================
@@ -275,7 +277,7 @@ lto_skew_schedule.csv gives each sink's planned and achieved latency at SS and F
 and lto_skew_paths.csv the start and end groups that it serves, with their worst
 setup and hold slack as built and with the sink moved to zero offset. At zero
 offset the hold into the capture banks and the results macro turns negative at FF
-(down to -77 ps in run r09 ECO views), which is the reason for the early clock.
+(down to -39 ps in run r11 views), which is the reason for the early clock.
 Eight of the twelve sinks miss their plan by 15 ps or more in run r11 ECO (section
 10).
 
@@ -294,16 +296,16 @@ delay. The following table gives these registers.
 ========== ====== ================================================ =============
 Clock      Mode   Reference register                               Run
 ========== ====== ================================================ =============
-core_clk   func   u_solver.u_lane[3].u_mac.addend2[19]$_DFF_P_     r09 ECO views
-dsp_clk    func   u_capture.buffer_q[0][160]$_DFFE_PP_             r09 ECO views
-reg_clk    func   u_reg_bridge.reg_irq$_SDFF_PP0_                  r09 ECO views
-scan_clk   shift  u_sequencer.st_noise_acc[42]$_SDFFE_PP0P_        r09 ECO views
+core_clk   func   u_noise.triple_q[387]$_DFFE_PP_                  r11 views
+dsp_clk    func   u_capture.buffer_q[0][28]$_DFFE_PP_              r11 views
+reg_clk    func   u_reg_bridge.u_irq_sync.q$_DFF_P_                r11 views
+scan_clk   shift  u_sequencer.tx_data[50]$_SDFFE_PP0P_             r11 views
 ========== ====== ================================================ =============
 
-The reference is chosen at SS. At FF the core_clk register arrives about 5 ps
-after the mean of its domain, and the dsp_clk and reg_clk registers within 2 ps of
-theirs (r09 ECO views), so budgets read from the resolved SDC at FF are shifted by
-that much against the definition above.
+The reference is chosen at SS. At FF the core_clk and reg_clk registers arrive
+within 1 ps of the mean of their domain, and the dsp_clk register about 4 ps before
+it (r11 views), so budgets read from the resolved SDC at FF are shifted by that
+much against the definition above.
 
 5.2 Budgets
 -----------
@@ -340,23 +342,26 @@ gives the worst of each interface, and the views give each pin.
 ============== ===== ====== ========== ========= =================== =============
 Interface      Mode  Corner Setup (ps) Hold (ps) Clock to out (ps)   Run
 ============== ===== ====== ========== ========= =================== =============
-capture bus    func  SS     -96        211       416 to 424          r09 ECO views
-capture bus    func  FF     -90        136       254                 r09 ECO views
-tap bus        func  SS     -67        138       430 to 492          r09 ECO views
-tap bus        func  FF     -77        123       266 to 289          r09 ECO views
-far-end status func  SS     -93        177                           r09 ECO views
-far-end status func  FF     -94        130                           r09 ECO views
-register port  func  SS     66         51        514 to 537          r09 ECO views
-register port  func  FF     -22        63        295 to 303          r09 ECO views
-resets         func  SS     60                                       r09 ECO views
-resets         func  FF     -23                                      r09 ECO views
-every port     shift SS     -171       473       575 to 1115         r09 ECO views
-every port     shift FF     -70        316       332 to 613          r09 ECO views
+capture bus    func  SS     62         77        403 to 410          r11 views
+capture bus    func  FF     -11        88        244                 r11 views
+tap bus        func  SS     91         -11       408 to 481          r11 views
+tap bus        func  FF     0          44        250 to 279          r11 views
+far-end status func  SS     91         64                            r11 views
+far-end status func  FF     -7         74                            r11 views
+register port  func  SS     332        -175      461 to 482          r11 views
+register port  func  FF     106        -55       264 to 272          r11 views
+resets         func  SS     283                                      r11 views
+resets         func  FF     90                                       r11 views
+every port     shift SS     128        258       584 to 1066         r11 views
+every port     shift FF     13         177       334 to 593          r11 views
 ============== ===== ====== ========== ========= =================== =============
 
-The input hold requirements are large because the block's tree delays the capture
-edge: with the block's clock pin reached early by the mean insertion delay (section
-4.2), they fall to the registers' own hold time and a short wire. The reset pins
+Against r09 every input window moved later by 150 to 220 ps: setup
+requirements grew and hold requirements fell, and some are negative. The
+likely cause, not traced path by path, is the hold buffers that r11's ECO round
+puts behind the input ports for the shift mode's port hold (538 in three
+rounds). The figures count from the pin, with the block's
+clock pin reached early by the mean insertion delay (section 4.2). The reset pins
 have no hold arc, since the block's SDC checks no hold on them. In the shift views
 scan_en is left free so that OpenSTA passes scan_clk through the clock gates
 (section 9). Its arcs there come only from that, and scan_en is held at 1
@@ -438,7 +443,7 @@ fakeram_256x128 (matrix memory). Their limits are:
   rests on them is an estimate: the macros' input hold (about 50 ps), every slack in
   lto_skew_paths.csv, and the power figure of section 3.3. The header of each
   Liberty view says whether any of its arcs passes a macro, and marks each such pin
-  'estimate'. In run r09 ECO views none does, because every port is registered in
+  'estimate'. In run r11 views none does, because every port is registered in
   standard cells.
 * Layout: the kit ships LEF abstracts only, so the three macro cells in lto.gds are
   empty. The register files (fakeregfile_128x64) have no layout in any kit view.

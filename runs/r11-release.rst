@@ -111,5 +111,13 @@ last flip-flop without a gate, so in func mode scan_out shows that flip-flop's
 state, unknown after reset where the flip-flop has none. Its self-test, with
 core reset never asserted, fails as it must (21,287 findings).
 
+``make signoff`` ended "FAIL in signoff-run layout-checks" after 4 h 46 min:
+the sign-off verdict and twelve layout-check items (core insertion and skew,
+dsp skew at SS and eight scheduled sinks) failed, and the scan shift
+simulation, the reset simulation of the RTL and the hand-off views passed.
+Every view was read back (MANIFEST.txt of the views). The skew schedule and the
+paths that each sink serves are committed as r11-skew-schedule.csv and
+r11-skew-paths.csv, as scripts/skew_schedule.py wrote them.
+
 Not done in this run: a second ECO round on the routed result, which the
 setup, hold and slew misses above need.

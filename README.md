@@ -77,7 +77,7 @@ database). "r10 base" is r10's routed database before any ECO round.
 | Line and branch coverage | 90% | 99.0% and 96.9% | r11 signoff coverage | 10ed225 |
 | Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; the shift simulation of the final netlist passes (10,053 flip-flops, 1,805 clocks) | r11 ECO | 10ed225 |
 | Four-state reset simulation | no control output unknown after reset | RTL passes; the final netlist fails on scan_out only (7,064 findings), which the stitch drives ungated from each chain's last flip-flop | r11 ECO, simulation run apart from make signoff | 00127a5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, func and shift hold at TT and FF) and clocks (two clock-slew pending rows that no longer fail); electrical and record open; 24 checks pass, among them bench, gatesim, equiv, crossings, IR, DRC, LVS and routing | r11 | 10ed225 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, func and shift hold at TT and FF) and clocks (two clock-slew pending rows that no longer fail); electrical and record open; 24 checks pass, among them bench, gatesim, equiv, crossings, IR, DRC, LVS and routing. `make signoff` ended FAIL in signoff-run and layout-checks after 4 h 46 min; the scan simulation, the reset simulation of the RTL and the hand-off views (each read back) passed | r11 | 10ed225 |
 
 ![IR drop VSS r09](doc/images/lto_ir_vss_r09.png)
 
