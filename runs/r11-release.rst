@@ -119,5 +119,19 @@ Every view was read back (MANIFEST.txt of the views). The skew schedule and the
 paths that each sink serves are committed as r11-skew-schedule.csv and
 r11-skew-paths.csv, as scripts/skew_schedule.py wrote them.
 
+A second sign-off run with --record on the same build gave the same figures
+and wrote them to runs/signoff.csv, which held r09's until then.
+
+``signoff run signoff/lto.toml --release`` on the same build, after that
+record, ended::
+
+    SIGNOFF FAIL lto (not signed off): 24 passed; failed: slack, clocks,
+    electrical, record; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults
+
+Under --release an open item fails. Clocks and record failed only on rows of
+10ed225's pending list that no longer fail (the two clock-slew rows and the
+record row), which the list of the release commit leaves out.
+
 Not done in this run: a second ECO round on the routed result, which the
 setup, hold and slew misses above need.

@@ -77,7 +77,7 @@ database). "r10 base" is r10's routed database before any ECO round.
 | Line and branch coverage | 90% | 99.0% and 96.9% | r11 signoff coverage | 10ed225 |
 | Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; the shift simulation of the final netlist passes (10,053 flip-flops, 1,805 clocks) | r11 ECO | 10ed225 |
 | Four-state reset simulation | no control output unknown after reset | RTL passes; the final netlist fails on scan_out only (7,064 findings), which the stitch drives ungated from each chain's last flip-flop | r11 ECO, simulation run apart from make signoff | 00127a5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, func and shift hold at TT and FF) and clocks (two clock-slew pending rows that no longer fail); electrical and record open; 24 checks pass, among them bench, gatesim, equiv, crossings, IR, DRC, LVS and routing. `make signoff` ended FAIL in signoff-run and layout-checks after 4 h 46 min; the scan simulation, the reset simulation of the RTL and the hand-off views (each read back) passed | r11 | 10ed225 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, func and shift hold at TT and FF) and clocks (two clock-slew pending rows that no longer fail); electrical and record open; 24 checks pass, among them bench, gatesim, equiv, crossings, IR, DRC, LVS and routing. `make signoff` ended FAIL in signoff-run and layout-checks after 4 h 46 min; the scan simulation, the reset simulation of the RTL and the hand-off views (each read back) passed. `signoff run signoff/lto.toml --release` on the same build: SIGNOFF FAIL (slack, clocks, electrical, record; 24 passed), where clocks and record failed only on pending rows of 10ed225's list that no longer fail | r11 | 10ed225 |
 
 ![IR drop VSS r09](doc/images/lto_ir_vss_r09.png)
 
@@ -129,8 +129,10 @@ Open, each with its figure in `signoff/pending`:
   without a gate, and five of those flip-flops have no reset. The fix for the
   next full run is a test_mode gate in the stitch, and the func constraints'
   bound on scan_out then needs a reason of its own.
-* The record check: runs/signoff.csv is recorded again from r11's ECO
-  database. r11 itself read the earlier record of r09.
+* The record check failed in r11, which read r09's record. runs/signoff.csv
+  was recorded again from r11's ECO database afterwards (`signoff run --record`
+  on the same build, which gave the same figures and verdict apart from the
+  record).
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
