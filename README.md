@@ -156,8 +156,9 @@ lock,design,bench,coverage,mutants`, the four-state reset simulation and its
 self-test, the flow through detailed placement with the chains stitched and the
 post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
-run --early` on the placed database. It took 19.1 minutes at 8 threads from a
-clean clone of commit a14c166, with the outline fixed to the frozen box.
+run --early` on the placed database. It took 23.2 minutes at 8 threads from a
+clean clone of commit 7b31703, beside two sign-off runs on the same machine
+(19.1 minutes alone on a14c166).
 
 `make signoff` rebuilds the block to GDS (`make final`), repairs it by the ECO
 round (`make eco`), then runs `signoff run signoff/lto.toml` over every check,
