@@ -12,8 +12,8 @@ SO_OUT     := build/signoff
 include flow/flow.mk
 
 # Sign-off, the project's checks and the hand-off views read the database of
-# the ECO round, which repairs the routed base run.
-LTO_SIGNED     = $(LTO_BUILD)/results/asap7/lto/eco
+# the second ECO round, which repairs the first round's routed result.
+LTO_SIGNED     = $(LTO_ECO2_DIR)
 LTO_FINAL_ODB  = $(LTO_SIGNED)/6_final.odb
 LTO_FINAL_SPEF = $(LTO_SIGNED)/6_final.spef
 HANDOFF_ODB    = $(LTO_SIGNED)/6_final.odb
@@ -73,18 +73,23 @@ ci: check-model docs function reset-x-sim reset-x-selftest flow-ci check-floorpl
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The block is rebuilt to GDS and repaired by the ECO round, then the sign-off
-# command and the project's own checks run one after another. Every step runs
-# even when an earlier one fails, and the target fails unless each passed and
-# the verdict is SIGNOFF PASS (an OPEN verdict, with every miss on the pending
-# list, still fails).
+# The block is rebuilt to GDS and repaired by the two ECO rounds, then the
+# sign-off command and the project's own checks run one after another. Every
+# step runs even when an earlier one fails, and the target fails unless each
+# passed and the verdict is SIGNOFF PASS (an OPEN verdict, with every miss on
+# the pending list, still fails). signoff-steps runs the checks alone on the
+# databases that are there.
 SIGNOFF_LOG = $(SO_OUT)/signoff.log
 SIGNOFF_STEPS = layout-checks scan-sim-final reset-x-sim reset-x-sim-final reset-x-selftest-final handoff
 
-.PHONY: signoff signoff-run scan-sim-final
+.PHONY: signoff signoff-steps signoff-run scan-sim-final
 
 signoff: final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco2
+	$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
 	@mkdir -p $(SO_OUT); failed=""; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
 	for step in $(SIGNOFF_STEPS); do \

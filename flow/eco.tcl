@@ -7,6 +7,8 @@ source $::env(LTO_FLOW)/eco_clock.tcl
 
 set step  $::env(LTO_ECO_STEP)
 set out   $::env(LTO_ECO_DIR)
+# Each round names its cells with a prefix of its own (eco in the first)
+set tag   $::env(LTO_ECO_TAG)
 set block ""
 set eco_slew_index 0
 file mkdir $out
@@ -196,7 +198,18 @@ proc eco_time {part start} {
 # Slew and capacitance repair with the margin, at every loaded corner. New
 # nets carry no wires here, so a pass can leave pins over; it runs again
 # while that lowers the count.
+#
+# repair_design judges nets without their routed wires (EST-0027: wire load
+# models), so on a routed database it buffers nets that the parasitics read
+# clean: 8 buffers on 22 nets in a trial of the second round on r11, where
+# the timer read 2 pins over. LTO_ECO_DESIGN_REPAIR = 0 leaves it out, and
+# eco_mend_slew alone acts on what the timer reads.
 proc eco_repair_design {label} {
+  if {!$::env(LTO_ECO_DESIGN_REPAIR)} {
+    puts [format "eco: %-14s design repair left out, slew violations %d, capacitance violations %d" $label \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    return
+  }
   set left -1
   for {set pass 1} {$pass <= 3} {incr pass} {
     repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin -verbose
@@ -319,13 +332,70 @@ proc eco_mend_slew_pass {label} {
     set index [incr ::eco_slew_index]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pins \
       -location [list [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]] \
-      -buffer_name "eco_slew_${::step}_$index" -net_name "eco_slew_net_${::step}_$index"
+      -buffer_name "${::tag}_slew_${::step}_$index" -net_name "${::tag}_slew_net_${::step}_$index"
     incr buffered
   }
   set count [sta::max_slew_violation_count]
   puts [format "eco: %-14s %d slew drivers sized up, %d given a buffer, slew violations %d" $label \
     $resized $buffered $count]
   return $count
+}
+
+# The scan stitch drives each scan_out port's buffer from its chain's last
+# flip-flop, and five of those flip-flops have no reset, so in func mode the
+# port was unknown after reset (the RTL ties it low; the four-state reset
+# simulation of r11's final netlist). Each port buffer takes an AND of the
+# chain and test_mode instead, so that scan_out is 0 outside test. The gate
+# sits at its buffer and is legalized with the round's other new cells; a
+# port that already has its gate is left as it is.
+proc eco_scan_out_gate {} {
+  set block $::block
+  set mode_net [[$block findBTerm test_mode] getNet]
+  set test_mode NULL
+  foreach iterm [$mode_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set test_mode [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$test_mode eq "NULL"} {
+    error "eco: test_mode has no port buffer to take the scan_out gates from"
+  }
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set gated 0
+  set kept 0
+  for {set index 0} {[set port [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {incr index} {
+    set buffer NULL
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "NULL"} {
+      error "eco: scan_out\[$index\] has no port buffer"
+    }
+    set input [$buffer findITerm A]
+    set chain [$input getNet]
+    set driver [$chain getFirstOutput]
+    if {$driver ne "NULL" && [string match lto_scan_out_gate_* [[$driver getInst] getName]]} {
+      incr kept
+      continue
+    }
+    set gate [odb::dbInst_create $block $master lto_scan_out_gate_$index]
+    lassign [$buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set net [odb::dbNet_create $block lto_scan_out_gated_$index]
+    $input disconnect
+    $input connect $net
+    [$gate findITerm A] connect $chain
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $net
+    incr gated
+  }
+  if {!$index} {
+    error "eco: no scan_out port found"
+  }
+  puts "eco: scan_out gated with test_mode ([$test_mode getName]) on $gated ports, $kept already gated"
 }
 
 # Hold buffers ahead of each endpoint pin still short of the margin
@@ -378,16 +448,22 @@ if {$step eq "report"} {
 
 if {$step eq "func"} {
   set start [clock seconds]
-  eco_load $::env(LTO_RESULTS)/6_final.odb func [list $::env(LTO_ECO_SPEF)]
+  eco_load $::env(LTO_ECO_INPUT) func [list $::env(LTO_ECO_SPEF)]
   eco_slack "func before"
   eco_time "func load" $start
   set before [eco_cells]
 
   set start [clock seconds]
   remove_fillers
+  if {$::env(LTO_ECO_SCAN_GATE)} {
+    eco_scan_out_gate
+  }
 
-  # Register clock pins at the end of a long routed leaf wire
-  eco_clock_slew $::env(LTO_ECO_CLOCK_SLEW)
+  # Register clock pins at the end of a long routed leaf wire. A later round
+  # leaves the tree as the first one left it (off).
+  if {$::env(LTO_ECO_CLOCK_SLEW) ne "off"} {
+    eco_clock_slew $::env(LTO_ECO_CLOCK_SLEW)
+  }
 
   # Case analysis holds the mode pins, which hides their nets from design
   # repair. The test_mode inverter and the scan_clk gate read up to 1,090 ps of
@@ -399,7 +475,7 @@ if {$step eq "func"} {
     set pins [llength [$net getITerms]]
     if {$pins > $::env(LTO_ECO_PORT_FANOUT)} {
       puts "eco: $port drives $pins pins, buffered"
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name "lto_eco_${port}" -net_name "${port}_buffered"
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name "lto_${tag}_${port}" -net_name "${port}_buffered"
     }
   }
   eco_repair_design "func free"
@@ -414,7 +490,18 @@ if {$step eq "func"} {
 
   # Buffer removal would take out hold buffers of the base run that only
   # shift mode needs, and this session does not time shift mode.
-  repair_timing -setup -setup_margin $::env(LTO_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+  # LTO_ECO_SETUP_MOVES = size keeps every net as routed: only cells change
+  # size or threshold voltage. A pin swap leaves a net's routed parasitics on
+  # the pin it left, and a new buffer's nets carry none, so both read better
+  # here than once routed. In r11 a pin swap took _170505_/ENA from -45.4 to
+  # -22.0 ps in the first round's session, and the routed result read -49.7.
+  set setup_args [list -setup_margin $::env(LTO_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose]
+  switch $::env(LTO_ECO_SETUP_MOVES) {
+    all  {}
+    size { lappend setup_args -skip_pin_swap -skip_buffering -skip_gate_cloning }
+    default { error "eco: LTO_ECO_SETUP_MOVES is all or size, not $::env(LTO_ECO_SETUP_MOVES)" }
+  }
+  repair_timing -setup {*}$setup_args
   eco_repair_design "func repaired"
   eco_slack "func repaired"
   eco_time "func repair" $start
@@ -463,20 +550,20 @@ if {$step eq "shift"} {
   # repair_timing can leave endpoints short of hold (RSZ-0064). Those get a
   # buffer of their own ahead of the pin, one round at a time. An output port
   # cannot take a load-pin buffer, so it is only counted.
-  eco_hold_rounds eco_hold $hold_margin
+  eco_hold_rounds ${tag}_hold $hold_margin
 
   # Port paths count from the register nearest the mean clock arrival, which
   # sign-off picks at each corner alone and this session once for all three;
   # at FF the two differed by some 30 ps on r09's base (scan_in[2] to
   # SI pins). Paths from ports therefore keep a margin of their own.
-  eco_hold_rounds eco_port_hold $::env(LTO_ECO_PORT_HOLD_MARGIN) -from [all_inputs]
+  eco_hold_rounds ${tag}_port_hold $::env(LTO_ECO_PORT_HOLD_MARGIN) -from [all_inputs]
   eco_slack "shift hold"
 
   # The hold buffers load nets that were near the slew limit, and the slew
   # repair can in turn speed up short paths again
   eco_repair_design "shift repaired"
   eco_mend_slew "shift repaired"
-  eco_hold_rounds eco_hold_last $hold_margin
+  eco_hold_rounds ${tag}_hold_last $hold_margin
   eco_time "shift repair" $start
 
   # ---- Legalize ----

@@ -84,7 +84,7 @@ final: route
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
-# ECO round on the routed database
+# ECO rounds on the routed database
 # ----------------------------------------------------------------------------
 
 # Hold and the last setup misses are repaired on 6_final of the base run and
@@ -93,43 +93,73 @@ final: route
 # result at SS, TT and FF, and a third session routes. Each mode is timed with
 # sign-off's own constraints and the routed parasitics; the shift session
 # reads estimates for the nets that func mode changed over them.
+#
+# A second round ('eco2') repeats the three sessions on the first round's
+# routed result and its parasitics. It gates scan_out with test_mode, sizes
+# cells for setup without new nets or pin swaps, leaves out repair_design
+# (which reads no wires) and the clock tree, and routes only the nets that it
+# changed, so that what its sessions read holds once routed. Sign-off and the hand-off read its result.
 LTO_ECO_DIR               = $(LTO_BUILD)/results/asap7/lto/eco
 LTO_ECO_SPEF             ?= $(LTO_RESULTS)/6_final.spef
 LTO_ECO_CORNERS          ?= slow typical fast
 LTO_ECO_HOLD_MARGIN      ?= 10
 LTO_ECO_PORT_HOLD_MARGIN ?= 35
 LTO_ECO_SETUP_MARGIN     ?= 5
+LTO_ECO_SETUP_MOVES      ?= all
 LTO_ECO_SLEW_MARGIN      ?= 15
 LTO_ECO_CLOCK_SLEW       ?= 60
 LTO_ECO_HOLD_CELL        ?= BUFx2_ASAP7_75t_R
 LTO_ECO_HOLD_ROUNDS      ?= 8
 LTO_ECO_PORT_FANOUT      ?= 20
 LTO_ECO_REROUTE          ?= all
+LTO_ECO_SCAN_GATE        ?= 0
+LTO_ECO_DESIGN_REPAIR    ?= 1
 
-LTO_ECO_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(LTO_FLOW_DIR)/eco.tcl \
-  LTO_RESULTS=$(LTO_RESULTS) LTO_ECO_DIR=$(LTO_ECO_DIR) \
+LTO_ECO2_DIR              = $(LTO_BUILD)/results/asap7/lto/eco2
+LTO_ECO2_SPEF            ?= $(LTO_ECO_DIR)/6_final.spef
+LTO_ECO2_HOLD_MARGIN     ?= 10
+LTO_ECO2_SETUP_MARGIN    ?= 20
+LTO_ECO2_SETUP_MOVES     ?= size
+LTO_ECO2_CLOCK_SLEW      ?= off
+LTO_ECO2_REROUTE         ?= changed
+LTO_ECO2_SCAN_GATE       ?= 1
+LTO_ECO2_DESIGN_REPAIR   ?= 0
+
+# $(call lto_eco_run,VARIANT,DIR,INPUT,TAG,SETTINGS): one session of a round
+lto_eco_run = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(LTO_FLOW_DIR)/eco.tcl \
+  LTO_RESULTS=$(LTO_RESULTS) LTO_ECO_DIR=$(2) LTO_ECO_INPUT=$(3) LTO_ECO_TAG=$(4) \
   LTO_ECO_FUNC_SDC=$(LTO_TOP_DIR)/constraints/func.sdc LTO_ECO_SHIFT_SDC=$(LTO_TOP_DIR)/constraints/shift.sdc \
-  LTO_ECO_CORNERS='$(LTO_ECO_CORNERS)' \
-  LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN) LTO_ECO_PORT_HOLD_MARGIN=$(LTO_ECO_PORT_HOLD_MARGIN) \
-  LTO_ECO_SETUP_MARGIN=$(LTO_ECO_SETUP_MARGIN) \
-  LTO_ECO_SLEW_MARGIN=$(LTO_ECO_SLEW_MARGIN) LTO_ECO_CLOCK_SLEW=$(LTO_ECO_CLOCK_SLEW) LTO_ECO_HOLD_CELL=$(LTO_ECO_HOLD_CELL) \
-  LTO_ECO_HOLD_ROUNDS=$(LTO_ECO_HOLD_ROUNDS) LTO_ECO_PORT_FANOUT=$(LTO_ECO_PORT_FANOUT) \
-  LTO_ECO_REROUTE=$(LTO_ECO_REROUTE)
+  LTO_ECO_CORNERS='$(LTO_ECO_CORNERS)' LTO_ECO_PORT_HOLD_MARGIN=$(LTO_ECO_PORT_HOLD_MARGIN) \
+  LTO_ECO_SLEW_MARGIN=$(LTO_ECO_SLEW_MARGIN) LTO_ECO_HOLD_CELL=$(LTO_ECO_HOLD_CELL) \
+  LTO_ECO_HOLD_ROUNDS=$(LTO_ECO_HOLD_ROUNDS) LTO_ECO_PORT_FANOUT=$(LTO_ECO_PORT_FANOUT) $(5)
+
+LTO_ECO_SETTINGS = LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN) \
+  LTO_ECO_SETUP_MARGIN=$(LTO_ECO_SETUP_MARGIN) LTO_ECO_SETUP_MOVES=$(LTO_ECO_SETUP_MOVES) \
+  LTO_ECO_CLOCK_SLEW=$(LTO_ECO_CLOCK_SLEW) LTO_ECO_REROUTE=$(LTO_ECO_REROUTE) LTO_ECO_SCAN_GATE=$(LTO_ECO_SCAN_GATE) \
+  LTO_ECO_DESIGN_REPAIR=$(LTO_ECO_DESIGN_REPAIR)
+LTO_ECO2_SETTINGS = LTO_ECO_HOLD_MARGIN=$(LTO_ECO2_HOLD_MARGIN) \
+  LTO_ECO_SETUP_MARGIN=$(LTO_ECO2_SETUP_MARGIN) LTO_ECO_SETUP_MOVES=$(LTO_ECO2_SETUP_MOVES) \
+  LTO_ECO_CLOCK_SLEW=$(LTO_ECO2_CLOCK_SLEW) LTO_ECO_REROUTE=$(LTO_ECO2_REROUTE) LTO_ECO_SCAN_GATE=$(LTO_ECO2_SCAN_GATE) \
+  LTO_ECO_DESIGN_REPAIR=$(LTO_ECO2_DESIGN_REPAIR)
+
+LTO_ECO_RUN  = $(call lto_eco_run,eco,$(LTO_ECO_DIR),$(LTO_RESULTS)/6_final.odb,eco,$(LTO_ECO_SETTINGS) LTO_ECO_SPEF=$(LTO_ECO_SPEF))
+LTO_ECO2_RUN = $(call lto_eco_run,eco2,$(LTO_ECO2_DIR),$(LTO_ECO_DIR)/6_final.odb,eco2,$(LTO_ECO2_SETTINGS) LTO_ECO_SPEF=$(LTO_ECO2_SPEF))
 
 .PHONY: eco eco-shift eco-func eco-route eco-finish eco-report
+.PHONY: eco2 eco2-shift eco2-func eco2-route eco2-finish eco2-report
 
 eco: eco-func eco-shift eco-route eco-finish
 
 eco-func:
 	test -f $(LTO_RESULTS)/6_final.odb
-	$(LTO_ECO_RUN) LTO_ECO_STEP=func LTO_ECO_SPEF=$(LTO_ECO_SPEF) RUN_LOG_NAME_STEM=6_eco_func
+	$(LTO_ECO_RUN) LTO_ECO_STEP=func RUN_LOG_NAME_STEM=6_eco_func
 
 eco-shift:
-	$(LTO_ECO_RUN) LTO_ECO_STEP=shift LTO_ECO_SPEF=$(LTO_ECO_SPEF) RUN_LOG_NAME_STEM=6_eco_shift
+	$(LTO_ECO_RUN) LTO_ECO_STEP=shift RUN_LOG_NAME_STEM=6_eco_shift
 
-# The route starts from guides with every wire destroyed, as long as the
-# base route (1 h 57 min at 8 threads in r11), so it has a thread count of
-# its own. It peaked at 33 GB at 8 threads.
+# The first round's route starts from guides with every wire destroyed, as
+# long as the base route (1 h 57 min at 8 threads in r11), so it has a thread
+# count of its own. It peaked at 33 GB at 8 threads.
 LTO_ECO_ROUTE_CORES ?= 12
 
 eco-route:
@@ -138,15 +168,32 @@ eco-route:
 eco-finish:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+eco2: eco2-func eco2-shift eco2-route eco2-finish
+
+eco2-func:
+	test -f $(LTO_ECO_DIR)/6_final.odb
+	test -f $(LTO_ECO2_SPEF)
+	$(LTO_ECO2_RUN) LTO_ECO_STEP=func RUN_LOG_NAME_STEM=6_eco_func
+
+eco2-shift:
+	$(LTO_ECO2_RUN) LTO_ECO_STEP=shift RUN_LOG_NAME_STEM=6_eco_shift
+
+eco2-route:
+	$(LTO_ECO2_RUN) LTO_ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route NUM_CORES=$(LTO_ECO_ROUTE_CORES)
+
+eco2-finish:
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
 # Slack of one mode on a routed database, e.g. the base run's before the
-# round: LTO_ECO_ODB=.../base/6_final.odb LTO_ECO_MODE=shift. The round's
+# rounds: LTO_ECO_ODB=.../base/6_final.odb LTO_ECO_MODE=shift. A round's
 # own result is read with its own parasitics.
-LTO_ECO_ODB         ?= $(LTO_ECO_DIR)/6_final.odb
+LTO_ECO_ODB         ?= $(LTO_ECO2_DIR)/6_final.odb
 LTO_ECO_MODE        ?= func
-LTO_ECO_REPORT_SPEF ?= $(if $(filter $(LTO_ECO_DIR)/%,$(LTO_ECO_ODB)),$(LTO_ECO_DIR)/6_final.spef,$(LTO_ECO_SPEF))
+LTO_ECO_REPORT_SPEF ?= $(if $(filter $(LTO_RESULTS)/%,$(LTO_ECO_ODB)),$(LTO_ECO_SPEF),$(dir $(LTO_ECO_ODB))6_final.spef)
 
 eco-report:
-	$(LTO_ECO_RUN) LTO_ECO_STEP=report LTO_ECO_ODB=$(LTO_ECO_ODB) LTO_ECO_MODE=$(LTO_ECO_MODE) \
+	$(call lto_eco_run,eco,$(LTO_ECO_DIR),$(LTO_ECO_ODB),eco,$(LTO_ECO_SETTINGS)) LTO_ECO_STEP=report \
+	  LTO_ECO_ODB=$(LTO_ECO_ODB) LTO_ECO_MODE=$(LTO_ECO_MODE) \
 	  LTO_ECO_SPEF=$(LTO_ECO_REPORT_SPEF) RUN_LOG_NAME_STEM=6_eco_report_$(LTO_ECO_MODE)
 
 # The count per unit (cells) is left out of CI for time: it synthesizes again.
