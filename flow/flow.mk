@@ -96,9 +96,13 @@ final: route
 #
 # A second round ('eco2') repeats the three sessions on the first round's
 # routed result and its parasitics. It gates scan_out with test_mode, sizes
-# cells for setup without new nets or pin swaps, leaves out repair_design
-# (which reads no wires) and the clock tree, and routes only the nets that it
-# changed, so that what its sessions read holds once routed. Sign-off and the hand-off read its result.
+# cells for setup without new nets or pin swaps, and leaves out repair_design
+# (which reads no wires) and the clock tree, so that what its sessions read
+# holds once routed. Its route keeps the guides and destroys every wire, as
+# the first round's does: routing only the changed nets (LTO_ECO2_REROUTE =
+# changed) stopped on DRT-1231 in its third iteration in r12, 38 minutes in,
+# at the D pin of an untouched flip-flop (u_solver.pa_ecu[0]), as r10's round
+# had twice. Sign-off and the hand-off read its result.
 LTO_ECO_DIR               = $(LTO_BUILD)/results/asap7/lto/eco
 LTO_ECO_SPEF             ?= $(LTO_RESULTS)/6_final.spef
 LTO_ECO_CORNERS          ?= slow typical fast
@@ -121,7 +125,7 @@ LTO_ECO2_HOLD_MARGIN     ?= 10
 LTO_ECO2_SETUP_MARGIN    ?= 20
 LTO_ECO2_SETUP_MOVES     ?= size
 LTO_ECO2_CLOCK_SLEW      ?= off
-LTO_ECO2_REROUTE         ?= changed
+LTO_ECO2_REROUTE         ?= all
 LTO_ECO2_SCAN_GATE       ?= 1
 LTO_ECO2_DESIGN_REPAIR   ?= 0
 
