@@ -53,14 +53,14 @@ test_mode    in    1               0 in func, 1 in shift, selects scan_clk for e
 scan_en      in    1               0 in func, 1 in shift
 scan_clk     in    1               scan shift clock, 100 MHz
 scan_in      in    8     scan_clk  scan chain inputs, chain k on bit k
-scan_out     out   8     scan_clk  scan chain outputs, chain k on bit k, not gated (below)
+scan_out     out   8     scan_clk  scan chain outputs, chain k on bit k, 0 unless test_mode (below)
 ============ ===== ===== ========= ==========================================================
 
-Each scan_out bit is driven by the last flip-flop of its chain through a port
-buffer in every mode. In func mode it therefore follows that flip-flop's data
-and, where the flip-flop has no reset, is unknown after reset until the
-flip-flop is first written. The top must not use scan_out outside test mode.
-The RTL ties scan_out to 0, so only a netlist shows this.
+Each scan_out bit is the AND of its chain's last flip-flop and test_mode,
+through a port buffer. With test_mode at 0 it is 0 in every state, as the RTL's
+tie to 0 states; with test_mode at 1 it follows the chain. The gate is added
+by the layout's second ECO round (from run r12 on); the netlists of earlier
+runs drive scan_out from the flip-flop without a gate.
 
 3 Port timing
 =============

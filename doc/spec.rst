@@ -886,8 +886,9 @@ period with -ignore_clock_latency and a set_false_path -hold. The exceptions nam
 their endpoints, not clock pairs. They reach the first synchronizer stages (registers
 named ``meta_q``) and start from the held data registers (named ``*_xhold_q``), and a
 constraint file stops with an error if a clock has no such register. In ``func``, scan_in
-and scan_out take a set_max_delay of one period of their chain's clock with
-set_false_path -hold. In ``shift``, only scan_clk is defined, and every functional
+takes a set_max_delay of one period of its chain's clock with set_false_path -hold;
+scan_out is held at 0 there by its test_mode gate (section 10), so it has no path
+to bound. In ``shift``, only scan_clk is defined, and every functional
 port takes the shift budget against it, because the scan flip-flop keeps its D check
 when scan_en is high.
 
@@ -1155,11 +1156,13 @@ are in the core domain, chain 6 in the dsp domain and chain 7 in the reg domain,
 no chain needs a lockup latch. Chain k runs from scan_in[k] to scan_out[k]. The
 project's own script inserts scan on the database, because the flow's scan_replace
 fails on ASAP7. No chain ends on a synchronizer's first stage. In RTL scan_out is
-tied to 0. In the netlist each bit is driven by its chain's last flip-flop
-through a port buffer, with no gate, so in func mode it follows that
-flip-flop's data. Gating it with test_mode in the stitch is the fix for the next
-full run. The func constraints' scan_out bound then has no path, and would
-need a reason of its own.
+tied to 0. In the netlist each bit is the AND of its chain's last flip-flop and
+test_mode, ahead of the port buffer, so it is 0 in func mode as in the RTL. The
+stitch joins the chain to the port buffer, and the layout's second ECO round
+adds the gate, because five chains end on a flip-flop without
+reset and the bit was unknown after reset in func mode without it (the
+four-state reset simulation of run r11's final netlist). Moving the gate into
+the stitch waits for a full run.
 
 The swap runs after the power grid. It replaces every DFFHQNx1, x2 or x3 and
 DFFLQNx1, x2 or x3 by the SDFH or SDFL flip-flop of the same drive and threshold
