@@ -170,6 +170,25 @@ argument. A covering run that does not exist yet is marked planned.
        is exercised, and the CI scan simulation reads the placed database
        before the fold. The four-state reset simulation reads the final
        netlist too since run r11
+   * - AC-2
+     - Architecture change after the plan: scan_out in func. The plan bounds
+       scan_out in func by one period of its chain's clock (Spec 7). The
+       four-state reset simulation of run r11's final netlist found every
+       scan_out bit followed its chain's last flip-flop in func mode, unknown
+       after reset where that flip-flop has no reset (7,064 findings), while
+       the RTL ties scan_out to 0.
+     - medium
+     - The second ECO round puts an AND of test_mode and the chain's end ahead
+       of each port buffer (Spec 10), so scan_out is 0 in func. The func
+       constraints keep the plan's bound only while the chains drive the
+       ports directly (the flow's stages before that round); with the gates
+       the port is constant and has no path, and an exception without a path
+       fails the sign-off exceptions check.
+     - make reset-x-sim-final and make scan-sim-final on r12's final netlist,
+       sign-off constrained and exceptions (r12), and the sign-off early run
+       on the placed database without the gates. Not covered: the gate is
+       added by the ECO round, not by the stitch, so the placed database that
+       CI simulates has none
 
 2 Verification figures
 ======================
