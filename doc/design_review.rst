@@ -264,9 +264,9 @@ that never asserts core reset. On run r11's netlist it found a fault that the RT
 hides. The RTL ties scan_out to 0, but the scan stitch drives each bit from its
 chain's last flip-flop without a gate, so in func mode scan_out shows that
 flip-flop's state. Five chains end on a flip-flop without reset, whose bit stays
-unknown after reset (7,064 findings). The fix, a test_mode gate in the stitch, waits
-for the next full run, and the Interface Specification states the behaviour until
-then. In the full sign-off run of r08, gate-level simulation from
+unknown after reset (7,064 findings). The second ECO round gates each bit with
+test_mode (row AC-2), and on run r12's final netlist the simulation passes and
+its self-test fails as it must (14,223 findings). In the full sign-off run of r08, gate-level simulation from
 all-ones and random starts passed on the synthesized and the final netlist, and the
 scan shift simulation passed on the final netlist.
 
@@ -281,6 +281,14 @@ is free in the flow's constraints and reaches its loads through a buffer tree, t
 chains are stitched by clock gate (hold buffers 2.34% of cell area), and the reg and
 dsp trees are built to the core tree's latency, with a shift-mode hold repair in the
 ECO stage for what remains.
+
+Run r12 found why the first ECO round's sessions read 55 ps better on the
+worst setup path than the routed result. A pin swap of repair_timing moved a net
+to another input pin, and the routed parasitics that the session reads stayed on
+the pin the net left, so the session lost that wire's load (-45.4 to -22.0 ps in
+one move, with no cell of the path resized). New buffers are read the same way.
+The second round therefore repairs setup by sizing and threshold voltage alone,
+and its routed result read +17.7 ps where its session read +20.7 ps.
 
 Run r09 found two faults of its own. The tree hook named each enable AND gate after
 its own net, which yosys refuses, so no check could read the final netlist; the hook

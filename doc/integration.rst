@@ -36,6 +36,10 @@ r11 ECO          final database of run r11, ``make signoff`` from a clean     10
                  sign-off run and layout checks
 r11 views        ``make handoff`` and the clock-tree measurement on that      10ed225
                  database (r11 ECO)
+r12              final database of run r12, the second ECO round on r11's     9146996
+                 result, with its sign-off run and layout checks
+r12 views        ``make handoff`` and the clock-tree measurement on that      9146996
+                 database (r12)
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -65,9 +69,11 @@ lto_skew_paths.csv          paths served by each scheduled sink            Pytho
 =========================== ============================================== =========================================
 
 The two SPEF views are the same extraction, because the kit has one set of
-extraction rules. Every view was read back cleanly in run r11 views. The netlist,
-SDC and SPEF read together gave the sign-off figures of func setup at SS (-49.7 ps)
-and func hold at FF (-29.4 ps).
+extraction rules. Every view was read back cleanly in run r12 views. The netlist,
+SDC and SPEF read together gave the sign-off figures of func setup at SS (+17.7 ps)
+and func hold at FF (+1.5 ps). In shift mode they gave +10.9 ps of hold at FF,
+where sign-off read +1.5 ps on the database; the views' resolved SDC is not
+the sign-off run's, and the sign-off figure governs.
 
 2 Outline and pins
 ==================
@@ -94,7 +100,7 @@ standard-cell core                  (1.080, 1.080) to (237.006,       r10 base
                                     147.690), less the notch
 =================================== ================================= =============
 
-The outline is frozen from run r10 on, and the ECO round moves no pin, strap or
+The outline is frozen from run r10 on, and the ECO rounds move no pin, strap or
 edge. The abstract writes the die box of the database as SIZE without rounding,
 so a view built on r10 carries SIZE 238.086 BY 148.77. That box is a whole number
 of placement sites (4,409 of 0.054 um by 551 rows of 0.27 um).
@@ -205,11 +211,11 @@ following table.
 ========================== =============================================== =================
 Figure                     Value                                           Run
 ========================== =============================================== =================
-static drop, VSS           1.38%, 9.65 mV, at (215.946, 77.220) between    r11 ECO
+static drop, VSS           1.38%, 9.65 mV, at (215.946, 77.220) between    r12    
                            capture banks 1 and 2
-static drop, VDD           0.89%, 6.26 mV, at capture bank 1 (202.468,     r11 ECO
+static drop, VDD           0.89%, 6.26 mV, at capture bank 1 (202.468,     r12    
                            62.304)
-power on the workload, TT  60.94 mW, estimate (section 8)                  r11 ECO
+power on the workload, TT  60.94 mW, estimate (section 8)                  r12    
 SRAM power in the analysis 2 mW for each 128 x 64 macro, 4 mW for the      plan
                            256 x 128 macro, 20 mW in all
 ========================== =============================================== =================
@@ -228,24 +234,24 @@ each corner. The scheduled sinks (section 4.3) are left out.
 ========== ====== ========= ============ ============ ============ =============
 Clock      Corner Registers Minimum (ps) Mean (ps)    Maximum (ps) Run
 ========== ====== ========= ============ ============ ============ =============
-core_clk   SS     9,289     237.3        270.9        352.1        r11 ECO
-core_clk   FF     9,289     155.0        181.3        254.4        r11 ECO
-dsp_clk    SS     651       254.9        292.0        336.9        r11 ECO
-dsp_clk    FF     651       160.0        182.4        203.7        r11 ECO
-reg_clk    SS     113       328.9        339.9        346.6        r11 ECO
-reg_clk    FF     113       197.9        204.1        208.6        r11 ECO
+core_clk   SS     9,289     236.9        271.0        351.1        r12
+core_clk   FF     9,289     154.6        181.3        253.4        r12
+dsp_clk    SS     651       254.7        291.9        337.9        r12
+dsp_clk    FF     651       159.9        182.4        204.7        r12
+reg_clk    SS     113       328.9        339.9        346.6        r12
+reg_clk    FF     113       197.9        204.0        208.6        r12
 ========== ====== ========= ============ ============ ============ =============
 
 The figures are read from the final database with the flow's parasitics. The
 tree builder moves the core_clk and dsp_clk root muxes beside their root
 buffers, so each of those pins drives its trunk wire itself. The wire is not
-part of the figures above and reads 47.6 ps for core_clk and 21.4 ps for
-dsp_clk at SS (30.8 and 11.5 ps at FF, run r11 ECO) with the BUFx4 driver that
+part of the figures above and reads 50.8 ps for core_clk and 21.3 ps for
+dsp_clk at SS (32.7 and 11.4 ps at FF, run r12) with the BUFx4 driver that
 the block's SDC assumes. The core_clk pin load is about 25 fF.
 
 scan_clk reaches every register in shift mode. Its tree is not measured
-separately. The clock-tree arcs of the shift Liberty views give 391 to 755 ps at SS
-and 218 to 413 ps at FF, rise and fall together.
+separately. The clock-tree arcs of the shift Liberty views give 353 to 701 ps at SS
+and 204 to 380 ps at FF, rise and fall together (r12 views).
 
 4.2 Latency to budget at the top
 --------------------------------
@@ -277,8 +283,8 @@ lto_skew_schedule.csv gives each sink's planned and achieved latency at SS and F
 and lto_skew_paths.csv the start and end groups that it serves, with their worst
 setup and hold slack as built and with the sink moved to zero offset. At zero
 offset the hold into the capture banks and the results macro turns negative at FF
-(down to -39 ps in run r11 views), which is the reason for the early clock.
-Eight of the twelve sinks miss their plan by 15 ps or more in run r11 ECO (section
+(down to -39.8 ps in run r12 views), which is the reason for the early clock.
+Eight of the twelve sinks miss their plan by 15 ps or more in run r12 (section
 10).
 
 5 Port timing
@@ -296,15 +302,15 @@ delay. The following table gives these registers.
 ========== ====== ================================================ =============
 Clock      Mode   Reference register                               Run
 ========== ====== ================================================ =============
-core_clk   func   u_noise.triple_q[387]$_DFFE_PP_                  r11 views
-dsp_clk    func   u_capture.buffer_q[0][28]$_DFFE_PP_              r11 views
-reg_clk    func   u_reg_bridge.u_irq_sync.q$_DFF_P_                r11 views
-scan_clk   shift  u_sequencer.tx_data[50]$_SDFFE_PP0P_             r11 views
+core_clk   func   u_solver.hfile_q[62]$_DFFE_PP_                   r12 views
+dsp_clk    func   u_capture.buffer_q[0][27]$_DFFE_PP_              r12 views
+reg_clk    func   u_reg_bridge.u_irq_sync.q$_DFF_P_                r12 views
+scan_clk   shift  u_sequencer.tx_data[50]$_SDFFE_PP0P_             r12 views
 ========== ====== ================================================ =============
 
 The reference is chosen at SS. At FF the core_clk and reg_clk registers arrive
 within 1 ps of the mean of their domain, and the dsp_clk register about 4 ps before
-it (r11 views), so budgets read from the resolved SDC at FF are shifted by that
+it (r12 views), so budgets read from the resolved SDC at FF are shifted by that
 much against the definition above.
 
 5.2 Budgets
@@ -342,23 +348,23 @@ gives the worst of each interface, and the views give each pin.
 ============== ===== ====== ========== ========= =================== =============
 Interface      Mode  Corner Setup (ps) Hold (ps) Clock to out (ps)   Run
 ============== ===== ====== ========== ========= =================== =============
-capture bus    func  SS     62         77        403 to 410          r11 views
-capture bus    func  FF     -11        88        244                 r11 views
-tap bus        func  SS     91         -11       408 to 481          r11 views
-tap bus        func  FF     0          44        250 to 279          r11 views
-far-end status func  SS     91         64                            r11 views
-far-end status func  FF     -7         74                            r11 views
-register port  func  SS     332        -175      461 to 482          r11 views
-register port  func  FF     106        -55       264 to 272          r11 views
-resets         func  SS     283                                      r11 views
-resets         func  FF     90                                       r11 views
-every port     shift SS     128        258       584 to 1066         r11 views
-every port     shift FF     13         177       334 to 593          r11 views
+capture bus    func  SS     61         77        403 to 410          r12 views
+capture bus    func  FF     -11        88        244 to 245          r12 views
+tap bus        func  SS     92         -12       408 to 477          r12 views
+tap bus        func  FF     1          43        249 to 277          r12 views
+far-end status func  SS     88         64                            r12 views
+far-end status func  FF     -8         73                            r12 views
+register port  func  SS     332        -175      461 to 480          r12 views
+register port  func  FF     106        -55       264 to 272          r12 views
+resets         func  SS     283                                      r12 views
+resets         func  FF     90                                       r12 views
+every port     shift SS     128        259       585 to 1091         r12 views
+every port     shift FF     13         178       334 to 603          r12 views
 ============== ===== ====== ========== ========= =================== =============
 
 Against r09 every input window moved later by 150 to 220 ps: setup
 requirements grew and hold requirements fell, and some are negative. The
-likely cause, not traced path by path, is the hold buffers that r11's ECO round
+likely cause, not traced path by path, is the hold buffers that r11's first ECO round
 puts behind the input ports for the shift mode's port hold (538 in three
 rounds). The figures count from the pin, with the block's
 clock pin reached early by the mean insertion delay (section 4.2). The reset pins
@@ -414,10 +420,10 @@ in the following table.
 ====== ========== ======= ======== ==========================================
 Chain  Domain     Length  Inverts  Run
 ====== ========== ======= ======== ==========================================
-0 to 4 core_clk   1,548   no       r09 (stitch), r09 ECO (shift simulation)
-5      core_clk   1,549   yes      r09 (stitch), r09 ECO (shift simulation)
-6      dsp_clk    651     yes      r09 (stitch), r09 ECO (shift simulation)
-7      reg_clk    113     yes      r09 (stitch), r09 ECO (shift simulation)
+0 to 4 core_clk   1,548   no       r09 (stitch), r12 (shift simulation)
+5      core_clk   1,549   yes      r09 (stitch), r12 (shift simulation)
+6      dsp_clk    651     yes      r09 (stitch), r12 (shift simulation)
+7      reg_clk    113     yes      r09 (stitch), r12 (shift simulation)
 ====== ========== ======= ======== ==========================================
 
 To shift, test_mode and scan_en are held at 1 and scan_clk runs at up to 100 MHz
@@ -425,8 +431,10 @@ To shift, test_mode and scan_en are held at 1 and scan_clk runs at up to 100 MHz
 clocks are not used. Every input, the resets included, and every output takes an
 outside delay of 4.0 ns against the mean scan_clk arrival, with 300 ps of setup
 uncertainty. The scan shift simulation of the final netlist passed on all eight
-chains (r09 ECO). scan_en is buffered inside the block and reaches 10,110 pins, and
-scan_in, scan_out and test_mode have a buffer at their pin.
+chains (r12). scan_en is buffered inside the block and reaches 10,110 pins, and
+scan_in, scan_out and test_mode have a buffer at their pin. Each scan_out bit is
+the AND of its chain's end and test_mode, so it is 0 whenever test_mode is 0
+(r12 on).
 
 The block has no constraint for capture with test_mode at 1 and scan_en at 0, so
 capture at speed is not timed (section 10).
@@ -443,7 +451,7 @@ fakeram_256x128 (matrix memory). Their limits are:
   rests on them is an estimate: the macros' input hold (about 50 ps), every slack in
   lto_skew_paths.csv, and the power figure of section 3.3. The header of each
   Liberty view says whether any of its arcs passes a macro, and marks each such pin
-  'estimate'. In run r11 views none does, because every port is registered in
+  'estimate'. In run r12 views none does, because every port is registered in
   standard cells.
 * Layout: the kit ships LEF abstracts only, so the three macro cells in lto.gds are
   empty. The register files (fakeregfile_128x64) have no layout in any kit view.
@@ -473,31 +481,29 @@ views cannot show them.
 10 Open items
 =============
 
-The block is not signed off. The release run r11 read the final database of
-its ECO round and ended SIGNOFF FAIL. The following table lists every open
-item, with its figure, that an integrator meets in the views.
+The block is not signed off: the project's clock-tree checks fail on run r12,
+the second ECO round, whose setup, hold, slew and reset simulation pass. The
+following table lists every open item, with its figure, that an integrator
+meets in the views.
 
 ======================================= ============================================ =================
 Item                                    Figure                                       Run
 ======================================= ============================================ =================
-setup, func                             -49.7 ps on 22 endpoints at SS, the enables  r11 ECO
-                                        of early clock gates
-hold, func and shift                    -14.6 ps at TT and -29.4 ps at FF on one     r11 ECO
-                                        scan-input path inside the correlator
-signal slew                             2 pins at 326.8 ps at SS (limit 320 ps)      r11 ECO
-core_clk insertion delay at SS          352.1 ps (limit 350 ps)                      r11 ECO
-core_clk skew                           114.8 ps at SS, 99.4 ps at FF (limit 80 ps)  r11 ECO
-dsp_clk skew at SS                      82.0 ps (limit 80 ps)                        r11 ECO
-scheduled sinks                         8 of 12 off plan by more than 15 ps, worst   r11 ECO
-                                        40.8 ps (lane 2 vector macro at SS)
-scan_out in func mode                   follows each chain's last flip-flop, unknown r11 ECO
-                                        after reset where that flip-flop has none
-                                        (Interface Specification, section 2)
+hold at FF, func and shift              met by only 1.5 ps, so a flat top that adds  r12
+                                        some hold skew inside the block can see
+                                        it miss
+core_clk insertion delay at SS          351.1 ps (limit 350 ps)                      r12
+core_clk skew                           114.1 ps at SS, 98.8 ps at FF (limit 80 ps)  r12
+dsp_clk skew at SS                      83.1 ps (limit 80 ps)                        r12
+scheduled sinks                         8 of 12 off plan by more than 15 ps, worst   r12
+                                        39.5 ps (lane 2 vector macro at SS)
+scan_out gates                          added by the second ECO round, not by the    r12
+                                        stitch (Interface Specification, section 2)
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit
 capture mode                            not constrained, so not timed                plan
 ======================================= ============================================ =================
 
-The shift-mode hold miss is not in the Liberty views, which hold only the port
-arcs, but a flat top sees it.
+Internal hold is not in the Liberty views, which hold only the port arcs, but
+a flat top sees it.
