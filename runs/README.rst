@@ -28,6 +28,7 @@ r09      3a2f264 + 4577dc1      sign-off (GDS)   101,345     -7.8        -0.02  
 r09 ECO  42a07de                sign-off (GDS)   101,802     +6.6        0.00      met func  0    16,660
 r10      9c24b51 + eca74d7      sign-off (GDS)   95,446      -45.7       -0.20     met func  0    16,378
 r11      10ed225 (clean clone)  sign-off (GDS)   98,149      -49.7       -0.36     -29.4 ps  0    16,580
+r12      9146996 (ECO round 2)  sign-off (GDS)   98,183      +17.7       0.00      +1.5 ps   0    16,583
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -50,3 +51,7 @@ Records:
   base with its sign-off run, and the ECO round that did not finish routing.
 * r11-release.rst: the release run from a clean clone, with the ECO round
   routed from guides and its sign-off run.
+* r12-eco2.rst: the second ECO round on r11's result (scan_out gates, setup
+  by sizing on the routed parasitics, hold and slew), its route and sign-off
+  run; r12-skew-schedule.csv and r12-skew-paths.csv are its skew schedule and
+  the paths each sink serves.

@@ -11,18 +11,22 @@ the far-end coefficient request leave on the tap bus, and the results are kept
 for the register port.
 
 The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with nine
-SRAM macros. It is not signed off. Release 1.0 rests on run r11, `make
-signoff` from a clean clone at 8 threads: the r10 flow rebuilt to GDS stage
-for stage, then the ECO round of commit 10ed225 on the routed database. Its
-sign-off verdict is SIGNOFF FAIL, with 24 checks passing. What remains is a
-clock-gating setup miss of 49.7 ps, one scan-input hold path at TT and FF, two
-slew pins 7 ps over, the core clock's insertion (2.1 ps over) and skew, dsp
-skew (2.0 ps over), eight scheduled sinks, and scan_out in the final-netlist
-reset simulation. Every open item stands in `signoff/pending` with its figure.
+SRAM macros. The figures below come from run r12, the second ECO round (`make
+eco2`) on the final database of run r11 (`make signoff` from a clean clone,
+commit 10ed225), followed by `make signoff-steps` at commit 9146996. The
+sign-off command passes on r12: `signoff run signoff/lto.toml --record` on its
+build gave SIGNOFF PASS with 27 checks passed (commit 82b3202), and `--release`
+after it SIGNOFF PASS with 28 (commit 29b94b2). Setup, hold in
+both modes, slew and the four-state reset simulation of the final netlist pass.
+`make signoff` as a whole does not pass, because the project's own clock-tree
+checks still fail: core_clk insertion delay (1.1 ps over) and skew, dsp_clk
+skew (3.1 ps over) and eight scheduled sinks. None of three tree designs has
+met core_clk insertion together with the skew and schedule limits; each item
+is in `signoff/pending` with its figure and what limits it.
 
-![Routed layout r11](doc/images/lto_route_r11.png)
+![Routed layout r12](doc/images/lto_route_r12.png)
 
-Routed layout of run r11 (final database of the ECO round): the L-shaped
+Routed layout of run r12 (final database of the second ECO round): the L-shaped
 outline with the PLL notch (hatched) in the northeast, the matrix macro on the
 west edge, the four vector macros east of the lane channel, the results macro
 against the notch and the three capture banks under it. Flip-flops are
@@ -49,35 +53,37 @@ need a reason from a report, a review or a failing test. The outline that the
 Each figure names the run and commit that made it. Runs are recorded in
 [runs/](runs/README.rst). r11 is `make signoff` from a clean clone: its base is
 r10's flow (9c24b51 through placement, tree hook eca74d7), rebuilt stage for
-stage, and its ECO round is that of commit 10ed225 ("r11 ECO", the final
+stage, and its first ECO round is that of commit 10ed225. r12 is the second
+ECO round on r11's result in the same clone, at commit 9147249 (sessions) and
+52a59c6 (route), and its sign-off steps at 9146996 ("r12", the final
 database). "r10 base" is r10's routed database before any ECO round.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | -49.7 ps on 22 endpoints, worst the clock-gating check of _170505_, which the tree clocks 208 ps before the enable's register (the ECO's func session read +5.2 ps before routing). r10 base -45.7 ps | r11 ECO | 10ed225 |
-| Hold, func (SS, TT, FF) | slack not negative | +7.2, -14.6 and -29.4 ps; TT and FF miss on 1 and 2 endpoints, the scan input of u_correlator.front_h_q[42] | r11 ECO | 10ed225 |
-| Hold, shift | slack not negative | +7.2, -14.6 and -29.4 ps at SS, TT and FF on the same scan-input path; r10 base -162, -120 and -97 ps on 88, 92 and 221 endpoints | r11 ECO | 10ed225 |
-| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | r11 signoff bench, test=workload | 10ed225 |
-| Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | r11 signoff bench and gatesim | 10ed225 |
+| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | +17.7 ps (TT +301.4, FF +371.7). r11 -49.7 ps on 22 endpoints, the clock-gating check of _170505_ | r12 | 9146996 |
+| Hold, func (SS, TT, FF) | slack not negative | +32.8, +17.9 and +1.5 ps. r11 +7.2, -14.6 and -29.4 ps | r12 | 9146996 |
+| Hold, shift | slack not negative | +32.8, +17.9 and +1.5 ps at SS, TT and FF; r10 base -162, -120 and -97 ps | r12 | 9146996 |
+| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | r12 signoff bench, test=workload | 9146996 |
+| Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | r12 signoff bench and gatesim | 9146996 |
 | Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,356 | r11 | 10ed225 |
-| Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r11 ECO | 10ed225 |
-| Starting utilization after the scan swap | 54% | 54.24%; final 58.41% | r11 ECO | 10ed225 |
-| Insertion delay (core, dsp) at SS | at most 350 ps | 352.1 ps (missed; r10 base 360.8, r09 437.4, r08 492.4), 336.9 ps | r11 ECO | 10ed225 |
-| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 114.8 ps (missed; r10 base 118.3, r09 138.5), 82.0 ps (missed) | r11 ECO | 10ed225 |
-| Insertion delay and skew at FF | 350 ps, 80 ps | core 254.4 and 99.4 ps (skew missed), dsp 203.7 and 43.8 ps | r11 ECO | 10ed225 |
-| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 40.8 ps off (lane 2 vector macro at SS) | r11 ECO | 10ed225 |
-| Hold buffers | under 8% of cell area | 2.61% (4,483 buffers) | r11 ECO | 10ed225 |
-| SLVT share of cells | at most 25% | 1.23% (1,207 of 98,149, the clock tree) | r11 ECO | 10ed225 |
-| Power on the workload (sign-off) | reported | 60.94 mW (estimate: typical-only macro views) | r11 ECO | 10ed225 |
-| Static IR drop | at most 2% per rail | 1.38% (9.6 mV), worst rail; r08 12.7% and 10.3% | r11 ECO | 10ed225 |
-| Clock slew at register pins | at most 60 ps at TT | 53.8 ps (r10 base 245.4 ps at 71 pins) | r11 ECO | 10ed225 |
-| Slew, capacitance, fanout | within Liberty limits | 2 pins over at SS, 326.8 ps against 320 ps (_150871_/A, _150783_/A); TT and FF clean. r10 base 149 pins, worst 1,017 ps | r11 ECO | 10ed225 |
-| DRC, LVS, routing, antennas | clean | clean; base detailed route 1 h 57 min at 8 threads, ECO route from guides 73.9 min at 12 threads, no DRT-1231 | r11 | 10ed225 |
-| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | r11 signoff mutants | 10ed225 |
-| Line and branch coverage | 90% | 99.0% and 96.9% | r11 signoff coverage | 10ed225 |
-| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; the shift simulation of the final netlist passes (10,053 flip-flops, 1,805 clocks) | r11 ECO | 10ed225 |
-| Four-state reset simulation | no control output unknown after reset | RTL passes; the final netlist fails on scan_out only (7,064 findings), which the stitch drives ungated from each chain's last flip-flop | r11 ECO, simulation run apart from make signoff | 00127a5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup, func and shift hold at TT and FF) and clocks (two clock-slew pending rows that no longer fail); electrical and record open; 24 checks pass, among them bench, gatesim, equiv, crossings, IR, DRC, LVS and routing. `make signoff` ended FAIL in signoff-run and layout-checks after 4 h 46 min; the scan simulation, the reset simulation of the RTL and the hand-off views (each read back) passed. `signoff run signoff/lto.toml --release` on the same build: SIGNOFF FAIL (slack, clocks, electrical, record; 24 passed), where clocks and record failed only on pending rows of 10ed225's list that no longer fail | r11 | 10ed225 |
+| Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r12 | 9146996 |
+| Starting utilization after the scan swap | 54% | 54.24%; final 58.42% | r12 | 9146996 |
+| Insertion delay (core, dsp) at SS | at most 350 ps | 351.1 ps (missed; r11 352.1, r10 base 360.8, r09 437.4, r08 492.4), 337.9 ps | r12 | 9146996 |
+| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 114.1 ps (missed; r10 base 118.3, r09 138.5, r08 73.8 with 492.4 ps of insertion), 83.1 ps (missed; r09 57.2, r08 46.5) | r12 | 9146996 |
+| Insertion delay and skew at FF | 350 ps, 80 ps | core 253.4 and 98.8 ps (skew missed), dsp 204.7 and 44.7 ps | r12 | 9146996 |
+| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 39.5 ps off (lane 2 vector macro at SS) | r12 | 9146996 |
+| Hold buffers | under 8% of cell area | 2.94% (5,047 buffers, the ECO rounds' included) | r12 | 9146996 |
+| SLVT share of cells | at most 25% | 1.23% (1,207 of 98,183, the clock tree) | r12 | 9146996 |
+| Power on the workload (sign-off) | reported | 60.94 mW (estimate: typical-only macro views) | r12 | 9146996 |
+| Static IR drop | at most 2% per rail | 1.38% (9.6 mV), worst rail; r08 12.7% and 10.3% | r12 | 9146996 |
+| Clock slew at register pins | at most 60 ps at TT | 52.6 ps (r10 base 245.4 ps at 71 pins) | r12 | 9146996 |
+| Slew, capacitance, fanout | within Liberty limits | clean at SS, TT and FF (r11 2 pins at 326.8 ps; r10 base 149 pins, worst 1,017 ps) | r12 | 9146996 |
+| DRC, LVS, routing, antennas | clean | clean; base detailed route 1 h 57 min at 8 threads (r11), each ECO route from guides 73.9 and 77.4 min at 12 threads | r11, r12 | 10ed225, 52a59c6 |
+| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | r12 signoff mutants | 9146996 |
+| Line and branch coverage | 90% | 99.0% and 96.9% | r12 signoff coverage | 9146996 |
+| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; the shift simulation of the final netlist passes (10,053 flip-flops, 1,805 clocks), through the scan_out gates | r12 | 9146996 |
+| Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the final netlist; its self-test (core reset never asserted) fails as it must with 14,223 findings. r11's final netlist failed on scan_out (7,064 findings) | r12 | 9146996 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; not applicable: lock (no lock beside the clone; `signoff lock` in the project passes), frozen, antenna, rebuilt, levels, faults, record (written). This is `signoff run --record` on r12's build; the run inside `make signoff-steps` just before had failed only on four pending rows that no longer failed and on r11's record. `make signoff-steps` ended FAIL in signoff-run and layout-checks (the twelve clock items); the scan simulation, both reset simulations and the hand-off views passed. `signoff run signoff/lto.toml --release` on the same build after the record (commit 29b94b2): SIGNOFF PASS, 28 checks passed, record among them | r12 | 82b3202, 29b94b2 |
 
 ![IR drop VSS r09](doc/images/lto_ir_vss_r09.png)
 
@@ -96,43 +102,36 @@ scan swap, chains stitched by clock gate and buffered scan ports, the
 project's own clock-tree hooks (nested gates folded, SLVT tree, gates hooked by
 latency on the top net or on drivers of their own, trees of the three domains
 built to one latency) with the skew schedule, the power grid at 5.4 um pitch up
-to M9 with the bump-array feed points, routing and fill; the ECO round on the
-routed database (func repair with the mode pins free, clock-pin slew and slew
-mending, shift-mode hold at SS, TT and FF, and a route from guides); `make
-signoff` with the project's layout checks, the scan shift simulation and the
-four-state reset simulation of the final netlist, and the hand-off views, each
-read back by a tool that uses it. Release 1.0 is the commit that names run r11.
+to M9 with the bump-array feed points, routing and fill; two ECO rounds on the
+routed database (the first: func repair with the mode pins free, clock-pin slew
+and slew mending, shift-mode hold at SS, TT and FF, a route from guides; the
+second: scan_out gated with test_mode, setup by sizing alone, hold and slew on
+the first round's routed parasitics, a route from guides); `make signoff` with
+the project's layout checks, the scan shift simulation and the four-state reset
+simulation of the final netlist, and the hand-off views, each read back by a
+tool that uses it. Setup, hold in func and shift, slew, capacitance, IR drop,
+DRC, LVS and the reset simulation of the final netlist pass on r12. Release
+1.0 (781338a) rests on r11; r12 has not been tagged as a release.
 
 Open, each with its figure in `signoff/pending`:
 
-* Setup: -49.7 ps on 22 endpoints at SS, all ahead of early clock gates, worst
-  the enable of _170505_. The tree hook gives that gate a driver of its own
-  that clocks it 208 ps before the enable's register, and a BUFx2 on the path
-  drives 27.9 fF at 188 ps of slew. The ECO's func session read +5.2 ps with
-  the estimated wires of the nets it changed, so its estimates were 55 ps
-  optimistic on this path.
-* Hold at TT and FF, in func and shift: one scan-input path
-  (u_correlator.front_h_q[89] to front_h_q[42]) at -14.6 and -29.4 ps. The
-  capture register's leaf buffer takes 84.7 ps at FF, so its clock arrives
-  86 ps after the launching register's, and the routed scan wire adds only
-  3.4 ps. The base read 356 ps of slew at this pin, and the slew mend sized its
-  driver to SDFHx3. The ECO sessions read the path within their 10 ps hold
-  margin before routing.
-* Two pins read 326.8 ps of slew at SS against 320 ps.
-* core_clk insertion delay is 352.1 ps and its skew 114.8 ps at SS (r08 492.4
-  and 73.8 ps, r09 437.4 and 138.5 ps, r10 base 360.8 and 118.3 ps: three tree
-  designs, each recorded in runs/). Routing adds about 54 ps to the latest
-  register through the solver gate's own five-level tree. dsp_clk skew is
-  82.0 ps at SS. Eight scheduled sinks are off their plan by up to 40.8 ps.
-* The four-state reset simulation of the final netlist finds scan_out unknown
-  in func mode: the stitch drives each bit from its chain's last flip-flop
-  without a gate, and five of those flip-flops have no reset. The fix for the
-  next full run is a test_mode gate in the stitch, and the func constraints'
-  bound on scan_out then needs a reason of its own.
-* The record check failed in r11, which read r09's record. runs/signoff.csv
-  was recorded again from r11's ECO database afterwards (`signoff run --record`
-  on the same build, which gave the same figures and verdict apart from the
-  record).
+* core_clk insertion delay is 351.1 ps and its skew 114.1 ps at SS (98.8 ps
+  at FF). No tree design has met both: r08's stock tree gave 492.4 and
+  73.8 ps, r09's (gates on the root net) 437.4 and 138.5 ps, and r10's (gates
+  hooked by latency) 360.8 and 118.3 ps on its base, each recorded in runs/.
+  Routing adds about 54 ps to the latest register through the solver gate's
+  own five-level tree.
+* dsp_clk skew is 83.1 ps at SS. The first two tree designs met it (46.5 and
+  57.2 ps) while missing core_clk insertion by 142 and 87 ps; the third misses
+  it by 2 to 3 ps.
+* Eight scheduled sinks are off their plan by up to 39.5 ps. 4 of 12 were in
+  plan with the r09 and r10 tree designs, and 9 of 12 with r08's stock tree,
+  which missed core_clk insertion by 142 ps.
+* Hold at FF is met by 1.5 ps: the second round kept a 10 ps margin, and
+  routing every net again took about 8 ps of it.
+* The scan_out gates are added by the second ECO round, not by the stitch, so
+  the placed database that CI simulates has none; moving them into the stitch
+  waits for a full run.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
@@ -142,6 +141,9 @@ Open, each with its figure in `signoff/pending`:
   simulation, though shift mode times every D pin as well, and the CI scan
   simulation reads the placed database ahead of the gate fold (design review,
   row AC-1).
+* A full `make signoff` from a clean clone of the current commit, with both
+  ECO rounds in one run, has not been run; r12 ran the second round in r11's
+  clone.
 
 ## Building and testing
 
@@ -160,26 +162,33 @@ run --early` on the placed database. It took 23.2 minutes at 8 threads from a
 clean clone of commit 7b31703, beside two sign-off runs on the same machine
 (19.1 minutes alone on a14c166).
 
-`make signoff` rebuilds the block to GDS (`make final`), repairs it by the ECO
-round (`make eco`), then runs `signoff run signoff/lto.toml` over every check,
+`make signoff` rebuilds the block to GDS (`make final`), repairs it by two ECO
+rounds (`make eco` on the routed base, `make eco2` on the first round's routed
+result), then runs `make signoff-steps`: `signoff run signoff/lto.toml` over every check,
 the project's layout checks (`make layout-checks`: utilization, insertion delay
 and skew, scheduled sinks, hold-buffer and SLVT share, clock slew where the SDC
 limits it), the scan shift simulation of the final netlist, the four-state reset
 simulation of the RTL and of the final netlist (with a self-test that leaves
-core reset released) and the hand-off views (`make handoff`), all on the ECO
-database. It
+core reset released) and the hand-off views (`make handoff`), all on the second
+round's database. It
 fails unless every step passes and the verdict is SIGNOFF PASS. The flow runs at
-8 threads (NUM_CORES in the Makefile), and the ECO route at 12
+8 threads (NUM_CORES in the Makefile), and each ECO round's route at 12
 (LTO_ECO_ROUTE_CORES), since it routes every net from the guides again. In r11
 the run to the base GDS took 2 h 35 min (1 h 57 min in detailed routing), the
-ECO round 1 h 34 min (its route 73.9 min) and the sign-off run 22 minutes; r10's
-base took 2 h 04 min on the same machine a day earlier.
+first ECO round 1 h 34 min (its route 73.9 min) and the sign-off run 22 minutes;
+in r12 the second round took about 1 h 31 min (its route 77.4 min) and the
+sign-off run 28 minutes. A whole `make signoff` from a clean clone therefore
+takes about 6 h 20 min at these thread counts on this machine (estimated from
+the two runs' stages; not yet run in one piece).
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final` run the flow stages
-into `build/flow`; `make eco` runs the repair round on the
-routed database as the flow variant `eco` (shift-mode hold, func repair,
-route, report and GDS); `make bench` runs the testbench under `signoff`.
+into `build/flow`; `make eco` runs the first repair round on the
+routed database as the flow variant `eco` (func repair, shift-mode hold,
+route, report and GDS), and `make eco2` the second on its result as the
+variant `eco2` (scan_out gates, setup by sizing, hold, slew, route, report and
+GDS); `make signoff-steps` runs the sign-off steps alone on the databases that
+are there; `make bench` runs the testbench under `signoff`.
 `build/` may be a link to a folder outside the checkout.
 
 ## Repository
