@@ -158,9 +158,10 @@ lock,design,bench,coverage,mutants`, the four-state reset simulation and its
 self-test, the flow through detailed placement with the chains stitched and the
 post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
-run --early` on the placed database. It took 23.2 minutes at 8 threads from a
-clean clone of commit 7b31703, beside two sign-off runs on the same machine
-(19.1 minutes alone on a14c166).
+run --early` on the placed database. It passed from clean clones of commit
+9146996 (34.0 minutes at 3 threads, beside the second ECO round's route) and
+6e74a45 (27.8 minutes at 6 threads, beside a sign-off run); it took 19.1
+minutes at 8 threads alone on a14c166.
 
 `make signoff` rebuilds the block to GDS (`make final`), repairs it by two ECO
 rounds (`make eco` on the routed base, `make eco2` on the first round's routed
