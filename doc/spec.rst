@@ -886,9 +886,10 @@ period with -ignore_clock_latency and a set_false_path -hold. The exceptions nam
 their endpoints, not clock pairs. They reach the first synchronizer stages (registers
 named ``meta_q``) and start from the held data registers (named ``*_xhold_q``), and a
 constraint file stops with an error if a clock has no such register. In ``func``, scan_in
-takes a set_max_delay of one period of its chain's clock with set_false_path -hold;
-scan_out is held at 0 there by its test_mode gate (section 10), so it has no path
-to bound. In ``shift``, only scan_clk is defined, and every functional
+takes a set_max_delay of one period of its chain's clock with set_false_path -hold,
+and so does scan_out while its chain drives it directly (the flow's stages before
+the second ECO round). Once the round's test_mode gate holds scan_out at 0
+(section 10), the port has no path, and the constraint file leaves its bound out. In ``shift``, only scan_clk is defined, and every functional
 port takes the shift budget against it, because the scan flip-flop keeps its D check
 when scan_en is high.
 
