@@ -160,8 +160,9 @@ post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
 run --early` on the placed database. It passed from clean clones of commit
 9146996 (34.0 minutes at 3 threads, beside the second ECO round's route) and
-6e74a45 (27.8 minutes at 6 threads, beside a sign-off run); it took 19.1
-minutes at 8 threads alone on a14c166.
+6e74a45 (27.8 minutes at 6 threads, beside a sign-off run) and 0612a30
+(26.7 minutes at 8 threads, alone); it took 19.1 minutes at 8 threads alone on
+a14c166.
 
 `make signoff` rebuilds the block to GDS (`make final`), repairs it by two ECO
 rounds (`make eco` on the routed base, `make eco2` on the first round's routed
