@@ -20,7 +20,8 @@ fakeram7_128x64    = 2.0
 fakeram_256x128    = 4.0
 
 # ---------------------------------------------------------------------------
-# Clocks: setup uncertainty 3% of the period, hold uncertainty 8 ps
+# Clocks: setup uncertainty 3% of the period, hold uncertainty 8 ps.
+# In shift and in scan capture every domain runs on scan_clk
 # ---------------------------------------------------------------------------
 
 [[timing.clock]]
@@ -43,7 +44,7 @@ uncertainty_ns = [0.008, 0.150]
 
 [[timing.clock]]
 name           = ["scan_clk"]
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.300]
 
@@ -94,12 +95,12 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # ---------------------------------------------------------------------------
-# Ports in shift, against scan_clk
+# Ports in shift and in scan capture (test_mode 1, scan_en 0), against scan_clk
 # ---------------------------------------------------------------------------
 
 [[timing.port]]
 name      = ["*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
