@@ -234,9 +234,8 @@ def check_utilization(layout):
 
 
 def check_tree(timing):
-    note("insertion", "counted from the clock's arrival at its port as the timer reports it, "
-         "so the driving cell that the SDC puts on the port (and the wire from the port to its "
-         "first load) is left out")
+    note("insertion", "counted from the clock pin, so the trunk wire and every cell inside the block "
+         "are in the figure and only the SDC's driving cell is left out")
     for corner in CORNERS:
         data = timing.get(("func", corner))
         for clock in LIMITED_CLOCKS + FREE_CLOCKS:
@@ -246,7 +245,7 @@ def check_tree(timing):
                 record = entry(entry(data, "clocks"), clock)
                 if number(record, "registers") < 1:
                     raise Unmeasured("no register is reached")
-                port = number(record, "port_arrival_ps")
+                pin, trunk = clock_pin(record)
                 latest = number(record, "arrival_max_ps")
                 earliest = number(record, "arrival_min_ps")
                 count = int(number(record, "registers"))
@@ -254,9 +253,9 @@ def check_tree(timing):
                 fail(f"insertion {clock} {corner}", f"cannot be measured ({error})")
                 fail(f"skew {clock} {corner}", f"cannot be measured ({error})")
                 continue
-            insertion = latest - port
+            insertion = latest - pin
             skew = latest - earliest
-            where = f"{count} registers, port at {port:.1f} ps"
+            where = f"{count} registers, pin at {pin:.1f} ps, trunk wire {trunk:.1f} ps"
             if clock in FREE_CLOCKS:
                 note(f"tree {clock} {corner}", f"insertion {insertion:.1f} ps, skew {skew:.1f} ps "
                      f"({where}); {clock} is reported only and has no limit")
@@ -269,9 +268,19 @@ def check_tree(timing):
             (fail if skew > SKEW_LIMIT else passed)(f"skew {clock} {corner}", text)
 
 
+def clock_pin(record):
+    """Arrival at the clock pin after the SDC's driving cell, and the trunk
+    wire delay from there to the first load"""
+    pin = number(record, "pin_arrival_ps")
+    trunk = number(record, "first_load_arrival_ps") - pin
+    if trunk < 0:
+        raise Unmeasured(f"the first load is reached {-trunk:.1f} ps before the clock pin")
+    return pin, trunk
+
+
 def achieved(data, pin, clock):
     """Arrival at a scheduled pin, its offset from the clock's mean register
-    arrival and its latency from the port, at one corner."""
+    arrival and its latency from the clock pin, at one corner."""
     if data is None:
         raise Unmeasured("no measurement")
     record = entry(entry(data, "clocks"), clock)
@@ -282,9 +291,9 @@ def achieved(data, pin, clock):
         raise Unmeasured(f"{clock} does not reach the pin")
     arrival = number(matches[0], "arrival_ps")
     mean = number(record, "arrival_mean_ps")
-    port = number(record, "port_arrival_ps")
-    return {"arrival": arrival, "offset": arrival - mean, "latency": arrival - port,
-            "mean_latency": mean - port}
+    start, _ = clock_pin(record)
+    return {"arrival": arrival, "offset": arrival - mean, "latency": arrival - start,
+            "mean_latency": mean - start}
 
 
 def check_schedule(timing, plan_path):

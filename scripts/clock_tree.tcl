@@ -101,28 +101,95 @@ proc note_slew {clock pin} {
   }
 }
 
-# The timer puts the SDC's driving cell and the wire to the port's loads on
-# the edges out of the port, and its report gives that sum as the port's
-# arrival. It is read here at the earliest load.
-proc port_arrival {clock} {
-  set earliest ""
+# Drive commands of the input ports, as the timer holds them
+proc port_drives {path} {
+  write_sdc $path
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  file delete $path
+  set drives {}
+  foreach line $lines {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]$} $line -> name]} {
+      dict lappend drives $name $line
+    }
+  }
+  return $drives
+}
+
+proc max_rise_delay {edge} {
+  foreach arc [$edge timing_arcs] {
+    if {[$arc to_edge] eq "^"} {
+      return [expr {[$edge arc_delay $arc [sta::cmd_scene] max] * 1e12}]
+    }
+  }
+  error "clock_tree: no rising arc on the edge to [get_full_name [$edge to_pin]]"
+}
+
+# The timer drops the intrinsic delay of the SDC's driving cell and adds the
+# rest of it (its delay at the net's load less that at no load) to the wire
+# delay on the edge from the port, and neither its arrivals nor its path
+# reports show the two apart. Its delay calculation trace does, so the port's
+# own drive command is applied again with the trace on, which times the port
+# anew without changing it, and the cell's share, derated as the edge is, is
+# taken off the first load's arrival. A trace that does not add up to the edge
+# delay stops the measurement.
+proc pin_arrival {clock} {
+  set first ""
   foreach source [get_property $clock sources] {
     set edges [[lindex [$source vertices] 0] out_edge_iterator]
     while {[$edges has_next]} {
-      set arrival [get_property [[$edges next] to_pin] arrival_max_rise]
-      if {$earliest eq "" || $arrival < $earliest} {
-        set earliest $arrival
+      set edge [$edges next]
+      set arrival [get_property [$edge to_pin] arrival_max_rise]
+      if {$first eq "" || $arrival < [lindex $first 2]} {
+        set first [list $source $edge $arrival]
       }
     }
     $edges finish
   }
-  return $earliest
+  lassign $first source edge load_arrival
+  set name [get_full_name $source]
+  set load [get_full_name [$edge to_pin]]
+  set port_arrival [get_property $source arrival_max_rise]
+  if {![dict exists $::port_drives $name]} {
+    return [list $port_arrival [plain $load] $load_arrival none]
+  }
+
+  set edge_delay [max_rise_delay $edge]
+  sta::redirect_string_begin
+  sta::set_debug delay_calc 3
+  foreach command [dict get $::port_drives $name] {
+    eval $command
+  }
+  get_property [$edge to_pin] arrival_max_rise
+  sta::set_debug delay_calc 0
+  set trace [sta::redirect_string_end]
+
+  set share ""
+  set rising 0
+  foreach line [split $trace "\n"] {
+    if {[regexp {driver cell (\S+) (\S+)$} $line -> cell direction]} {
+      set rising [expr {$direction eq "^"}]
+    }
+    regexp {gate delay = (\S+) intrinsic = (\S+) } $line -> gate intrinsic
+    if {$rising && [regexp {^delay_calc:\s+(\S+) load delay = (\S+) } $line -> pin wire]
+        && [plain $pin] eq [plain $load] && abs($gate - $intrinsic + $wire - $edge_delay) < 0.002} {
+      set share [expr {$gate - $intrinsic}]
+      set driver $cell
+    }
+  }
+  if {$share eq ""} {
+    error "clock_tree: the delay trace of $name does not give its edge delay of [format %.3f $edge_delay] ps to $load"
+  }
+  set derate [expr {$edge_delay > 0 ? ($load_arrival - $port_arrival) / $edge_delay : 1.0}]
+  return [list [expr {$port_arrival + $derate * $share}] [plain $load] $load_arrival $driver]
 }
 
 set block [ord::get_db_block]
 
 # A full search first: a pin query on a graph without arrivals can crash the timer
 report_worst_slack -max -digits 1
+set ::port_drives [port_drives $out_path.sdc]
 
 # ---- Registers ----
 
@@ -153,7 +220,7 @@ foreach clock [all_clocks] {
     note_slew $name $pin
   }
   set mean [expr {$registers ? $sum / $registers : ""}]
-  lappend clock_entries [list $name $sources [port_arrival $clock] $registers $low $high $mean]
+  lappend clock_entries [list $name $sources [pin_arrival $clock] $registers $low $high $mean]
 }
 
 # ---- Clock gates and SRAM clock pins ----
@@ -184,9 +251,11 @@ foreach inst [$block getInsts] {
 }
 
 foreach entry $clock_entries {
-  lassign $entry name sources port registers low high mean
-  puts "clock_tree: $name port [figure $port] ps, $registers registers from [figure [lindex $low 0]]\
-    to [figure [lindex $high 0]] ps, mean [figure $mean] ps, $::clock_gates($name) gates"
+  lassign $entry name sources pin registers low high mean
+  lassign $pin pin_arrival load load_arrival driver
+  puts "clock_tree: $name pin [figure $pin_arrival] ps after $driver, first load $load at [figure $load_arrival] ps,\
+    $registers registers from [figure [lindex $low 0]] to [figure [lindex $high 0]] ps, mean [figure $mean] ps,\
+    $::clock_gates($name) gates"
 }
 
 # ============================================================================
@@ -203,15 +272,20 @@ puts $out "  \"corner\": [quoted [string tolower $corner]],"
 puts $out "  \"sdc\": [quoted $sdc_path],"
 puts $out "  \"parasitics\": [quoted $parasitics],"
 puts $out "  \"libraries\": \[[join [lmap lib $libraries {quoted [file tail $lib]}] {, }]\],"
+puts $out "  \"reference\": \"insertion and latency count from pin_arrival_ps, the clock pin after the SDC's driving cell\","
 
 set items {}
 foreach entry $clock_entries {
-  lassign $entry name sources port registers low high mean
+  lassign $entry name sources pin registers low high mean
+  lassign $pin pin_arrival load load_arrival driver
   lassign $::clock_slew($name) slew slew_pin
   lappend items [join [list \
     "    [quoted $name]: \{" \
     "      \"sources\": \[[join [lmap s $sources {quoted $s}] {, }]\]," \
-    "      \"port_arrival_ps\": [figure $port]," \
+    "      \"driving_cell\": [quoted $driver]," \
+    "      \"pin_arrival_ps\": [figure $pin_arrival]," \
+    "      \"first_load_pin\": [quoted $load]," \
+    "      \"first_load_arrival_ps\": [figure $load_arrival]," \
     "      \"registers\": $registers," \
     "      \"gates\": $::clock_gates($name)," \
     "      \"arrival_min_ps\": [figure [lindex $low 0]]," \

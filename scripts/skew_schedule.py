@@ -107,9 +107,9 @@ def main():
         out.write(f"# and planned in {shown(os.path.abspath(args.plan))}. Do not edit.\n")
         for corner in CORNERS:
             out.write(f"# {corner} parasitics: {shown(timing[corner].get('parasitics', 'not stated'))}\n")
-        out.write("# Latency is counted from the clock's arrival at its port, so the SDC's driving\n")
-        out.write("# cell is left out. Offset is from the mean latency of the clock's registers at\n")
-        out.write("# the same corner, and planned latency is that mean plus the planned offset.\n")
+        out.write("# Latency is counted from the clock pin, so the trunk wire is in it and the SDC's\n")
+        out.write("# driving cell is left out. Offset is from the mean latency of the clock's registers\n")
+        out.write("# at the same corner, and planned latency is that mean plus the planned offset.\n")
         writer = csv.writer(out, lineterminator="\n")
         writer.writerow(COLUMNS)
         writer.writerows(rows)
