@@ -15,30 +15,35 @@ HANDOFF_GDS  ?= $(LTO_RESULTS)/6_final.gds
 HANDOFF_SKEW ?= $(LTO_SKEW_VIEW)
 HANDOFF_SKEW_PATHS ?= $(LTO_SKEW_PATHS)
 
-# The kit has one set of extraction rules, so both corners read the same
+# The kit has one set of extraction rules, so every corner reads the same
 # parasitics unless a corner's own SPEF is named.
 HANDOFF_SPEF_SS ?= $(HANDOFF_SPEF)
+HANDOFF_SPEF_TT ?= $(HANDOFF_SPEF)
 HANDOFF_SPEF_FF ?= $(HANDOFF_SPEF)
 
-HANDOFF_MODES   = func shift
-HANDOFF_CORNERS = SS FF
-HANDOFF_MODELS  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+# TT can be added for a read-back against sign-off's typical corner.
+HANDOFF_MODES    = func shift
+HANDOFF_CORNERS ?= SS FF
+HANDOFF_MODELS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
-HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
-HANDOFF_LIB_DIR  = $(HANDOFF_PLATFORM)/lib/NLDM
-HANDOFF_MACROS   = fakeregfile_128x64 fakeram7_128x64 fakeram_256x128
+HANDOFF_PLATFORM   = $(FLOW_HOME)/platforms/asap7
+HANDOFF_LIB_DIR    = $(HANDOFF_PLATFORM)/lib/NLDM
+HANDOFF_LIB_MENDED = $(HANDOFF_WORK)/liberty
+HANDOFF_MACROS     = fakeregfile_128x64 fakeram7_128x64 fakeram_256x128
 
 # Every threshold voltage is read, so that a change of the flow's list can't
 # leave cells untimed. The file names are the platform's, which also skips
-# the second SIMPLE_RVT_FF view (250407) that duplicates its cells.
+# the second SIMPLE_RVT_FF view (250407) that duplicates its cells. The
+# sequential views are the mended copies below.
 handoff_libs = \
   $(foreach vt,LVT RVT SLVT, \
     $(HANDOFF_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
     $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     $(HANDOFF_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
     $(HANDOFF_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-    $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(HANDOFF_LIB_MENDED)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_LIB_DIR)/$(macro).lib)
+handoff_mended = $(filter $(HANDOFF_LIB_MENDED)/%,$(call handoff_libs,$(1)))
 
 HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -51,7 +56,7 @@ HANDOFF_VIEWS = \
   $(HANDOFF_DIR)/lto.v \
   $(HANDOFF_DIR)/lto_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lto_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lto_$(mode).sdc) \
+  $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lto_$(model).sdc) \
   $(HANDOFF_DIR)/$(notdir $(HANDOFF_SKEW)) \
   $(HANDOFF_DIR)/$(notdir $(HANDOFF_SKEW_PATHS))
 
@@ -130,53 +135,63 @@ $(HANDOFF_DIR)/lto.v $(HANDOFF_DIR)/lto_pg.v &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS
 
 handoff-spef: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lto_$(corner).spef)
 
-$(HANDOFF_DIR)/lto_SS.spef: $(filter-out estimate,$(HANDOFF_SPEF_SS)) | handoff-inputs
-	@test "$(HANDOFF_SPEF_SS)" != estimate || { echo "handoff: parasitics are estimated, so there is no SPEF to hand off"; exit 1; }
-	mkdir -p $(@D)
-	cp $< $@
+define handoff_spef
+$(HANDOFF_DIR)/lto_$(1).spef: $(filter-out estimate,$(HANDOFF_SPEF_$(1))) | handoff-inputs
+	@test "$(HANDOFF_SPEF_$(1))" != estimate || { echo "handoff: parasitics are estimated, so there is no SPEF to hand off"; exit 1; }
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
 
-$(HANDOFF_DIR)/lto_FF.spef: $(filter-out estimate,$(HANDOFF_SPEF_FF)) | handoff-inputs
-	@test "$(HANDOFF_SPEF_FF)" != estimate || { echo "handoff: parasitics are estimated, so there is no SPEF to hand off"; exit 1; }
-	mkdir -p $(@D)
-	cp $< $@
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
 
 # ----------------------------------------------------------------------------
 # Timing: Liberty models and constraints
 # ----------------------------------------------------------------------------
 
+# The kit's clock gates time CLK to GCLK with a rise arc that has no
+# condition and a fall arc under (ENA) + (!ENA * SE). With scan_en held at 1
+# OpenSTA takes that condition as met and disables the unconditioned arc, so
+# no rising edge passes a gate and every register behind one goes untimed in
+# shift. The condition is dropped from each gate's fall arc, as sign-off does
+# with the kit's views, and the count must equal the file's clock gates.
+$(HANDOFF_LIB_MENDED)/asap7sc7p5t_SEQ_%.lib: $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%.lib
+	mkdir -p $(@D)
+	sed -e '/timing_type : combinational_fall;/{n;/^[[:space:]]*when : "(ENA) + (!ENA \* SE)";/d}' $< > $@.part
+	gates=$$(grep -c '^[[:space:]]*cell *(ICG' $<); \
+	  mended=$$(( $$(wc -l < $<) - $$(wc -l < $@.part) )); \
+	  echo "$(@F): $$mended clock gate arcs mended of $$gates gates"; \
+	  test $$gates -gt 0 && test $$mended -eq $$gates
+	mv $@.part $@
+
+# The macro paths of the skew schedule are timed with the same views.
+$(LTO_CHECKS)/paths_ss.json: $(call handoff_mended,SS)
+$(LTO_CHECKS)/paths_ff.json: $(call handoff_mended,FF)
+
 # write_timing_model adds the clock port's driving cell to every arc, so the
 # models are written from a copy of each mode's SDC without set_driving_cell
 # (continued lines included).
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with
-# scan_en held every register behind a clock gate drops out of the shift
-# model, the scan ports of seven chains with them. The shift model leaves
-# scan_en free, and the gates then pass scan_clk as they do in shift.
-HANDOFF_MODEL_FREE = 's/^[[:space:]]*set_case_analysis 1 \[get_ports scan_en\]/\# &  (free for the model)/'
-
 $(HANDOFF_WORK)/%_undriven.sdc: $(LTO_TOP_DIR)/constraints/%.sdc
 	mkdir -p $(@D)
-	sed -e '/^[[:space:]]*set_driving_cell/{' -e ':join' -e '/\\$$/{' -e 'N' -e 'b join' -e '}' -e 'd' -e '}' \
-	  $(if $(filter shift,$*),-e $(HANDOFF_MODEL_FREE)) $< > $@.part
+	sed -e '/^[[:space:]]*set_driving_cell/{' -e ':join' -e '/\\$$/{' -e 'N' -e 'b join' -e '}' -e 'd' -e '}' $< > $@.part
 	! grep -n set_driving_cell $@.part
-	$(if $(filter shift,$*),! grep -n '^[[:space:]]*set_case_analysis.*scan_en' $@.part)
 	mv $@.part $@
 
 handoff-lib: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lto_$(model).lib)
 
 # One corner a session: with both loaded, the fast model gets the slow
-# clock-to-output. Each model is then timed in a top of its own, and the fast
-# one's output arrivals must all lie below the slow one's.
+# clock-to-output. Each model is then timed in a top of its own, and the
+# output arrivals of every faster corner must all lie below the slow one's.
 # $(call handoff_model,MODE,CORNER)
 define handoff_model
-$(HANDOFF_DIR)/lto_$(1)_$(2).lib: $(HANDOFF_TIMED) $(HANDOFF_WORK)/$(1)_undriven.sdc \
+$(HANDOFF_DIR)/lto_$(1)_$(2).lib: $(HANDOFF_TIMED) $(call handoff_mended,$(2)) $(HANDOFF_WORK)/$(1)_undriven.sdc \
     $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/check_lib.tcl \
-    $(if $(filter FF,$(2)),$(HANDOFF_DIR)/lto_$(1)_SS.lib) | handoff-inputs
+    $(if $(filter-out SS,$(2)),$(HANDOFF_DIR)/lto_$(1)_SS.lib) | handoff-inputs
 	$(call handoff_run,openroad,timing_model.tcl,timing_model_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	  HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/$(1)_undriven.sdc HANDOFF_OUT=$$@.part)
 	$(call handoff_run,sta,check_lib.tcl,check_lib_$(1)_$(2),HANDOFF_LIB=$$@.part \
 	  HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt \
-	  $(if $(filter FF,$(2)),HANDOFF_SLOW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_SS.txt))
+	  $(if $(filter-out SS,$(2)),HANDOFF_SLOW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_SS.txt))
 	$(call handoff_read,check_lib_$(1)_$(2),^lto_$(1)_$(2).lib.part: ,lto_$(1)_$(2).lib)
 	mv $$@.part $$@
 endef
@@ -184,30 +199,33 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_model,$(mode),$(corner)))))
 
-handoff_mode   = $(word 1,$(subst _, ,$(1)))
-handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff-sdc: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lto_$(model).sdc)
 
-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lto_$(mode).sdc)
+# Each port budget counts from the register nearest the mean clock arrival,
+# which differs between corners, so each corner has its own resolved SDC.
+# Netlist, constraints and parasitics of each mode and corner are then read
+# together in sta, as a top would read them.
+# $(call handoff_constraints,MODE,CORNER)
+define handoff_constraints
+$(HANDOFF_DIR)/lto_$(1)_$(2).sdc: $(LTO_TOP_DIR)/constraints/$(1).sdc $(HANDOFF_TIMED) $(call handoff_mended,$(2)) \
+    $(HANDOFF_SCRIPTS)/sdc.tcl | handoff-inputs
+	$(call handoff_run,openroad,sdc.tcl,sdc_$(1)_$(2),HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) \
+	  HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) HANDOFF_SDC=$$< HANDOFF_OUT=$$@.part)
+	mv $$@.part $$@
 
-# Resolved at the slow corner; read back by the timing sessions below
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lto_$(mode).sdc): $(HANDOFF_DIR)/lto_%.sdc: \
-    $(LTO_TOP_DIR)/constraints/%.sdc $(HANDOFF_TIMED) $(HANDOFF_SCRIPTS)/sdc.tcl | handoff-inputs
-	$(call handoff_run,openroad,sdc.tcl,sdc_$*,HANDOFF_CORNER=SS HANDOFF_MODE=$* \
-	  HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_SPEF=$(HANDOFF_SPEF_SS) HANDOFF_SDC=$< HANDOFF_OUT=$@.part)
-	mv $@.part $@
+$(HANDOFF_READ)/timing_$(1)_$(2).txt: $(HANDOFF_DIR)/lto.v $(HANDOFF_DIR)/lto_$(2).spef $(HANDOFF_DIR)/lto_$(1)_$(2).sdc \
+    $(call handoff_mended,$(2)) $(HANDOFF_SCRIPTS)/check_timing.tcl
+	$(call handoff_run,sta,check_timing.tcl,check_timing_$(1)_$(2),HANDOFF_CORNER=$(2) \
+	  HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lto.v \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/lto_$(1)_$(2).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/lto_$(2).spef \
+	  HANDOFF_COUNTS=$(HANDOFF_WORK)/netlist_counts.txt)
+	$(call handoff_read,check_timing_$(1)_$(2),^check_timing: lto.v,timing_$(1)_$(2))
+endef
 
-# Netlist, constraints and parasitics of each mode and corner, read together
-# in sta as a top would read them
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(mode),$(corner)))))
+
 handoff-timing: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_READ)/timing_$(model).txt)
-
-$(foreach model,$(HANDOFF_MODELS),$(HANDOFF_READ)/timing_$(model).txt): $(HANDOFF_READ)/timing_%.txt: \
-    $(HANDOFF_DIR)/lto.v $(HANDOFF_DIR)/lto_SS.spef $(HANDOFF_DIR)/lto_FF.spef \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lto_$(mode).sdc) $(HANDOFF_SCRIPTS)/check_timing.tcl
-	$(call handoff_run,sta,check_timing.tcl,check_timing_$*,HANDOFF_CORNER=$(call handoff_corner,$*) \
-	  HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lto.v \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/lto_$(call handoff_mode,$*).sdc \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/lto_$(call handoff_corner,$*).spef HANDOFF_COUNTS=$(HANDOFF_WORK)/netlist_counts.txt)
-	$(call handoff_read,check_timing_$*,^check_timing: lto.v,timing_$*)
 
 # ----------------------------------------------------------------------------
 # Skew schedule and manifest
@@ -226,6 +244,7 @@ HANDOFF_NOTES = \
   --note "lto.gds: the kit ships no layout for $(HANDOFF_MACROS) (LEF and Liberty only), so their cells are empty and take the memories' own layout at the top; the register files (fakeregfile_128x64) have none in any kit view" \
   --note "lto.lef: LEF has no L-shaped SIZE and the kit's OVERLAP layer is commented out, so SIZE is the bounding box and the L is the M1 to M7 obstructions; the notch holds no pin, strap or obstruction" \
   --note "lto_SS.spef, lto_FF.spef: the kit has one set of extraction rules, so both are the same extraction unless HANDOFF_SPEF_SS or HANDOFF_SPEF_FF names another" \
+  --note "lto_*.lib, lto_*.sdc: timed with the kit's SEQ views less the condition (ENA) + (!ENA * SE) on each clock gate's CLK to GCLK fall arc; with the views as shipped and scan_en held at 1, OpenSTA passes no rising edge through a gate and drops every register behind one from shift" \
   --note "lto_*.lib: the header comment of each model says whether any arc rests on the SRAM macros' typical-only views, and each such pin is marked 'estimate'" \
   --note "$(notdir $(HANDOFF_SKEW_PATHS)): every slack rests on the SRAM macros' typical-only views and is an estimate"
 

@@ -51,13 +51,24 @@ foreach line [split $annotation \n] {
 }
 puts "check_timing: unannotated drivers without a load: $unloaded, with loads: [llength $unannotated] [lrange $unannotated 0 9]"
 
+# Checks and clocks as sign-off times the database. The tree is built, so an
+# ideal clock means the SDC view lost its set_propagated_clock.
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+set ideal {}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual] && ![$clock is_propagated]} {
+    lappend ideal [get_name $clock]
+  }
+}
+
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 
 puts "check_timing: [file tail $::env(HANDOFF_NETLIST)] $instances instances (database $logical without physical cells),\
-  [file tail $::env(HANDOFF_SDC)] [llength [all_clocks]] clocks and $warnings warnings,\
+  [file tail $::env(HANDOFF_SDC)] [llength [all_clocks]] clocks ([llength $ideal] ideal) and $warnings warnings,\
   [file tail $::env(HANDOFF_SPEF)] [llength $unannotated] unannotated drivers with loads ($unloaded without); $::env(HANDOFF_CORNER) setup [format %.1f $setup] ps,\
   hold [format %.1f $hold] ps"
-if {$instances != $logical || $warnings || ![llength [all_clocks]] || [llength $unannotated]} {
+if {$instances != $logical || $warnings || ![llength [all_clocks]] || [llength $ideal] || [llength $unannotated]} {
   error "check_timing: the views do not read back cleanly"
 }

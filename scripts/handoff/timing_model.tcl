@@ -55,12 +55,8 @@ set sram_note "every arc marked 'estimate' rests on the typical-only views of $s
 if {![llength $estimates]} {
   set sram_note "no port arc passes an SRAM macro, so no figure rests on their typical-only views"
 }
-set free ""
-if {$mode eq "shift"} {
-  set free " and with scan_en free, so that the clock gates pass scan_clk"
-}
 set note "lto $mode mode at $corner, written by write_timing_model with one corner loaded,\
-from constraints/$mode.sdc without set_driving_cell$free, with source latency 0;\
+from constraints/$mode.sdc without set_driving_cell, with source latency 0;\
 $sram_note"
 
 set input [open $raw]
