@@ -40,6 +40,8 @@ r12              final database of run r12, the second ECO round on r11's     91
                  result, with its sign-off run and layout checks
 r12 views        ``make handoff`` and the clock-tree measurement on that      9146996
                  database (r12)
+r12 views 2      ``make handoff`` on the same database with the mended clock  629ca34
+                 gate Liberty and an SDC view for each corner
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -63,17 +65,42 @@ lto_shift_FF.lib
 lto.v, lto_pg.v             netlist without and with supplies              OpenSTA with the Liberty (lto.v),
                                                                            OpenROAD with the kit LEF (lto_pg.v)
 lto_SS.spef, lto_FF.spef    parasitics of each corner                      OpenSTA, with the netlist and SDC
-lto_func.sdc, lto_shift.sdc constraints of each mode, resolved             OpenSTA, with the netlist and SPEF
+lto_func_SS.sdc,            constraints of each mode, resolved at each     OpenSTA, with the netlist and SPEF
+lto_func_FF.sdc,            corner
+lto_shift_SS.sdc,
+lto_shift_FF.sdc
 lto_skew_schedule.csv       scheduled sinks, planned and achieved latency  Python csv
 lto_skew_paths.csv          paths served by each scheduled sink            Python csv
 =========================== ============================================== =========================================
 
 The two SPEF views are the same extraction, because the kit has one set of
-extraction rules. Every view was read back cleanly in run r12 views. The netlist,
-SDC and SPEF read together gave the sign-off figures of func setup at SS (+17.7 ps)
-and func hold at FF (+1.5 ps). In shift mode they gave +10.9 ps of hold at FF,
-where sign-off read +1.5 ps on the database; the views' resolved SDC is not
-the sign-off run's, and the sign-off figure governs.
+extraction rules. Each SDC view is resolved at its own corner, because the port
+budgets count from the mean clock arrival there (section 5.1).
+
+Every session that writes or reads back a timing view reads the kit's sequential
+Liberty with one condition removed. Each clock gate of the kit times CLK to GCLK
+with a rise arc that has no condition and a fall arc under (ENA) + (!ENA * SE).
+With scan_en held at 1, OpenSTA takes that condition as met and disables the rise
+arc, so no rising edge of scan_clk passes a gate and every register behind one
+goes untimed in shift. The condition is dropped from each gate's fall arc, as
+sign-off does with the kit's views. Without that change, run r12 views gave
+shift hold at FF of +10.9 ps against +1.5 ps in sign-off.
+
+Every view was read back cleanly in run r12 views 2. The netlist, SDC and SPEF
+views read together give the worst slacks of the sign-off run on the same
+database, as the following table shows in ps. TT has no views of its own and was
+read back once, with HANDOFF_CORNERS set to TT.
+
+===== ====== =============== =============== =============== =============== ===========
+Mode  Corner Setup, views    Setup, sign-off Hold, views     Hold, sign-off  Run
+===== ====== =============== =============== =============== =============== ===========
+func  SS     +17.7           +17.7           +32.8           +32.8           r12 views 2
+func  TT     +301.4          +301.4          +17.9           +17.9           r12 views 2
+func  FF     +371.7          +371.7          +1.5            +1.5            r12 views 2
+shift SS     +5028.8         +5028.8         +32.8           +32.8           r12 views 2
+shift TT     +5228.9         +5228.9         +17.9           +17.9           r12 views 2
+shift FF     +5349.3         +5349.3         +1.5            +1.5            r12 views 2
+===== ====== =============== =============== =============== =============== ===========
 
 2 Outline and pins
 ==================
@@ -295,23 +322,26 @@ Eight of the twelve sinks miss their plan by 15 ps or more in run r12 (section
 
 Every outside delay counts from the mean clock arrival at the block's registers of
 the port's domain, not from the clock pin. The block's SDC computes that mean when
-it is read on the built tree. The resolved SDC views name one register of each
-clock whose arrival is nearest the mean at SS as the -reference_pin of every port
-delay. The following table gives these registers.
+it is read on the built tree. The resolved SDC view of each corner names the
+register of each clock whose arrival is nearest the mean at that corner as the
+-reference_pin of every port delay, as sign-off resolves the block's SDC. The
+following table gives these registers.
 
-========== ====== ================================================ =============
-Clock      Mode   Reference register                               Run
-========== ====== ================================================ =============
-core_clk   func   u_solver.hfile_q[62]$_DFFE_PP_                   r12 views
-dsp_clk    func   u_capture.buffer_q[0][27]$_DFFE_PP_              r12 views
-reg_clk    func   u_reg_bridge.u_irq_sync.q$_DFF_P_                r12 views
-scan_clk   shift  u_sequencer.tx_data[50]$_SDFFE_PP0P_             r12 views
-========== ====== ================================================ =============
+========== ====== ====== ================================================ =============
+Clock      Mode   Corner Reference register                               Run
+========== ====== ====== ================================================ =============
+core_clk   func   SS     u_solver.hfile_q[62]$_DFFE_PP_                   r12 views 2
+core_clk   func   FF     u_solver.u_lane[1].u_mac.pend_hi[10]$_DFFE_PP_   r12 views 2
+dsp_clk    func   SS     u_capture.buffer_q[0][27]$_DFFE_PP_              r12 views 2
+dsp_clk    func   FF     u_capture.cap_data_q[136]$_DFF_P_                r12 views 2
+reg_clk    func   SS, FF u_reg_bridge.u_irq_sync.q$_DFF_P_                r12 views 2
+scan_clk   shift  SS     u_solver.u_lane[1].u_mac.pend_addr[1]$_DFFE_PP_  r12 views 2
+scan_clk   shift  FF     u_tap_update.tap_data[20]$_SDFFE_PP0P_           r12 views 2
+========== ====== ====== ================================================ =============
 
-The reference is chosen at SS. At FF the core_clk and reg_clk registers arrive
-within 1 ps of the mean of their domain, and the dsp_clk register about 4 ps before
-it (r12 views), so budgets read from the resolved SDC at FF are shifted by that
-much against the definition above.
+A top that times both corners with one of these views shifts the other corner's
+budgets by the difference between the two registers' arrivals there, about 4 ps
+for dsp_clk at FF in run r12 views.
 
 5.2 Budgets
 -----------
@@ -368,10 +398,9 @@ likely cause, not traced path by path, is the hold buffers that r11's first ECO 
 puts behind the input ports for the shift mode's port hold (538 in three
 rounds). The figures count from the pin, with the block's
 clock pin reached early by the mean insertion delay (section 4.2). The reset pins
-have no hold arc, since the block's SDC checks no hold on them. In the shift views
-scan_en is left free so that OpenSTA passes scan_clk through the clock gates
-(section 9). Its arcs there come only from that, and scan_en is held at 1
-throughout shift.
+have no hold arc, since the block's SDC checks no hold on them. scan_en is held at
+1 in the shift views, as throughout shift, so it has no arc there. The shift views
+of run r12 views left it free, and this table leaves out the arcs it had there.
 
 6 Resets
 ========
@@ -471,10 +500,11 @@ views cannot show them.
 * Hold at every block input at FF with the top's clock latency of section 4.2, from
   the fast Liberty views loaded alone (a session with several corners gives the fast
   view the slow clock-to-output).
-* Shift mode in OpenSTA: with scan_en held at 1 every register behind a clock gate
-  loses its clock there, so a flat top timed with lto_shift.sdc as written misses
-  those registers. Either free scan_en for that analysis or use a timer that passes
-  the gate.
+* Shift mode in OpenSTA: with the kit's sequential Liberty as shipped and scan_en
+  held at 1, no rising edge passes a clock gate, so a flat top timed with
+  lto_shift_SS.sdc or lto_shift_FF.sdc misses every register behind one. Drop the
+  condition (ENA) + (!ENA * SE) from each clock gate's fall arc, as the views'
+  own sessions do (section 1.2), or use a timer that passes the gate.
 * The drop of the top's bumps, package and straps, added to section 3.3.
 * The PLL and its routing inside the notch, which the block leaves empty.
 
