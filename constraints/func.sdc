@@ -191,32 +191,15 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Scan ports
 # ============================================================================
 
-# The second ECO round puts an AND of test_mode and the chain's last flip-flop
-# ahead of each scan_out port buffer. With test_mode held low above, scan_out
-# is then constant 0 here and has no path to bound, so its bounds below stand
-# only while the chains drive the ports directly (the flow's stages before
-# that round). Either every scan_out port is held or none is.
-set scan_out_held {}
-foreach index {0 1 2 3 4 5 6 7} {
-  lappend scan_out_held [expr {[sta::pin_sim_logic_value [sta::find_pin "scan_out\[$index\]"]] eq "0"}]
-}
-set scan_out_held [lsort -unique $scan_out_held]
-if {[llength $scan_out_held] != 1} {
-  error "func.sdc: scan_out is held at 0 on some ports only"
-}
-set scan_out_held [lindex $scan_out_held 0]
+# scan_out takes no bound. The stitch gates each bit with test_mode, which is
+# held low above, so the port is constant 0 and has no path to time.
 
-# The scan ports carry no data in this mode, but the stitched chains join them
-# to flip-flops. Each is bounded to one period of its chain's clock, and hold
-# is not checked because the tester does not move them here. Chains 0 to 5 are
-# in the core domain.
+# The scan inputs carry no data in this mode, but the stitched chains join
+# them to flip-flops. Each is bounded to one period of its chain's clock, and
+# hold is not checked because the tester does not move them here. Chains 0 to
+# 5 are in the core domain.
 set_max_delay 1176.5 -ignore_clock_latency -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_false_path -hold -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-if {!$scan_out_held} {
-  # Chains 0 to 5 end on core_clk flip-flops: one core_clk period, no hold
-  set_max_delay 1176.5 -ignore_clock_latency -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-  set_false_path -hold -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-}
 
 # As for the resets, an input delay of 0 gives each scan input path a launch
 # clock, and the maximum delay sets the bound.
@@ -230,17 +213,7 @@ set_input_delay {*}$outside 0.0 [get_ports {scan_in[7]}]
 # Chain 6 is in the dsp domain, bounded to one dsp_clk period without hold.
 set_max_delay 1204.7 -ignore_clock_latency -from [get_ports {scan_in[6]}]
 set_false_path -hold -from [get_ports {scan_in[6]}]
-if {!$scan_out_held} {
-  # Chain 6 ends on a dsp_clk flip-flop: one dsp_clk period, no hold
-  set_max_delay 1204.7 -ignore_clock_latency -to [get_ports {scan_out[6]}]
-  set_false_path -hold -to [get_ports {scan_out[6]}]
-}
 
 # Chain 7 is in the reg domain, bounded to one reg_clk period without hold.
 set_max_delay 5000.0 -ignore_clock_latency -from [get_ports {scan_in[7]}]
 set_false_path -hold -from [get_ports {scan_in[7]}]
-if {!$scan_out_held} {
-  # Chain 7 ends on a reg_clk flip-flop: one reg_clk period, no hold
-  set_max_delay 5000.0 -ignore_clock_latency -to [get_ports {scan_out[7]}]
-  set_false_path -hold -to [get_ports {scan_out[7]}]
-}

@@ -255,7 +255,8 @@ scan-stitch: floorplan
 scan-sim: $(LTO_SCAN_ODB) $(LTO_SCAN_CHAINS)
 	$(LTO_SCAN_SIM)
 
-# One flip-flop is bypassed in a copy of the netlist, so its chain is one short
+# One flip-flop is bypassed in a copy of the netlist, so its chain is one
+# short. In another copy one scan_out gate has test_mode tied high.
 scan-sim-selftest: $(LTO_SCAN_ODB) $(LTO_SCAN_CHAINS)
 	@mkdir -p $(LTO_BUILD)/scan_sim
 	@if $(LTO_SCAN_SIM) --break-link bypass > $(LTO_BUILD)/scan_sim/selftest.log 2>&1; then \
@@ -264,6 +265,12 @@ scan-sim-selftest: $(LTO_SCAN_ODB) $(LTO_SCAN_CHAINS)
 	@grep -q "flops expected, [0-9]* found" $(LTO_BUILD)/scan_sim/selftest.log || \
 	  { cat $(LTO_BUILD)/scan_sim/selftest.log; echo "selftest: failed without finding the short chain"; exit 1; }
 	@echo "selftest: shortened chain caught"
+	@if $(LTO_SCAN_SIM) --break-link ungate > $(LTO_BUILD)/scan_sim/selftest_gate.log 2>&1; then \
+	  cat $(LTO_BUILD)/scan_sim/selftest_gate.log; echo "selftest: the open gate passed"; exit 1; fi
+	@grep "ungate at\|with test_mode low" $(LTO_BUILD)/scan_sim/selftest_gate.log
+	@grep -q "scan_out is [01]* with test_mode low" $(LTO_BUILD)/scan_sim/selftest_gate.log || \
+	  { cat $(LTO_BUILD)/scan_sim/selftest_gate.log; echo "selftest: failed without finding the open gate"; exit 1; }
+	@echo "selftest: open scan_out gate caught"
 
 reset-x-sim:
 	$(LTO_RESET_SIM)
@@ -287,8 +294,8 @@ reset-x-netlist:
 reset-x-sim-final: reset-x-netlist
 	$(LTO_RESET_SIM_FINAL) --out $(LTO_BUILD)/reset_x_final
 
-# core_rst_n is never asserted on the final netlist. scan_out is left out of
-# the match, so findings at the chain ends alone cannot pass the selftest.
+# core_rst_n is never asserted on the final netlist. The match names the
+# functional outputs, so a finding at scan_out alone cannot pass the selftest.
 reset-x-selftest-final: reset-x-netlist
 	@mkdir -p $(LTO_BUILD)/reset_x_final_selftest
 	@if $(LTO_RESET_SIM_FINAL) --out $(LTO_BUILD)/reset_x_final_selftest --skip-reset core \
@@ -298,6 +305,6 @@ reset-x-selftest-final: reset-x-netlist
 	  { cat $(LTO_BUILD)/reset_x_final_selftest/selftest.log; echo "selftest: failed for another reason"; exit 1; }
 	@grep -q "ns \(cap_ready\|tap_valid\|tap_data\|reg_ack\|reg_rdata\|reg_irq\) \|no reg_ack" \
 	  $(LTO_BUILD)/reset_x_final_selftest/selftest.log || \
-	  { cat $(LTO_BUILD)/reset_x_final_selftest/selftest.log; echo "selftest: no unknown output besides scan_out"; exit 1; }
+	  { cat $(LTO_BUILD)/reset_x_final_selftest/selftest.log; echo "selftest: no unknown functional output"; exit 1; }
 	@tail -3 $(LTO_BUILD)/reset_x_final_selftest/selftest.log
 	@echo "selftest: unknown outputs caught without core reset on the final netlist"

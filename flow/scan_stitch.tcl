@@ -309,3 +309,47 @@ foreach line $lines {
 puts $report ""
 puts $report [format "%-16s %7d" "flip-flops" $stitched]
 close $report
+
+# ----------------------------------------------------------------------------
+# Scan output gates
+# ----------------------------------------------------------------------------
+
+# Each scan_out bit is the AND of its chain's end and test_mode, so that it
+# stays at 0 in func, as the RTL's tie does. The gate takes its port buffer's
+# place and detailed placement moves it aside.
+set test_mode_buffer [port_buffer [[$block findBTerm test_mode] getNet]]
+if { $test_mode_buffer eq "" } {
+  utl::error FLW 940 "test_mode has no port buffer to drive the scan_out gates"
+}
+set test_mode_net [[$test_mode_buffer findITerm Y] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+
+set index 0
+foreach chain $chains {
+  set chain_end [[[lindex $chain 1 end] findITerm QN] getNet]
+  set buffer [[[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  if { [[$input getNet] getName] ne [$chain_end getName] } {
+    utl::error FLW 941 "scan_out\[$index\] buffer [$buffer getName] is not driven by its chain's end"
+  }
+
+  set gate [odb::dbInst_create $block $gate_master lto_scan_out_gate_$index]
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  set gated_net [odb::dbNet_create $block lto_scan_out_gated_$index]
+  $input disconnect
+  $input connect $gated_net
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $gated_net
+  incr index
+}
+global_connect
+
+utl::info FLW 942 "Scan out gates: $index ports gated by [$test_mode_net getName]"
+
+set report [open $::env(LTO_BUILD)/reports/scan_chains.txt a]
+puts $report [format "%-16s %7d" "scan_out gates" $index]
+puts $report ""
+puts $report "Each scan_out bit is the AND of its chain's last flip-flop and test_mode."
+close $report

@@ -70,7 +70,17 @@ def cell_models(out):
 
 
 def break_link(text, mode):
-    """Copy of the netlist with one chain link broken or one flip-flop bypassed."""
+    """Copy of the netlist with one chain link or one scan_out gate damaged."""
+    if mode == "ungate":
+        # The gate's test_mode input is tied high, so its scan_out follows the chain in func.
+        for match in INSTANCE.finditer(text):
+            name = match.group(2).strip()
+            if name.startswith("lto_scan_out_gate_"):
+                body = PIN.sub(lambda pin: ".B(1'b1)" if pin.group(1) == "B" else pin.group(0), match.group(3))
+                print(f"scan_shift: ungate at {name}, B tied high")
+                return text[:match.start(3)] + body + text[match.end(3):]
+        sys.exit("scan_shift: FAIL (no scan_out gate found to open)")
+
     flops = []
     for match in INSTANCE.finditer(text):
         if match.group(1).startswith("SDF"):
@@ -100,8 +110,8 @@ def main():
     source.add_argument("--netlist", help="Verilog netlist")
     parser.add_argument("--chains", required=True, help="scan_chains.txt of the stitch")
     parser.add_argument("--out", required=True, help="work folder")
-    parser.add_argument("--break-link", choices=["tie", "bypass"],
-                        help="damage one chain in a copy of the netlist")
+    parser.add_argument("--break-link", choices=["tie", "bypass", "ungate"],
+                        help="damage one chain or scan_out gate in a copy of the netlist")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

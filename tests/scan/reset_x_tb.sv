@@ -105,14 +105,15 @@ module reset_x_tb;
     end
   endtask
 
-  // Sampled on both edges of every clock so that a short unknown pulse is seen
+  // Sampled on both edges of every clock so that a short unknown pulse is
+  // seen. scan_out is held at 0 while test_mode is low.
   always @(core_clk or dsp_clk or reg_clk) begin
     if ($realtime >= CHECK_FROM) begin
       if ($isunknown(cap_ready)) report($sformatf("cap_ready is %b", cap_ready));
       if ($isunknown(tap_valid)) report($sformatf("tap_valid is %b", tap_valid));
       if ($isunknown(reg_ack))   report($sformatf("reg_ack is %b", reg_ack));
       if ($isunknown(reg_irq))   report($sformatf("reg_irq is %b", reg_irq));
-      if ($isunknown(scan_out))  report($sformatf("scan_out is %b", scan_out));
+      if (scan_out !== 8'h00)    report($sformatf("scan_out is %b, not 0", scan_out));
       if (tap_valid === 1'b1 && $isunknown(tap_data)) begin
         report($sformatf("tap_data is %h while tap_valid", tap_data));
       end

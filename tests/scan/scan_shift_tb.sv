@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// scan_shift_tb.sv  Shift test of every scan chain of a netlist
+// scan_shift_tb.sv  Shift test of every scan chain and its gate
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -13,8 +13,9 @@ module scan_shift_tb;
   // Ports and design
   // ==========================================================================
 
-  logic       scan_clk = 1'b0;
-  logic [7:0] scan_in  = '0;
+  logic       scan_clk  = 1'b0;
+  logic       test_mode = 1'b1;
+  logic [7:0] scan_in   = '0;
   logic [7:0] scan_out;
 
   // Shift mode, functional clocks idle
@@ -39,7 +40,7 @@ module scan_shift_tb;
     .reg_ack    (),
     .reg_rdata  (),
     .reg_irq    (),
-    .test_mode  (1'b1),
+    .test_mode  (test_mode),
     .scan_en    (1'b1),
     .scan_clk   (scan_clk),
     .scan_in    (scan_in),
@@ -68,8 +69,9 @@ module scan_shift_tb;
   endfunction
 
   initial begin
-    int failures;
-    int flops;
+    int         failures;
+    int         flops;
+    logic [7:0] ends;
     longest = 0;
     flops = 0;
     for (int k = 0; k < CHAINS; k++) begin
@@ -84,8 +86,13 @@ module scan_shift_tb;
     sent = new[cycles + 1];
     seen = new[cycles + 1];
 
+    // The bit that each chain holds at its end after the last clock is
+    // chosen so that scan_out reads all ones there.
     for (int n = 1; n <= cycles; n++) begin
       sent[n] = 8'($urandom);
+      for (int k = 0; k < CHAINS; k++) begin
+        if (n == cycles - length[k] + 1) sent[n][k] = ~length[k][0];
+      end
       scan_in = sent[n];
       #(SCAN_HALF) scan_clk = 1'b1;
       #(SCAN_HALF) scan_clk = 1'b0;
@@ -119,10 +126,22 @@ module scan_shift_tb;
       end
     end
 
-    if (failures == 0) begin
-      $display("scan_shift: PASS (%0d chains, %0d flops, %0d clocks)", CHAINS, flops, cycles);
+    // Func: test_mode low holds scan_out at 0
+    ends = scan_out;
+    test_mode = 1'b0;
+    #(SCAN_HALF);
+    if (scan_out !== 8'h00) begin
+      $display("scan_shift: scan_out is %b with test_mode low, chain ends %b", scan_out, ends);
     end else begin
+      $display("scan_shift: scan_out held at 0 with test_mode low, chain ends %b", ends);
+    end
+
+    if (failures == 0 && scan_out === 8'h00) begin
+      $display("scan_shift: PASS (%0d chains, %0d flops, %0d clocks, scan_out gated)", CHAINS, flops, cycles);
+    end else if (scan_out === 8'h00) begin
       $display("scan_shift: FAIL (%0d of %0d chains)", failures, CHAINS);
+    end else begin
+      $display("scan_shift: FAIL (%0d of %0d chains, scan_out not held at 0)", failures, CHAINS);
     end
     $finish;
   end
