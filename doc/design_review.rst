@@ -178,17 +178,17 @@ argument. A covering run that does not exist yet is marked planned.
        after reset where that flip-flop has no reset (7,064 findings), while
        the RTL ties scan_out to 0.
      - medium
-     - The second ECO round puts an AND of test_mode and the chain's end ahead
-       of each port buffer (Spec 10), so scan_out is 0 in func. The func
-       constraints keep the plan's bound only while the chains drive the
-       ports directly (the flow's stages before that round); with the gates
+     - The scan stitch puts an AND of test_mode and the chain's end ahead of
+       each port buffer (Spec 10), so scan_out is 0 in func on every database
+       from placement on. The func constraints drop the plan's bound, because
        the port is constant and has no path, and an exception without a path
        fails the sign-off exceptions check.
-     - make reset-x-sim-final and make scan-sim-final on r12's final netlist,
-       sign-off constrained and exceptions (r12), and the sign-off early run
-       on the placed database without the gates. Not covered: the gate is
-       added by the ECO round, not by the stitch, so the placed database that
-       CI simulates has none
+     - make scan-sim in CI on the placed database, which fails unless scan_out
+       reads 0 with test_mode low and every chain ending on a 1 (its
+       self-test opens one gate), and the sign-off early run on the placed
+       database (constrained and exceptions). make reset-x-sim-final and make
+       scan-sim-final on r12's final netlist, whose gates the second ECO round
+       added
 
 2 Verification figures
 ======================
@@ -264,9 +264,10 @@ that never asserts core reset. On run r11's netlist it found a fault that the RT
 hides. The RTL ties scan_out to 0, but the scan stitch drives each bit from its
 chain's last flip-flop without a gate, so in func mode scan_out shows that
 flip-flop's state. Five chains end on a flip-flop without reset, whose bit stays
-unknown after reset (7,064 findings). The second ECO round gates each bit with
-test_mode (row AC-2), and on run r12's final netlist the simulation passes and
-its self-test fails as it must (14,223 findings). In the full sign-off run of r08, gate-level simulation from
+unknown after reset (7,064 findings). The second ECO round of r12 gated each bit
+with test_mode, and the stitch now adds the gate (row AC-2). On run r12's final
+netlist the simulation passes and its self-test fails as it must (14,223
+findings). In the full sign-off run of r08, gate-level simulation from
 all-ones and random starts passed on the synthesized and the final netlist, and the
 scan shift simulation passed on the final netlist.
 

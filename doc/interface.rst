@@ -57,10 +57,11 @@ scan_out     out   8     scan_clk  scan chain outputs, chain k on bit k, 0 unles
 ============ ===== ===== ========= ==========================================================
 
 Each scan_out bit is the AND of its chain's last flip-flop and test_mode,
-through a port buffer. With test_mode at 0 it is 0 in every state, as the RTL's
-tie to 0 states; with test_mode at 1 it follows the chain. The gate is added
-by the layout's second ECO round (from run r12 on); the netlists of earlier
-runs drive scan_out from the flip-flop without a gate.
+followed by a port buffer. With test_mode at 0 the bit is 0 in every state, as
+the RTL's tie to 0 states, and with test_mode at 1 it follows the chain. The
+scan stitch adds the gate when it joins the chain to the port, so every netlist
+from placement on contains it. Up to run r12 the layout's second ECO round added
+the gate, so of those runs' netlists only r12's final one contains it.
 
 3 Port timing
 =============

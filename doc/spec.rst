@@ -885,13 +885,14 @@ Every crossing between the functional clocks has a set_max_delay of one destinat
 period with -ignore_clock_latency and a set_false_path -hold. The exceptions name
 their endpoints, not clock pairs. They reach the first synchronizer stages (registers
 named ``meta_q``) and start from the held data registers (named ``*_xhold_q``), and a
-constraint file stops with an error if a clock has no such register. In ``func``, scan_in
-takes a set_max_delay of one period of its chain's clock with set_false_path -hold,
-and so does scan_out while its chain drives it directly (the flow's stages before
-the second ECO round). Once the round's test_mode gate holds scan_out at 0
-(section 10), the port has no path, and the constraint file leaves its bound out. In ``shift``, only scan_clk is defined, and every functional
-port takes the shift budget against it, because the scan flip-flop keeps its D check
-when scan_en is high.
+constraint file stops with an error if a clock has no such register. In ``func``,
+scan_in takes a set_max_delay of one period of its chain's clock with
+set_false_path -hold. scan_out takes only the output load, because the stitch's
+test_mode gate holds it at 0 (section 10) and the port has no path to bound on any
+database. In ``shift``, only scan_clk is defined, and every functional port takes
+the shift budget against it, because the scan flip-flop keeps its D check when
+scan_en is high. The gate passes the chain there, so scan_out takes the shift
+budget like the other outputs.
 
 8 Clock trees and skew schedule
 ===============================
@@ -1159,11 +1160,10 @@ project's own script inserts scan on the database, because the flow's scan_repla
 fails on ASAP7. No chain ends on a synchronizer's first stage. In RTL scan_out is
 tied to 0. In the netlist each bit is the AND of its chain's last flip-flop and
 test_mode, ahead of the port buffer, so it is 0 in func mode as in the RTL. The
-stitch joins the chain to the port buffer, and the layout's second ECO round
-adds the gate, because five chains end on a flip-flop without
-reset and the bit was unknown after reset in func mode without it (the
-four-state reset simulation of run r11's final netlist). Moving the gate into
-the stitch waits for a full run.
+stitch adds the gate when it joins the chain to the port buffer, so every database
+from placement on contains it. Five chains end on a flip-flop without reset, and
+without the gate their bits were unknown after reset in func mode (the four-state
+reset simulation of run r11's final netlist).
 
 The swap runs after the power grid. It replaces every DFFHQNx1, x2 or x3 and
 DFFLQNx1, x2 or x3 by the SDFH or SDFL flip-flop of the same drive and threshold
@@ -1184,7 +1184,8 @@ order. Each link runs from QN to the next SI, so a chain of odd length inverts. 
 chain would end on a synchronizer's first stage, the last other flip-flop is moved to
 its end. Port buffering runs before the chains exist, so the stitch puts a buffer on
 every scan_in and scan_out port that has none, and on test_mode, which the flow holds
-by case analysis. scan_en is free in the flow's constraints, so port buffering and
+by case analysis. The scan_out gates take test_mode from that buffer and are placed
+at their port buffers. scan_en is free in the flow's constraints, so port buffering and
 design repair build its tree. The lengths from the stitched placement are given in
 the following table.
 
@@ -1198,7 +1199,8 @@ Chain   Domain     Length
 
 A scan shift simulation of the placed netlist (``make scan-sim``) shifts a random
 pattern through every chain and fails when a chain is broken or its length differs
-from the stitch report.
+from the stitch report. It then sets test_mode to 0 while every chain ends on a 1,
+and fails unless every scan_out bit reads 0.
 
 11 Points settled by this specification
 =======================================
