@@ -71,6 +71,48 @@ limit and report. In ``func``, test_mode and scan_en are 0 and the three functio
 clocks run. In ``shift``, test_mode and scan_en are 1 and the root muxes select
 scan_clk, so shift uses the functional clock trees.
 
+Scan capture is a third state of the block under test, with test_mode at 1 and
+scan_en at 0. All three domains then run on scan_clk, the scan flip-flops take
+their D inputs and the clock gates follow their functional enables. The capture
+paths are thus the functional paths clocked by scan_clk, and shift timing checks
+all of them. The D pin of the SDFH scan flip-flop and the ENA pin of the ICG clock
+gate carry their setup and hold checks twice in the ASAP7 Liberty views, once for
+scan_en low and once without a condition. The unconditioned values are the larger
+of the two at each slew and corner, and the timer applies them with scan_en held
+at 1. Shift therefore checks each D and ENA pin against scan_clk with the values
+that apply in capture, through the same clock paths and with the same
+uncertainty, derates and port budgets. The following table gives the timing of
+each class of capture path in the two modes.
+
+==================== ===================================== =====================================
+Capture path         Timing in func                        Timing in shift
+==================== ===================================== =====================================
+Within one domain    setup and hold on the domain's        setup and hold on scan_clk, hold
+                     clock, clock gate enables included    slack as in func
+SRAM macros          setup and hold on the domain's clock  setup and hold on scan_clk, hold
+                                                           slack as in func
+Between domains      bounded by one destination period,    setup and hold on scan_clk
+                     no hold check
+Ports                budgets of section 7 on the port's    4.0 ns against scan_clk, minimum 0
+                     clock
+scan_en              held at 0                             held at 1
+==================== ===================================== =====================================
+
+Hold within one domain and at the macros is the same in both modes, because launch
+and capture share the clock path down to below the root mux and the timer removes
+that common part. Setup in capture has more than 5 ns of slack at SS, since the
+scan_clk period is 10 ns. Timed on its own on the routed database of run r12, with
+test_mode at 1 and scan_en at 0, capture gave the same 20,875 endpoints as shift,
+none with a hold slack more than 0.05 ps from shift's. The worst hold slack
+was +1.5 ps at FF and +32.8 ps at SS, on a register path inside the solver, and
+the 175 endpoints reached from another domain had at least +11.0 ps at FF and
++41.0 ps at SS.
+
+Shift timing leaves out the transitions of scan_en between shift and capture,
+because both modes hold scan_en by case analysis. The tester holds scan_en steady
+around each shift and capture, and the flow's constraints bound its path to the
+scan-enable pins by two core_clk periods without a hold check.
+
 2.3 Resets
 ----------
 
