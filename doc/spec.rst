@@ -109,9 +109,12 @@ the 175 endpoints reached from another domain had at least +11.0 ps at FF and
 +41.0 ps at SS.
 
 Shift timing leaves out the transitions of scan_en between shift and capture,
-because both modes hold scan_en by case analysis. The tester holds scan_en steady
-around each shift and capture, and the flow's constraints bound its path to the
-scan-enable pins by two core_clk periods without a hold check.
+because both modes hold scan_en by case analysis. The flow's constraints bound its
+path to the scan-enable pins by two core_clk periods without a hold check. In run
+r12 scan_en reached those pins up to 1.05 ns after its port at SS, and a change at
+a scan_clk rising edge would miss their hold by up to 0.36 ns at SS and 0.23 ns at
+FF. The tester must therefore change scan_en no sooner than 0.5 ns after a scan_clk
+rising edge and no later than 1.0 ns before the next one.
 
 2.3 Resets
 ----------
