@@ -49,8 +49,8 @@ reg_wdata    in    32    reg_clk   write data
 reg_ack      out   1     reg_clk   one-cycle acknowledge
 reg_rdata    out   32    reg_clk   read data, valid with reg_ack of a read
 reg_irq      out   1     reg_clk   interrupt, level (section 7.5)
-test_mode    in    1               0 in func, 1 in shift, selects scan_clk for every domain
-scan_en      in    1               0 in func, 1 in shift
+test_mode    in    1               0 in func, 1 in shift and capture, selects scan_clk for every domain
+scan_en      in    1               0 in func and capture, 1 in shift
 scan_clk     in    1               scan shift clock, 100 MHz
 scan_in      in    8     scan_clk  scan chain inputs, chain k on bit k
 scan_out     out   8     scan_clk  scan chain outputs, chain k on bit k, 0 unless test_mode (below)

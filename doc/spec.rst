@@ -66,13 +66,12 @@ is tied low in the netlist and is moved to scan_en by the scan swap.
 2.2 Modes
 ---------
 
-The block has two modes, named ``func`` and ``shift`` in every constraint file,
-limit and report. In ``func``, test_mode and scan_en are 0 and the three functional
-clocks run. In ``shift``, test_mode and scan_en are 1 and the root muxes select
-scan_clk, so shift uses the functional clock trees.
+The block has three modes, named ``func``, ``shift`` and ``capture`` in every
+constraint file, limit and report. In ``func``, test_mode and scan_en are 0 and the
+three functional clocks run. In ``shift``, test_mode and scan_en are 1 and the root
+muxes select scan_clk, so shift uses the functional clock trees.
 
-Scan capture is a third state of the block under test, with test_mode at 1 and
-scan_en at 0. All three domains then run on scan_clk, the scan flip-flops take
+Scan capture, the ``capture`` mode, has test_mode at 1 and scan_en at 0. All three domains then run on scan_clk, the scan flip-flops take
 their D inputs and the clock gates follow their functional enables. The capture
 paths are thus the functional paths clocked by scan_clk, and shift timing checks
 all of them. The D pin of the SDFH scan flip-flop and the ENA pin of the ICG clock
@@ -103,7 +102,9 @@ and capture share the clock path down to below the root mux and the timer remove
 that common part. Setup in capture has more than 5 ns of slack at SS, since the
 scan_clk period is 10 ns. Timed on its own on the routed database of run r12, with
 test_mode at 1 and scan_en at 0, capture gave the same 20,875 endpoints as shift,
-none with a hold slack more than 0.05 ps from shift's. The worst hold slack
+none with a hold slack more than 0.05 ps from shift's. The sign-off command times
+capture as a mode of its own, so that its clock and port limits bind, and the flow
+repairs it through shift. The worst hold slack
 was +1.5 ps at FF and +32.8 ps at SS, on a register path inside the solver, and
 the 175 endpoints reached from another domain had at least +11.0 ps at FF and
 +41.0 ps at SS.
