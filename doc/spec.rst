@@ -947,16 +947,35 @@ budget like the other outputs.
 -------------------
 
 Each functional clock gets a tree with at most 350 ps of insertion delay and 80 ps of
-skew among unscheduled sinks at SS. The 350 ps include the root mux and the clock
-gates. Flip-flops are LVT, and clock wires are estimated on M5.
+skew among unscheduled sinks at SS and at FF. Insertion counts from the clock's
+arrival at its pin. The trunk wire and every cell inside the block are part of it, and
+only the driving cell that the port constraints assume is left out. Flip-flops are
+LVT, and clock wires are estimated on M5.
 
 The farthest core sinks lie about 250 um from the core_clk pin. An LVT BUFx12 tree of
 this reach measures about 300 ps, and RVT is 1.26 times slower at SS, so RVT is not
-used in the trees. The measured LVT trees missed the limit (section 8.3), so the tree
-buffers, the clock gates and the root muxes are SLVT. They are a few hundred cells,
-far inside the 25% SLVT limit. core_clk runs a trunk from its east pin to the centre
-of the core before the tree fans out. dsp_clk and reg_clk enter next to their logic on
-the south and west edges and have shorter reach.
+used in the trees. The tree buffers, the clock gates and the root muxes are SLVT. They
+are a few hundred cells, far inside the 25% SLVT limit. core_clk runs a trunk from its
+east pin to the centre of the core before the tree fans out. dsp_clk and reg_clk enter
+next to their logic on the south and west edges and have shorter reach.
+
+The core_clk budget at SS is given term by term in the following table. A tree whose
+latest register is placed above 295 ps is not routed, because routing moved the
+arrivals of deep gate trees by up to 54 ps in run r12.
+
+=================================================================== ===========
+Term                                                                Budget (ps)
+=================================================================== ===========
+Root mux beside the pin, from the pin                               20
+Trunk, an SLVT BUFx24 and about 117 um of wire to the root buffer   45
+Top tree, from the root buffer to a gate or its clones' driver      60
+Clock gate                                                          35
+Gate tree, at most three buffer levels                              110
+Balance margin                                                      25
+Placed tree                                                         295
+Routing allowance                                                   55
+Limit                                                               350
+=================================================================== ===========
 
 In shift mode every tree hangs on scan_clk through its root mux. The functional paths
 from dsp and reg registers into core synchronizer first stages then have a hold check,
@@ -1007,38 +1026,47 @@ accumulators.
 8.3 Tree construction
 ---------------------
 
-The tree builder is run without its own delay chains between the macro and register
-trees, and the scheduled sinks are off the nets while it runs. Each root mux is an
-SLVT x2 cell. It is placed beside its clock pin before the build, but the builder
-moves the core_clk and dsp_clk muxes beside their root buffers, so each of those pins
-drives its trunk wire directly (core_clk about 117 um and 25 fF in r10). Insertion
-delay counts from the clock's arrival at the mux input as the timer reports it, so
-the trunk wire (65 ps at SS in r10, with the BUFx4 driver that the constraints
-assume) is not part of the 350 ps and is given to the integrator as the pin's own
-latency.
+Each root mux is an SLVT x2 cell placed beside its clock pin and fixed there
+before the build, and an SLVT BUFx24 beside it drives the trunk. The pin's load
+in the timing and layout views is therefore the mux input. The tree builder is
+run without its own delay chains between the macro and register trees, and the
+scheduled sinks are off the nets while it runs.
 
 Synthesis nests the gates that it infers behind the unit gates of the solver and the
-noise unit, which put two gates and two trees on a register's clock path (492 ps at
-SS in run r08). Before the tree is built, each nested gate is folded onto its parent's
+noise unit. Before the tree is built, each nested gate is folded onto its parent's
 clock, and the parent's enable joins its own through an AND gate. Both gates take
-scan_en on their test enable, so shift is unchanged. Each gate is placed at the centre
-of the registers that it clocks.
+scan_en on their test enable, so shift is unchanged.
 
-The builder treats a clock gate as a leaf, so each gate would add a whole tree to the
-latency. After the build the tree buffers are swapped to SLVT, and each gate is hooked
-by latency. A gate's own delay runs from its clock pin to its latest register (67 ps
-for 15 registers, 192 ps for the solver's 3,564). The aim is the latest arrival that
-any gate reaches from the top net with its own delay, and the root registers are
-delayed to it. Up to four gates of the largest own delay within 60 um of the root
-buffer hang on the top net. Every other gate gets a driver of its own, an SLVT
-BUFx24: half way from the root buffer for a gate that needs an early clock, or shared
-by up to four nearby gates under a trunk buffer. Gates are never hung on the inner
-nets of the register tree, because the load they add there slows every register
-below. The branches are then balanced against the latest register. A gate whose
-registers all arrive early gets LVT buffers ahead of its clock pin, and the registers
-of a gate's own tree get them ahead of that tree. Last, each scheduled sink is joined to the net of its own
-gate's tree that reaches nearest below its planned latency, through an x12 driver for
-the macro's 25 fF clock pin and any delay buffers that are needed.
+A gate of several hundred registers grew a deep tree of its own (192 ps from its
+clock pin to its latest register for the solver's 3,564 in run r12). After global
+placement and ahead of the scan stitch, each gate is therefore split by location
+into clones of at most 400 registers within 100 um, none under 16 registers, and
+the chains are stitched by clone. A clone takes its gate's clock, enable and test
+enable, so it is equivalent to the gate. The macros behind a cloned gate get clones
+of their own, one for each group of macros within 40 um. Each gate is placed at the
+centre of its registers, and the builder's root buffer behind a gate is removed
+where it drives six branch buffers or fewer.
+
+After the build the tree buffers are swapped to SLVT, and each gate is hooked by
+latency. A gate's own delay runs from its clock pin to its latest register. The
+clones of a gate whose own delay is 95 ps or more share drivers placed at the end
+of the trunk, at most ten clone pins to a driver. The four gates of largest own
+delay within 60 um of the root buffer hang on the top net. Every other gate shares
+a driver with the gates of its region, at most eight, on the top net. The macros'
+clones hang on the top net. Each load at the end of the trunk slows the whole
+trunk, and a second stage of drivers near the gates costs more wire delay than it
+saves, so every gate is one driver from the trunk or the top net.
+
+The branches are then balanced against the latest register with LVT delay
+buffers, first ahead of gates whose registers all arrive early, then ahead of the
+registers of a gate's own tree, then ahead of each leaf driver whose registers all
+arrive more than 30 ps early. Last, each scheduled sink is joined to the net of its
+own gate's family that reaches nearest below its planned latency, through an x12
+driver for the macro's 25 fF clock pin and any delay buffers that are needed. The
+x4 delay buffers of the balance are not used as hook points, because a sink driver
+hung on one slowed the registers below it. After routing, the ECO round trims the
+tree on the extracted parasitics at SS and FF by driver size and by delay cells
+beside existing pins only.
 
 9 Floorplan
 ===========

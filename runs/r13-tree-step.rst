@@ -1,0 +1,112 @@
+==================================
+r13  Fourth clock-tree design
+==================================
+
+Run r13 builds the fourth tree design on run r12's synthesis and floorplan
+(the RTL and the floorplan are frozen, so both are r12's) and judges each
+variant at the tree step, on the placed database with wires estimated from
+placement. None of the variants reached the 295 ps placed limit that the
+insertion budget sets for routing (Specification, section 8.1), so none was
+routed. The trials ran in a scratch build at 8 threads, from placement (the
+gate clones are made there) or from the tree step.
+
+Cause
+=====
+
+r12 reads core_clk insertion 379.2 ps at SS from the pin on its final
+database (351.1 ps by the old count from the root mux input, which left out
+28.1 ps of trunk wire), and core_clk skew 114.1 ps. The solver's gate clocked
+3,564 registers through a five-level tree of its own (192 ps from its clock
+pin to its latest register at placement), the correlator and noise gates 917
+and 799 registers (151 and 146 ps), and the clock pin drove the 117 um trunk
+itself because the builder moved the root mux beside its root buffer.
+
+Design
+======
+
+* The root mux stays beside its pin, fixed, and an SLVT BUFx24 beside it
+  drives the trunk (flow/cts_pre.tcl). The pin's load is the mux input
+  (2.5 fF, against 25 fF in r12).
+* Gates are cloned by placement cluster after global placement, ahead of the
+  stitch (flow/gate_clone.tcl): parts of at most 400 registers and 100 um,
+  none under 16. Nine gates gave 19 clones. The solver's macros get clones of
+  their own, split where they lie more than 40 um apart.
+* The builder's root buffer behind each gate is removed where it drives six
+  branch buffers or fewer, so the gate drives them itself (67 removed).
+* Families of large own delay (95 ps or more) hang on drivers at the end of
+  the trunk, ten clone pins at most a driver. The four gates of largest own
+  delay within 60 um of the root buffer take the top net, and every other gate
+  shares a region driver on the top net, eight at most. The macros' clones
+  hang on the top net, and each macro is joined to a net of its own family.
+* The early leaves of each clock get delay ahead of their driver at the tree
+  step, and a gate's own registers take no x12 driver for a need below 17 ps.
+
+Trials
+======
+
+The following table gives each variant's core_clk latest register at SS
+after the gates were hooked and after the balance, counted from the clock's
+arrival at the pin's load (about 2 ps after the pin) as the tree step's log
+reports it, so it is within 2 ps of insertion from the pin.
+
+=======  ===================================================  ==========  ==========
+Variant  Change                                               Hooked      Balanced
+=======  ===================================================  ==========  ==========
+v1       clones by count (6 gates, 400 registers), family     358.4       374.2
+         drivers at their clones' centre on the top net
+v2       clones by place too (60 um), macro clone             379.8       not read
+v3       every driver beside the root buffer on the trunk     419.4       not read
+v4       drivers at their gates' centre under four top        362.6       not read
+         buffers on the trunk
+v5       clones at 100 um, gate root buffers removed, large   329.4       350.5
+         families on trunk drivers, region drivers
+v6       v5 with seven top buffers and the root registers'    345.7       not read
+         tree hung one level up
+=======  ===================================================  ==========  ==========
+
+The tree step's own log reads later than a session that loads the database
+afresh: v5's balanced database read 323.6 ps in a fresh session, against
+350.5 ps in the step's log. The step's figure is the one the balance acted on.
+
+Stage delays
+============
+
+A path report on v5 at SS shows where the latency goes on the solver's
+latest register (ps)::
+
+    core_clk (in)                               2.1      2.1
+    _169928_/Y        AO21x2 SLVT root mux     23.1     25.3
+    lto_cktrunk_*/Y   BUFx24 SLVT, 30 fF       33.3     58.6
+    lto_ckfeed_*/Y    BUFx24, 9 loads, 70 fF   76.8    135.4   trunk wire in it
+    u_icg_clone_1     ICGx3 SLVT, long arm    107.3    242.7
+    clkbuf_2_1__f_*   BUFx24                   36.9    279.6
+    clkbuf_leaf_23_*  BUFx12                   28.3    307.9
+
+The 117 um trunk costs about 30 ps of wire with one load at its end and 54 ps
+with five, because each load at the far end charges through the whole wire.
+An arm of about 100 um from the end of the trunk to a clone costs 60 to 70 ps
+with the gate. Gates hung one more stage away, on drivers near them, lost
+about 60 ps to the long wire into that stage (v4). The pin cell and trunk
+buffer cost 56 ps together, against 20 ps for the mux alone in r12, whose
+external driver carried the trunk.
+
+Clock wires on the upper layers
+===============================
+
+Timed afresh with clock wires estimated on M6 and M7 instead of M5, v5's
+hooked database read 300.2 and 290.7 ps. A tree built on M6 estimates (v7)
+balanced to 322.4 ps in the step's log, and the project's clock measurement
+of its database read 332.7 ps at SS for core_clk and 358.6 ps for dsp_clk,
+where a capture bank's write-clock driver had been hung on an x4 delay
+buffer of the dsp_clk root registers. The schedule now leaves x4 delay nets
+out of its candidates. Its global route, with every clock net held to M6 and
+M7, did not clear its overflow in 30 extra iterations, dropped the root
+net's non-default rule and started again, and was stopped. A layer range for
+the long clock nets alone is not available in the global router.
+
+Left open
+=========
+
+* No variant met the 295 ps placed limit, so none was routed, and the
+  routing allowance of the new tree is not measured.
+* The clock trim of the ECO round has run only on r12's base.
