@@ -7,7 +7,7 @@ source $::env(LTO_FLOW)/eco_clock.tcl
 
 set step  $::env(LTO_ECO_STEP)
 set out   $::env(LTO_ECO_DIR)
-# Each round names its cells with a prefix of its own (eco in the first)
+# The round names its cells with its tag (eco), apart from earlier rounds'
 set tag   $::env(LTO_ECO_TAG)
 set block ""
 set eco_slew_index 0
@@ -66,6 +66,9 @@ proc eco_liberty {file} {
 # Liberty of every corner, the database, the parasitics and one mode's SDC.
 # A later parasitics file replaces the nets it holds, which is how the nets
 # that an earlier session changed get their estimates over the routed ones.
+# It is read under the corner's own name (eco_spef_set): read without it,
+# it replaced the corner's whole set, and r11's and r12's shift sessions
+# timed every other net without wires.
 proc eco_load {odb mode spefs} {
   global block mode_sdc corner_libs corners
   source $::env(PLATFORM_TCL)
@@ -80,13 +83,19 @@ proc eco_load {odb mode spefs} {
 
   # Each corner reads the parasitics itself, because one shared read reduces
   # the wires with one corner's drivers (fast-corner hold 6 ps off sign-off's).
+  set first 1
   foreach spef $spefs {
     if {![file exists $spef]} {
       error "eco: no parasitics $spef"
     }
     foreach corner $corners {
-      read_spef -corner $corner $spef
+      if {$first} {
+        read_spef -corner $corner $spef
+      } else {
+        read_spef -corner $corner -name [eco_spef_set $corner] $spef
+      }
     }
+    set first 0
   }
 
   set ::clock_tree_built 1
@@ -341,63 +350,6 @@ proc eco_mend_slew_pass {label} {
   return $count
 }
 
-# The scan stitch drives each scan_out port's buffer from its chain's last
-# flip-flop, and five of those flip-flops have no reset, so in func mode the
-# port was unknown after reset (the RTL ties it low; the four-state reset
-# simulation of r11's final netlist). Each port buffer takes an AND of the
-# chain and test_mode instead, so that scan_out is 0 outside test. The gate
-# sits at its buffer and is legalized with the round's other new cells; a
-# port that already has its gate is left as it is.
-proc eco_scan_out_gate {} {
-  set block $::block
-  set mode_net [[$block findBTerm test_mode] getNet]
-  set test_mode NULL
-  foreach iterm [$mode_net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set test_mode [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-  if {$test_mode eq "NULL"} {
-    error "eco: test_mode has no port buffer to take the scan_out gates from"
-  }
-  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-  set gated 0
-  set kept 0
-  for {set index 0} {[set port [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {incr index} {
-    set buffer NULL
-    foreach iterm [[$port getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    if {$buffer eq "NULL"} {
-      error "eco: scan_out\[$index\] has no port buffer"
-    }
-    set input [$buffer findITerm A]
-    set chain [$input getNet]
-    set driver [$chain getFirstOutput]
-    if {$driver ne "NULL" && [string match lto_scan_out_gate_* [[$driver getInst] getName]]} {
-      incr kept
-      continue
-    }
-    set gate [odb::dbInst_create $block $master lto_scan_out_gate_$index]
-    lassign [$buffer getLocation] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    set net [odb::dbNet_create $block lto_scan_out_gated_$index]
-    $input disconnect
-    $input connect $net
-    [$gate findITerm A] connect $chain
-    [$gate findITerm B] connect $test_mode
-    [$gate findITerm Y] connect $net
-    incr gated
-  }
-  if {!$index} {
-    error "eco: no scan_out port found"
-  }
-  puts "eco: scan_out gated with test_mode ([$test_mode getName]) on $gated ports, $kept already gated"
-}
-
 # Hold buffers ahead of each endpoint pin still short of the margin
 proc eco_hold_rounds {prefix margin args} {
   set round 0
@@ -427,6 +379,55 @@ proc eco_hold_rounds {prefix margin args} {
   }
 }
 
+# Registers whose clock leaf this round changed, from their clock pins
+proc eco_leaf_registers {pins} {
+  return [lsort -unique [lmap pin $pins {string range $pin 0 [expr {[string last / $pin] - 1}]}]]
+}
+
+proc eco_cells_named {names} {
+  set cells {}
+  foreach name $names {
+    lappend cells {*}[get_cells -quiet [eco_pattern $name]]
+  }
+  return $cells
+}
+
+# Registers on a changed leaf take hold buffers to a margin of their own at
+# FF: where the first round changed clock leaves, routed hold fell 40 ps
+# short of what its session read
+proc eco_leaf_hold {cells} {
+  if {[llength $cells]} {
+    eco_hold_rounds ${::tag}_clock_hold $::env(LTO_ECO_HOLD_MARGIN_CLOCK) -scenes fast -to $cells
+  }
+}
+
+# Worst hold slack of every corner, overall and at the registers on changed
+# leaves, in ps
+proc eco_hold_figures {cells} {
+  set figures {}
+  foreach corner $::corners {
+    set leaf ""
+    if {[llength $cells]} {
+      set paths [find_timing_paths -path_delay min -scenes $corner -to $cells -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths]} {
+        set leaf [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]
+      }
+    }
+    lappend figures $corner [format %.1f [expr {[sta::worst_slack_scene $corner min] * 1e12}]] $leaf
+  }
+  return $figures
+}
+
+# The session's own hold is kept beside its result, so that eco-report can
+# give the gap to the routed hold
+proc eco_hold_record {mode cells access} {
+  set chan [open $::out/6_eco_session_hold.txt $access]
+  foreach {corner worst leaf} [eco_hold_figures $cells] {
+    puts $chan [format "%-6s %-8s %8s %8s" $mode $corner $worst [expr {$leaf eq "" ? "-" : $leaf}]]
+  }
+  close $chan
+}
+
 # ============================================================================
 # Report on a routed database
 # ============================================================================
@@ -439,6 +440,33 @@ if {$step eq "report"} {
     report_checks -path_delay min -scenes $corner -format end -group_path_count 5
   }
   report_check_types -max_slew -violators
+
+  # Gap between the session's hold and the routed hold, for the round's own result
+  set record $::env(LTO_ECO_DIR)/6_eco_session_hold.txt
+  if {[file normalize $::env(LTO_ECO_ODB)] eq [file normalize $::env(LTO_ECO_DIR)/6_final.odb] && [file exists $record]} {
+    set leaves $::env(LTO_ECO_DIR)/6_eco_clock_leaves.txt
+    set cells [expr {[file exists $leaves] ? [eco_cells_named [eco_read_list $leaves]] : {}}]
+    set session {}
+    foreach line [eco_read_list $record] {
+      lassign $line mode corner worst leaf
+      if {$mode eq $::env(LTO_ECO_MODE)} {
+        dict set session $corner [list $worst $leaf]
+      }
+    }
+    foreach {corner worst leaf} [eco_hold_figures $cells] {
+      if {![dict exists $session $corner]} {
+        continue
+      }
+      lassign [dict get $session $corner] was was_leaf
+      set line [format "eco: hold %-7s routed %7.1f ps, session %7.1f ps, gap %+6.1f ps" $corner $worst $was \
+        [expr {$worst - $was}]]
+      if {$leaf ne "" && $was_leaf ne "-"} {
+        append line [format "; changed leaves routed %7.1f ps, session %7.1f ps, gap %+6.1f ps" $leaf $was_leaf \
+          [expr {$leaf - $was_leaf}]]
+      }
+      puts $line
+    }
+  }
   exit
 }
 
@@ -453,17 +481,37 @@ if {$step eq "func"} {
   eco_time "func load" $start
   set before [eco_cells]
 
+  # ---- Clock tree ----
+
   set start [clock seconds]
   remove_fillers
-  if {$::env(LTO_ECO_SCAN_GATE)} {
-    eco_scan_out_gate
-  }
+  eco_spef_open $::env(LTO_ECO_SPEF)
 
-  # Register clock pins at the end of a long routed leaf wire. A later round
-  # leaves the tree as the first one left it (off).
+  # Register clock pins at the end of a long routed leaf wire
+  set leaves {}
   if {$::env(LTO_ECO_CLOCK_SLEW) ne "off"} {
-    eco_clock_slew $::env(LTO_ECO_CLOCK_SLEW)
+    set leaves [eco_clock_slew $::env(LTO_ECO_CLOCK_SLEW)]
   }
+  if {$::env(LTO_ECO_CLOCK_TRIM)} {
+    set ::eco_trim_aim              $::env(LTO_ECO_CLOCK_TRIM_AIM)
+    set ::eco_trim_moves            $::env(LTO_ECO_CLOCK_TRIM_MOVES)
+    set ::eco_trim_slew_limit       $::env(LTO_ECO_CLOCK_TRIM_SLEW)
+    set ::eco_trim_wns_allowance    $::env(LTO_ECO_CLOCK_TRIM_WNS)
+    set ::eco_trim_tns_allowance    $::env(LTO_ECO_CLOCK_TRIM_TNS)
+    set ::eco_trim_hold_allowance   $::env(LTO_ECO_CLOCK_TRIM_HOLD)
+    set ::eco_trim_sram_aim         4.0
+    set ::eco_trim_tries            3
+    lappend leaves {*}[eco_clock_trim $::env(LTO_FLOW)/skew_plan.txt]
+  }
+  set leaf_registers [eco_leaf_registers $leaves]
+  eco_write_list $out/6_eco_clock_leaves.txt $leaf_registers
+  set leaf_cells [eco_cells_named $leaf_registers]
+  puts "eco: [llength $leaf_registers] registers on changed clock leaves"
+  eco_time "clock tree" $start
+
+  # ---- Design repair ----
+
+  set start [clock seconds]
 
   # Case analysis holds the mode pins, which hides their nets from design
   # repair. The test_mode inverter and the scan_clk gate read up to 1,090 ps of
@@ -487,6 +535,7 @@ if {$step eq "func"} {
 
   # Hold follows the slew repair, whose larger drivers speed up short paths
   repair_timing -hold -hold_margin $hold_margin -verbose
+  eco_leaf_hold $leaf_cells
 
   # Buffer removal would take out hold buffers of the base run that only
   # shift mode needs, and this session does not time shift mode.
@@ -504,6 +553,7 @@ if {$step eq "func"} {
   repair_timing -setup {*}$setup_args
   eco_repair_design "func repaired"
   eco_slack "func repaired"
+  eco_hold_record func $leaf_cells w
   eco_time "func repair" $start
 
   set changed [eco_changed $before]
@@ -526,6 +576,12 @@ if {$step eq "func"} {
   set nets [eco_spef_subset $estimated $out/6_eco_func.spef [dict keys [eco_nets $changed]]]
   file delete {*}[glob $out/6_eco_estimated*.spef]
   puts "eco: $nets changed nets written with estimated parasitics"
+
+  # Tree nets that the clock steps edited keep their routed wires, read last
+  file delete -force $out/6_eco_clock.spef
+  if {[array size ::eco_spef_kept]} {
+    eco_spef_write $out/6_eco_clock.spef
+  }
   exit
 }
 
@@ -539,10 +595,15 @@ if {$step eq "shift"} {
   if {![file exists $func_odb]} {
     error "eco: run the func step first ($func_odb)"
   }
-  eco_load $func_odb shift [list $::env(LTO_ECO_SPEF) $out/6_eco_func.spef]
+  set spefs [list $::env(LTO_ECO_SPEF) $out/6_eco_func.spef]
+  if {[file exists $out/6_eco_clock.spef]} {
+    lappend spefs $out/6_eco_clock.spef
+  }
+  eco_load $func_odb shift $spefs
   eco_slack "shift before"
   eco_time "shift load" $start
   set before [eco_cells]
+  set leaf_cells [eco_cells_named [eco_read_list $out/6_eco_clock_leaves.txt]]
 
   set start [clock seconds]
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -557,6 +618,7 @@ if {$step eq "shift"} {
   # at FF the two differed by some 30 ps on r09's base (scan_in[2] to
   # SI pins). Paths from ports therefore keep a margin of their own.
   eco_hold_rounds ${tag}_port_hold $::env(LTO_ECO_PORT_HOLD_MARGIN) -from [all_inputs]
+  eco_leaf_hold $leaf_cells
   eco_slack "shift hold"
 
   # The hold buffers load nets that were near the slew limit, and the slew
@@ -586,6 +648,7 @@ if {$step eq "shift"} {
   check_placement
   eco_time "legalize" $start
   eco_slack "shift placed"
+  eco_hold_record shift $leaf_cells a
 
   set changed [lsort -unique [concat [eco_changed $before] $func_changed]]
   set added 0

@@ -17,10 +17,16 @@ LTO_OUTLINE  = $(LTO_BUILD)/outline/outline.tcl
 # extend it. DFFHQx4 has no scan twin, and SLVT is kept for the clock tree.
 LTO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Detailed routing, in the base flow and in the ECO round, takes 12 threads
+# of its own, since it routes every net from the guides; every other stage
+# and session takes 8.
+LTO_STAGE_CORES ?= 8
+LTO_ROUTE_CORES ?= 12
+
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LTO_FLOW_DIR)/config.mk \
-  NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(LTO_DONT_USE)'
+ORFS = $(ORFS_AT) NUM_CORES=$(LTO_STAGE_CORES)
 
 .PHONY: synth netlist cells outline floorplan place flow-ci check-floorplan check-floorplan-selftest
 
@@ -78,127 +84,105 @@ cts: place
 	$(ORFS) cts
 
 route: cts
-	$(ORFS) route
+	$(ORFS_AT) NUM_CORES=$(LTO_ROUTE_CORES) route
 
 final: route
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
-# ECO rounds on the routed database
+# ECO round on the routed database
 # ----------------------------------------------------------------------------
 
-# Hold and the last setup misses are repaired on 6_final of the base run and
-# the result is finished as the flow variant 'eco'. Func mode is repaired
-# first, in a session of its own, then shift-mode hold in another on its
-# result at SS, TT and FF, and a third session routes. Each mode is timed with
-# sign-off's own constraints and the routed parasitics; the shift session
-# reads estimates for the nets that func mode changed over them.
+# One round repairs 6_final of the base run, and its result is finished as
+# the flow variant 'eco', which sign-off and the hand-off read. The func
+# session mends clock-pin slew, trims the tree's latencies, repairs slew,
+# hold and setup; the shift session repairs shift-mode hold at SS, TT and
+# FF on its result; a third session routes. Each mode is timed with
+# sign-off's own constraints and the routed parasitics, and the shift
+# session reads estimates for the nets that func mode changed over them.
 #
-# A second round ('eco2') repeats the three sessions on the first round's
-# routed result and its parasitics. It gates scan_out with test_mode, sizes
-# cells for setup without new nets or pin swaps, and leaves out repair_design
-# (which reads no wires) and the clock tree, so that what its sessions read
-# holds once routed. Its route keeps the guides and destroys every wire, as
-# the first round's does: routing only the changed nets (LTO_ECO2_REROUTE =
-# changed) stopped on DRT-1231 in its third iteration in r12, 38 minutes in,
-# at the D pin of an untouched flip-flop (u_solver.pa_ecu[0]), as r10's round
-# had twice. Sign-off and the hand-off read its result.
-LTO_ECO_DIR               = $(LTO_BUILD)/results/asap7/lto/eco
-LTO_ECO_SPEF             ?= $(LTO_RESULTS)/6_final.spef
-LTO_ECO_CORNERS          ?= slow typical fast
-LTO_ECO_HOLD_MARGIN      ?= 10
-LTO_ECO_PORT_HOLD_MARGIN ?= 35
-LTO_ECO_SETUP_MARGIN     ?= 5
-LTO_ECO_SETUP_MOVES      ?= all
-LTO_ECO_SLEW_MARGIN      ?= 15
-LTO_ECO_CLOCK_SLEW       ?= 60
-LTO_ECO_HOLD_CELL        ?= BUFx2_ASAP7_75t_R
-LTO_ECO_HOLD_ROUNDS      ?= 8
-LTO_ECO_PORT_FANOUT      ?= 20
-LTO_ECO_REROUTE          ?= all
-LTO_ECO_SCAN_GATE        ?= 0
-LTO_ECO_DESIGN_REPAIR    ?= 1
+# Setup is repaired by sizing alone (size and threshold voltage), so that
+# every net keeps its routed parasitics: in r11 a pin swap read 23 ps better
+# in its session than once routed. The route keeps the guides and destroys
+# every wire: routing only the changed nets stopped on DRT-1231 in r12 (38
+# minutes in, at the D pin of an untouched flip-flop) as r10's round had
+# twice.
+LTO_ECO_DIR                = $(LTO_BUILD)/results/asap7/lto/eco
+LTO_ECO_SPEF              ?= $(LTO_RESULTS)/6_final.spef
+LTO_ECO_CORNERS           ?= slow typical fast
+LTO_ECO_HOLD_MARGIN       ?= 10
+LTO_ECO_HOLD_MARGIN_CLOCK ?= 40
+LTO_ECO_PORT_HOLD_MARGIN  ?= 35
+LTO_ECO_SETUP_MARGIN      ?= 20
+LTO_ECO_SETUP_MOVES       ?= size
+LTO_ECO_SLEW_MARGIN       ?= 15
+LTO_ECO_CLOCK_SLEW        ?= 60
+LTO_ECO_HOLD_CELL         ?= BUFx2_ASAP7_75t_R
+LTO_ECO_HOLD_ROUNDS       ?= 8
+LTO_ECO_PORT_FANOUT       ?= 20
+LTO_ECO_REROUTE           ?= all
+LTO_ECO_DESIGN_REPAIR     ?= 1
 
-LTO_ECO2_DIR              = $(LTO_BUILD)/results/asap7/lto/eco2
-LTO_ECO2_SPEF            ?= $(LTO_ECO_DIR)/6_final.spef
-LTO_ECO2_HOLD_MARGIN     ?= 10
-LTO_ECO2_SETUP_MARGIN    ?= 20
-LTO_ECO2_SETUP_MOVES     ?= size
-LTO_ECO2_CLOCK_SLEW      ?= off
-LTO_ECO2_REROUTE         ?= all
-LTO_ECO2_SCAN_GATE       ?= 1
-LTO_ECO2_DESIGN_REPAIR   ?= 0
+# Clock trim: the spread each clock is brought toward at SS and FF, the
+# moves it may make, the TT slew its moves may leave at a register, and how
+# far below its start a move may take the worst setup slack at SS, its total
+# and the worst hold slack (ps)
+LTO_ECO_CLOCK_TRIM        ?= 1
+LTO_ECO_CLOCK_TRIM_AIM    ?= 65
+LTO_ECO_CLOCK_TRIM_MOVES  ?= 40
+LTO_ECO_CLOCK_TRIM_SLEW   ?= 55
+LTO_ECO_CLOCK_TRIM_WNS    ?= 5
+LTO_ECO_CLOCK_TRIM_TNS    ?= 50
+LTO_ECO_CLOCK_TRIM_HOLD   ?= 20
 
-# $(call lto_eco_run,VARIANT,DIR,INPUT,TAG,SETTINGS): one session of a round
-lto_eco_run = $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(LTO_FLOW_DIR)/eco.tcl \
-  LTO_RESULTS=$(LTO_RESULTS) LTO_ECO_DIR=$(2) LTO_ECO_INPUT=$(3) LTO_ECO_TAG=$(4) \
+LTO_ECO_SETTINGS = LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN) LTO_ECO_HOLD_MARGIN_CLOCK=$(LTO_ECO_HOLD_MARGIN_CLOCK) \
+  LTO_ECO_SETUP_MARGIN=$(LTO_ECO_SETUP_MARGIN) LTO_ECO_SETUP_MOVES=$(LTO_ECO_SETUP_MOVES) \
+  LTO_ECO_CLOCK_SLEW=$(LTO_ECO_CLOCK_SLEW) LTO_ECO_REROUTE=$(LTO_ECO_REROUTE) \
+  LTO_ECO_DESIGN_REPAIR=$(LTO_ECO_DESIGN_REPAIR) LTO_ECO_CLOCK_TRIM=$(LTO_ECO_CLOCK_TRIM) \
+  LTO_ECO_CLOCK_TRIM_AIM=$(LTO_ECO_CLOCK_TRIM_AIM) LTO_ECO_CLOCK_TRIM_MOVES=$(LTO_ECO_CLOCK_TRIM_MOVES) \
+  LTO_ECO_CLOCK_TRIM_SLEW=$(LTO_ECO_CLOCK_TRIM_SLEW) LTO_ECO_CLOCK_TRIM_WNS=$(LTO_ECO_CLOCK_TRIM_WNS) \
+  LTO_ECO_CLOCK_TRIM_TNS=$(LTO_ECO_CLOCK_TRIM_TNS) LTO_ECO_CLOCK_TRIM_HOLD=$(LTO_ECO_CLOCK_TRIM_HOLD)
+
+# One session of the round: $(call lto_eco_run,INPUT,THREADS,SPEF)
+lto_eco_run = $(ORFS_AT) NUM_CORES=$(2) FLOW_VARIANT=eco run RUN_SCRIPT=$(LTO_FLOW_DIR)/eco.tcl \
+  LTO_RESULTS=$(LTO_RESULTS) LTO_ECO_DIR=$(LTO_ECO_DIR) LTO_ECO_INPUT=$(1) LTO_ECO_TAG=eco LTO_ECO_SPEF=$(3) \
   LTO_ECO_FUNC_SDC=$(LTO_TOP_DIR)/constraints/func.sdc LTO_ECO_SHIFT_SDC=$(LTO_TOP_DIR)/constraints/shift.sdc \
   LTO_ECO_CORNERS='$(LTO_ECO_CORNERS)' LTO_ECO_PORT_HOLD_MARGIN=$(LTO_ECO_PORT_HOLD_MARGIN) \
   LTO_ECO_SLEW_MARGIN=$(LTO_ECO_SLEW_MARGIN) LTO_ECO_HOLD_CELL=$(LTO_ECO_HOLD_CELL) \
-  LTO_ECO_HOLD_ROUNDS=$(LTO_ECO_HOLD_ROUNDS) LTO_ECO_PORT_FANOUT=$(LTO_ECO_PORT_FANOUT) $(5)
-
-LTO_ECO_SETTINGS = LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN) \
-  LTO_ECO_SETUP_MARGIN=$(LTO_ECO_SETUP_MARGIN) LTO_ECO_SETUP_MOVES=$(LTO_ECO_SETUP_MOVES) \
-  LTO_ECO_CLOCK_SLEW=$(LTO_ECO_CLOCK_SLEW) LTO_ECO_REROUTE=$(LTO_ECO_REROUTE) LTO_ECO_SCAN_GATE=$(LTO_ECO_SCAN_GATE) \
-  LTO_ECO_DESIGN_REPAIR=$(LTO_ECO_DESIGN_REPAIR)
-LTO_ECO2_SETTINGS = LTO_ECO_HOLD_MARGIN=$(LTO_ECO2_HOLD_MARGIN) \
-  LTO_ECO_SETUP_MARGIN=$(LTO_ECO2_SETUP_MARGIN) LTO_ECO_SETUP_MOVES=$(LTO_ECO2_SETUP_MOVES) \
-  LTO_ECO_CLOCK_SLEW=$(LTO_ECO2_CLOCK_SLEW) LTO_ECO_REROUTE=$(LTO_ECO2_REROUTE) LTO_ECO_SCAN_GATE=$(LTO_ECO2_SCAN_GATE) \
-  LTO_ECO_DESIGN_REPAIR=$(LTO_ECO2_DESIGN_REPAIR)
-
-LTO_ECO_RUN  = $(call lto_eco_run,eco,$(LTO_ECO_DIR),$(LTO_RESULTS)/6_final.odb,eco,$(LTO_ECO_SETTINGS) LTO_ECO_SPEF=$(LTO_ECO_SPEF))
-LTO_ECO2_RUN = $(call lto_eco_run,eco2,$(LTO_ECO2_DIR),$(LTO_ECO_DIR)/6_final.odb,eco2,$(LTO_ECO2_SETTINGS) LTO_ECO_SPEF=$(LTO_ECO2_SPEF))
+  LTO_ECO_HOLD_ROUNDS=$(LTO_ECO_HOLD_ROUNDS) LTO_ECO_PORT_FANOUT=$(LTO_ECO_PORT_FANOUT) $(LTO_ECO_SETTINGS)
 
 .PHONY: eco eco-shift eco-func eco-route eco-finish eco-report
-.PHONY: eco2 eco2-shift eco2-func eco2-route eco2-finish eco2-report
 
 eco: eco-func eco-shift eco-route eco-finish
 
 eco-func:
 	test -f $(LTO_RESULTS)/6_final.odb
-	$(LTO_ECO_RUN) LTO_ECO_STEP=func RUN_LOG_NAME_STEM=6_eco_func
+	test -f $(LTO_ECO_SPEF)
+	$(call lto_eco_run,$(LTO_RESULTS)/6_final.odb,$(LTO_STAGE_CORES),$(LTO_ECO_SPEF)) LTO_ECO_STEP=func RUN_LOG_NAME_STEM=6_eco_func
 
 eco-shift:
-	$(LTO_ECO_RUN) LTO_ECO_STEP=shift RUN_LOG_NAME_STEM=6_eco_shift
+	$(call lto_eco_run,$(LTO_RESULTS)/6_final.odb,$(LTO_STAGE_CORES),$(LTO_ECO_SPEF)) LTO_ECO_STEP=shift RUN_LOG_NAME_STEM=6_eco_shift
 
-# The first round's route starts from guides with every wire destroyed, as
-# long as the base route (1 h 57 min at 8 threads in r11), so it has a thread
-# count of its own. It peaked at 33 GB at 8 threads.
-LTO_ECO_ROUTE_CORES ?= 12
-
+# From guides with every wire destroyed the route takes as long as the base
+# route (73.9 and 77.4 min at 12 threads in r11 and r12), and it peaked at
+# 33 GB at 8 threads.
 eco-route:
-	$(LTO_ECO_RUN) LTO_ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route NUM_CORES=$(LTO_ECO_ROUTE_CORES)
+	$(call lto_eco_run,$(LTO_RESULTS)/6_final.odb,$(LTO_ROUTE_CORES),$(LTO_ECO_SPEF)) LTO_ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route
 
 eco-finish:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-eco2: eco2-func eco2-shift eco2-route eco2-finish
-
-eco2-func:
-	test -f $(LTO_ECO_DIR)/6_final.odb
-	test -f $(LTO_ECO2_SPEF)
-	$(LTO_ECO2_RUN) LTO_ECO_STEP=func RUN_LOG_NAME_STEM=6_eco_func
-
-eco2-shift:
-	$(LTO_ECO2_RUN) LTO_ECO_STEP=shift RUN_LOG_NAME_STEM=6_eco_shift
-
-eco2-route:
-	$(LTO_ECO2_RUN) LTO_ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route NUM_CORES=$(LTO_ECO_ROUTE_CORES)
-
-eco2-finish:
-	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
-
 # Slack of one mode on a routed database, e.g. the base run's before the
-# rounds: LTO_ECO_ODB=.../base/6_final.odb LTO_ECO_MODE=shift. A round's
-# own result is read with its own parasitics.
-LTO_ECO_ODB         ?= $(LTO_ECO2_DIR)/6_final.odb
+# round: LTO_ECO_ODB=.../base/6_final.odb LTO_ECO_MODE=shift. The round's
+# own result is read with its own parasitics, and its hold is set beside
+# what the round's session read.
+LTO_ECO_ODB         ?= $(LTO_ECO_DIR)/6_final.odb
 LTO_ECO_MODE        ?= func
 LTO_ECO_REPORT_SPEF ?= $(if $(filter $(LTO_RESULTS)/%,$(LTO_ECO_ODB)),$(LTO_ECO_SPEF),$(dir $(LTO_ECO_ODB))6_final.spef)
 
 eco-report:
-	$(call lto_eco_run,eco,$(LTO_ECO_DIR),$(LTO_ECO_ODB),eco,$(LTO_ECO_SETTINGS)) LTO_ECO_STEP=report \
-	  LTO_ECO_ODB=$(LTO_ECO_ODB) LTO_ECO_MODE=$(LTO_ECO_MODE) \
-	  LTO_ECO_SPEF=$(LTO_ECO_REPORT_SPEF) RUN_LOG_NAME_STEM=6_eco_report_$(LTO_ECO_MODE)
+	$(call lto_eco_run,$(LTO_ECO_ODB),$(LTO_STAGE_CORES),$(LTO_ECO_REPORT_SPEF)) LTO_ECO_STEP=report \
+	  LTO_ECO_ODB=$(LTO_ECO_ODB) LTO_ECO_MODE=$(LTO_ECO_MODE) RUN_LOG_NAME_STEM=6_eco_report_$(LTO_ECO_MODE)
 
 # The count per unit (cells) is left out of CI for time: it synthesizes again.
 flow-ci: place check-floorplan

@@ -63,12 +63,14 @@ HANDOFF_VIEWS = \
 # Inputs of every session that times the block
 HANDOFF_TIMED = $(HANDOFF_ODB) $(filter-out estimate,$(HANDOFF_SPEF)) $(HANDOFF_SCRIPTS)/load.tcl
 
+HANDOFF_THREADS ?= $(NUM_CORES)
+
 # openroad or sta on a script, logged under the work folder:
 # $(call handoff_run,TOOL,SCRIPT,LOG,ENVIRONMENT)
 handoff_run = \
   mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_READ) && set -o pipefail && \
   env $(4) HANDOFF_ODB=$(HANDOFF_ODB) LTO_TOP_DIR=$(LTO_TOP_DIR) PLATFORM_DIR=$(HANDOFF_PLATFORM) \
-    $(1) -no_init -no_splash -exit -threads $(NUM_CORES) $(HANDOFF_SCRIPTS)/$(2) \
+    $(1) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) $(HANDOFF_SCRIPTS)/$(2) \
     2>&1 | tee $(HANDOFF_WORK)/$(3).log
 
 # The summary lines of a read-back, kept for the manifest:

@@ -23,8 +23,9 @@ FREE_CLOCKS    = ["reg_clk"]
 CORNERS        = ["ss", "ff"]
 
 # The resizer names its hold buffers hold<N>; each ECO round uses its own
-# prefix (eco_hold_, eco_port_hold_, eco_hold_last_, eco2_hold_ and so on).
-HOLD_NAME = re.compile(r"hold\d|eco\d*_(port_)?hold_(last_)?\d")
+# prefix (eco_hold_, eco_port_hold_, eco_clock_hold_, eco_hold_last_,
+# eco2_hold_ and so on).
+HOLD_NAME = re.compile(r"hold\d|eco\d*_(port_|clock_)?hold_(last_)?\d")
 FILL_NAME = re.compile(r"(FILLER|DECAP|TAPCELL)")
 SLVT_NAME = re.compile(r".*_ASAP7_75t_SL$")
 

@@ -102,11 +102,10 @@ scan swap, chains stitched by clock gate and buffered scan ports, the
 project's own clock-tree hooks (nested gates folded, SLVT tree, gates hooked by
 latency on the top net or on drivers of their own, trees of the three domains
 built to one latency) with the skew schedule, the power grid at 5.4 um pitch up
-to M9 with the bump-array feed points, routing and fill; two ECO rounds on the
-routed database (the first: func repair with the mode pins free, clock-pin slew
-and slew mending, shift-mode hold at SS, TT and FF, a route from guides; the
-second: scan_out gated with test_mode, setup by sizing alone, hold and slew on
-the first round's routed parasitics, a route from guides); `make signoff` with
+to M9 with the bump-array feed points, routing and fill; one ECO round on the
+routed database (clock-pin slew and a trim of the tree's latencies, func repair
+with the mode pins free, setup by sizing alone, hold in func and shift at SS,
+TT and FF, slew, a route from guides); `make signoff` with
 the project's layout checks, the scan shift simulation and the four-state reset
 simulation of the final netlist, and the hand-off views, each read back by a
 tool that uses it. Setup, hold in func and shift, slew, capacitance, IR drop,
@@ -164,33 +163,33 @@ run --early` on the placed database. It passed from clean clones of commit
 (26.7 minutes at 8 threads, alone); it took 19.1 minutes at 8 threads alone on
 a14c166.
 
-`make signoff` rebuilds the block to GDS (`make final`), repairs it by two ECO
-rounds (`make eco` on the routed base, `make eco2` on the first round's routed
-result), then runs `make signoff-steps`: `signoff run signoff/lto.toml` over every check,
+`make signoff` rebuilds the block to GDS (`make final`), repairs it by one ECO
+round (`make eco`: clock-pin slew, a trim of the clock tree's latencies, slew,
+hold in both modes and setup by sizing, then a route from the guides), then
+runs `make signoff-steps`: `signoff run signoff/lto.toml` over every check,
 the project's layout checks (`make layout-checks`: utilization, insertion delay
 and skew, scheduled sinks, hold-buffer and SLVT share, clock slew where the SDC
 limits it), the scan shift simulation of the final netlist, the four-state reset
 simulation of the RTL and of the final netlist (with a self-test that leaves
-core reset released) and the hand-off views (`make handoff`), all on the second
-round's database. It
-fails unless every step passes and the verdict is SIGNOFF PASS. The flow runs at
-8 threads (NUM_CORES in the Makefile), and each ECO round's route at 12
-(LTO_ECO_ROUTE_CORES), since it routes every net from the guides again. In r11
-the run to the base GDS took 2 h 35 min (1 h 57 min in detailed routing), the
-first ECO round 1 h 34 min (its route 73.9 min) and the sign-off run 22 minutes;
-in r12 the second round took about 1 h 31 min (its route 77.4 min) and the
-sign-off run 28 minutes. A whole `make signoff` from a clean clone therefore
-takes about 6 h 20 min at these thread counts on this machine (estimated from
-the two runs' stages; not yet run in one piece).
+core reset released) and the hand-off views (`make handoff`), all on the
+round's database. The sign-off command, the checks and the views run side by
+side, each with its own log under `build/signoff/steps`, at 8, 2 and 4
+threads. The target fails unless every step passes and the verdict is SIGNOFF
+PASS, and it names each failed step. Detailed routing takes 12 threads, in the
+base flow and in the ECO round (LTO_ROUTE_CORES), since the round routes every
+net from the guides again; every other stage takes 8 (LTO_STAGE_CORES). In r11
+the run to the base GDS took 2 h 35 min (1 h 57 min in detailed routing at 8
+threads), the first ECO round 1 h 34 min (its route 73.9 min at 12) and the
+sign-off run 22 minutes; the single round has not yet been run in one piece.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final` run the flow stages
-into `build/flow`; `make eco` runs the first repair round on the
-routed database as the flow variant `eco` (func repair, shift-mode hold,
-route, report and GDS), and `make eco2` the second on its result as the
-variant `eco2` (scan_out gates, setup by sizing, hold, slew, route, report and
-GDS); `make signoff-steps` runs the sign-off steps alone on the databases that
-are there; `make bench` runs the testbench under `signoff`.
+into `build/flow`; `make eco` runs the repair round on the routed database as
+the flow variant `eco` (func session with the clock trim, shift-mode hold,
+route, report and GDS), and `make eco-report` gives one mode's slack on a
+routed database and, on the round's own result, the gap to the hold that its
+sessions read; `make signoff-steps` runs the sign-off steps alone on the
+databases that are there; `make bench` runs the testbench under `signoff`.
 `build/` may be a link to a folder outside the checkout.
 
 ## Repository
