@@ -189,6 +189,62 @@ argument. A covering run that does not exist yet is marked planned.
        database (constrained and exceptions). make reset-x-sim-final and make
        scan-sim-final on r12's final netlist, whose gates the second ECO round
        added
+   * - CT-1
+     - Review of the fourth tree design: the insertion figure counted from the
+       root mux input, so the 117 um core_clk trunk was outside it. Counted
+       from the pin, r12's core_clk insertion is 379.2 ps at SS, not
+       351.1 ps.
+     - high
+     - Insertion counts from the pin, with only the driving cell of the
+       port constraints left out (Spec 8.1). The mux stays beside the pin,
+       fixed, and an SLVT BUFx24 beside it drives the trunk. The budget is
+       written term by term and no tree above about 295 ps placed is routed.
+     - make layout-checks-selftest in CI (a case that fails only by the
+       trunk), and the layout check rerun on r12's final database (379.2 ps).
+       Not covered: no tree of the fourth design has met the 295 ps placed
+       limit (run r13), so none has been routed
+   * - CT-2
+     - Review of the fourth tree design: tree changes made in an ECO round are
+       timed without their own wires, and the hold aim came from a round that
+       left the tree alone.
+     - high
+     - Splits, re-hooks and sink hook points are made at the tree step. The
+       ECO round's clock trim only sizes drivers and adds delay cells beside
+       existing pins, and hold aims at 40 ps at FF on registers whose leaf
+       changed until the round's own gap is measured.
+     - the ECO round's sessions on r12's base (trim and hold figures in the
+       commit of the single round). Not covered: the round has not been
+       routed, so its session-to-route hold gap is not measured
+   * - CT-3
+     - Review of the fourth tree design: delay alone cannot put every sink on
+       its FF plan, and the exact FF plan costs the served paths' hold.
+     - medium
+     - Each scheduled sink may take its FF plan from the measured FF-to-SS
+       ratio of the delay that builds its offset, with its served paths' FF
+       hold as the check. The solver's macros hang on a clone of their own on
+       the top net, which brings lane 2's vector macro earlier.
+     - the tree step's log of run r13 (sinks against their SS plan: lane 2's
+       vector macro on plan, the matrix macro 40.3 ps late). Not covered: no
+       FF plan has been re-derived, since the new tree has no routed FF
+       figures
+   * - CT-4
+     - Review of the fourth tree design: clones made after the stitch would
+       cut the chains at every clone boundary.
+     - medium
+     - Gates are cloned after global placement, ahead of the stitch, and the
+       chains are grouped by clock net, so by clone (Spec 8.3, 10).
+     - make flow-ci and make scan-sim in CI on the placed database, which
+       holds the clones. Not covered: the hold-buffer breakdown by clone pair
+       needs a routed run
+   * - CT-5
+     - Review of the fourth tree design: one ECO round still leaves no margin
+       in a session's landing window.
+     - high
+     - One ECO round; the base route at 12 threads as the round's; the
+       sign-off command, the checks and the views side by side; no
+       non-default rule on clock nets.
+     - Not covered: no `make signoff` has run with the single round, so the
+       stage times are not measured
 
 2 Verification figures
 ======================

@@ -261,20 +261,22 @@ each corner. The scheduled sinks (section 4.3) are left out.
 ========== ====== ========= ============ ============ ============ =============
 Clock      Corner Registers Minimum (ps) Mean (ps)    Maximum (ps) Run
 ========== ====== ========= ============ ============ ============ =============
-core_clk   SS     9,289     236.9        271.0        351.1        r12
-core_clk   FF     9,289     154.6        181.3        253.4        r12
-dsp_clk    SS     651       254.7        291.9        337.9        r12
-dsp_clk    FF     651       159.9        182.4        204.7        r12
-reg_clk    SS     113       328.9        339.9        346.6        r12
-reg_clk    FF     113       197.9        204.0        208.6        r12
+core_clk   SS     9,289     265.1        299.2        379.2        r12
+core_clk   FF     9,289     181.4        208.1        280.3        r12
+dsp_clk    SS     651       261.0        298.2        344.1        r12
+dsp_clk    FF     651       165.9        188.3        210.6        r12
+reg_clk    SS     113       329.8        340.8        347.4        r12
+reg_clk    FF     113       198.8        204.9        209.5        r12
 ========== ====== ========= ============ ============ ============ =============
 
-The figures are read from the final database with the flow's parasitics. The
-tree builder moves the core_clk and dsp_clk root muxes beside their root
-buffers, so each of those pins drives its trunk wire itself. The wire is not
-part of the figures above and reads 50.8 ps for core_clk and 21.3 ps for
-dsp_clk at SS (32.7 and 11.4 ps at FF, run r12) with the BUFx4 driver that
-the block's SDC assumes. The core_clk pin load is about 25 fF.
+The figures are read from the final database with the flow's parasitics, by the
+layout check at commit 4e84c78. In r12 the tree builder moved the core_clk and
+dsp_clk root muxes beside their root buffers, so each of those pins drives its
+trunk wire itself, and the trunk wire is part of the figures above (28.1 ps for
+core_clk and 6.3 ps for dsp_clk at SS). The core_clk pin load is about 25 fF.
+The flow of the current commit keeps each root mux beside its pin with an SLVT
+trunk driver after it, so the pin load is the mux input (about 2.5 fF); it has
+not been routed (run r13).
 
 scan_clk reaches every register in shift mode. Its tree is not measured
 separately. The clock-tree arcs of the shift Liberty views give 353 to 701 ps at SS
@@ -522,17 +524,20 @@ Item                                    Figure                                  
 hold at FF, func and shift              met by only 1.5 ps, so a flat top that adds  r12
                                         some hold skew inside the block can see
                                         it miss
-core_clk insertion delay at SS          351.1 ps (limit 350 ps)                      r12
+core_clk insertion delay at SS          379.2 ps from the pin (limit 350 ps)         r12
 core_clk skew                           114.1 ps at SS, 98.8 ps at FF (limit 80 ps)  r12
 dsp_clk skew at SS                      83.1 ps (limit 80 ps)                        r12
 scheduled sinks                         8 of 12 off plan by more than 15 ps, worst   r12
                                         39.5 ps (lane 2 vector macro at SS)
-scan_out gates                          added by the second ECO round, not by the    r12
-                                        stitch (Interface Specification, section 2)
+scan_out gates                          added by r12's second ECO round; the current r12
+                                        flow adds them in the stitch (Interface
+                                        Specification, section 2)
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit
-capture mode                            not constrained, so not timed                plan
+capture mode                            timed by sign-off as a mode of its own from  plan
+                                        the current commit; r12's views have no
+                                        capture view
 ======================================= ============================================ =================
 
 Internal hold is not in the Liberty views, which hold only the port arcs, but

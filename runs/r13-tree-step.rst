@@ -62,7 +62,36 @@ v5       clones at 100 um, gate root buffers removed, large   329.4       350.5
          families on trunk drivers, region drivers
 v6       v5 with seven top buffers and the root registers'    345.7       not read
          tree hung one level up
+v8       v5 with a macro clone for each group of macros       342.8       363.8
+         within 40 um, x4 delay nets no longer hook points
+v9       v5 with x4 delay nets no longer hook points, the     340.0       358.5
+         macro clone at its pins' centre (the committed
+         design)
 =======  ===================================================  ==========  ==========
+
+The variants from placement (v1, v2, v5, v8 and v9) each placed the design
+anew, and the placements differ with the clones, so v5 and v9 differ by more
+than their tree steps do.
+
+The project's clock measurement (scripts/clock_tree.tcl, wires estimated
+from placement) on v9's tree-step database, counted from the pin, gives the
+tree-step figures of the committed design:
+
+========  =========================  =========================
+Clock     SS insertion, skew (ps)    FF insertion, skew (ps)
+========  =========================  =========================
+core_clk  363.6, 60.5                256.6, 46.0
+dsp_clk   331.7, 51.0                219.4, 34.2
+reg_clk   354.6, 7.2 (no limit)      212.0, 2.7 (no limit)
+========  =========================  =========================
+
+r12's tree read about 335 ps from the pin at the same step (357.9 ps in its
+tree step's log, less the 22.6 ps of driving cell that the old arrangement put
+on the port). The fourth design is therefore about 29 ps later at placement
+than the third, although its gate trees are two levels shallower: the pin
+cell and trunk driver cost 56 ps where r12's mux cost 20 ps and the port's
+external driver carried the trunk. Whether the shallower gate trees move less
+once routed, as the deep ones did by up to 54 ps in r12, is not known.
 
 The tree step's own log reads later than a session that loads the database
 afresh: v5's balanced database read 323.6 ps in a fresh session, against
@@ -109,4 +138,10 @@ Left open
 
 * No variant met the 295 ps placed limit, so none was routed, and the
   routing allowance of the new tree is not measured.
+* In v9 the solver's matrix macro reaches 321.0 ps against its SS plan of
+  280.7 ps and lane 3's vector macro 296.2 ps, since one macro clone serves
+  all five macros; v8's clone for each group of macros put the macros on plan
+  but loaded the top net.
+* The tree step's post-tree repair read setup -1.85 ps and hold +10.78 ps in
+  the flow's view on v9.
 * The clock trim of the ECO round has run only on r12's base.

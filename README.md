@@ -11,18 +11,25 @@ the far-end coefficient request leave on the tap bus, and the results are kept
 for the register port.
 
 The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with nine
-SRAM macros. The figures below come from run r12, the second ECO round (`make
-eco2`) on the final database of run r11 (`make signoff` from a clean clone,
-commit 10ed225), followed by `make signoff-steps` at commit 9146996. The
-sign-off command passes on r12: `signoff run signoff/lto.toml --record` on its
-build gave SIGNOFF PASS with 27 checks passed (commit 82b3202), and `--release`
-after it SIGNOFF PASS with 28 (commit 29b94b2). Setup, hold in
-both modes, slew and the four-state reset simulation of the final netlist pass.
-`make signoff` as a whole does not pass, because the project's own clock-tree
-checks still fail: core_clk insertion delay (1.1 ps over) and skew, dsp_clk
-skew (3.1 ps over) and eight scheduled sinks. None of three tree designs has
-met core_clk insertion together with the skew and schedule limits; each item
-is in `signoff/pending` with its figure and what limits it.
+SRAM macros. The routed figures below come from run r12, the second ECO round
+(`make eco2`) on the final database of run r11 (`make signoff` from a clean
+clone, commit 10ed225), followed by `make signoff-steps` at commit 9146996.
+The sign-off command passes on r12: `signoff run signoff/lto.toml --record` on
+its build gave SIGNOFF PASS with 27 checks passed (commit 82b3202), and
+`--release` after it SIGNOFF PASS with 28 (commit 29b94b2). Setup, hold in
+both modes, slew and the four-state reset simulation of the final netlist
+pass. The block is not signed off: the project's own clock-tree checks fail on
+r12, core_clk insertion delay (379.2 ps from the pin, 29.2 ps over) and skew,
+dsp_clk skew (3.1 ps over) and eight scheduled sinks, and each item is in
+`signoff/pending`.
+
+The current commit's flow differs from r12's and has not been routed: a fourth
+tree design (gates cloned by placement cluster, the root mux fixed beside its
+pin with an SLVT trunk driver), the scan_out gates in the stitch, one ECO round
+with a clock trim instead of two, and scan capture timed as a mode of its own.
+Its tree step reads core_clk insertion 363.6 ps from the pin at SS at
+placement (run r13), above the 295 ps that the insertion budget allows a tree
+to be routed with, so no run of it has gone past the tree step.
 
 ![Routed layout r12](doc/images/lto_route_r12.png)
 
@@ -68,9 +75,9 @@ database). "r10 base" is r10's routed database before any ECO round.
 | Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,356 | r11 | 10ed225 |
 | Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r12 | 9146996 |
 | Starting utilization after the scan swap | 54% | 54.24%; final 58.42% | r12 | 9146996 |
-| Insertion delay (core, dsp) at SS | at most 350 ps | 351.1 ps (missed; r11 352.1, r10 base 360.8, r09 437.4, r08 492.4), 337.9 ps | r12 | 9146996 |
+| Insertion delay from the clock pin (core, dsp) at SS | at most 350 ps | 379.2 ps (missed; 351.1 ps counted from the root mux input, as the check did until this commit; r11 352.1, r10 base 360.8, r09 437.4, r08 492.4 by that count), 344.1 ps (337.9 ps from the mux input) | r12, check rerun at 4e84c78 | 9146996 |
 | Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 114.1 ps (missed; r10 base 118.3, r09 138.5, r08 73.8 with 492.4 ps of insertion), 83.1 ps (missed; r09 57.2, r08 46.5) | r12 | 9146996 |
-| Insertion delay and skew at FF | 350 ps, 80 ps | core 253.4 and 98.8 ps (skew missed), dsp 204.7 and 44.7 ps | r12 | 9146996 |
+| Insertion delay from the pin and skew at FF | 350 ps, 80 ps | core 280.3 and 98.8 ps (skew missed), dsp 210.6 and 44.7 ps | r12, check rerun at 4e84c78 | 9146996 |
 | Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 39.5 ps off (lane 2 vector macro at SS) | r12 | 9146996 |
 | Hold buffers | under 8% of cell area | 2.94% (5,047 buffers, the ECO rounds' included) | r12 | 9146996 |
 | SLVT share of cells | at most 25% | 1.23% (1,207 of 98,183, the clock tree) | r12 | 9146996 |
@@ -96,53 +103,50 @@ and lto_ir_vdd_r08.png, and VDD of r09 is lto_ir_vdd_r09.png.
 
 Closed: the specification, interface, integration notes and review
 documents; the bit-exact reference model and its generated cases; the full RTL
-(frozen) and the self-checking testbench; constraints for func and shift; the
-flow from RTL to GDS with the designed floorplan fixed to the frozen outline,
-scan swap, chains stitched by clock gate and buffered scan ports, the
-project's own clock-tree hooks (nested gates folded, SLVT tree, gates hooked by
-latency on the top net or on drivers of their own, trees of the three domains
-built to one latency) with the skew schedule, the power grid at 5.4 um pitch up
-to M9 with the bump-array feed points, routing and fill; one ECO round on the
-routed database (clock-pin slew and a trim of the tree's latencies, func repair
-with the mode pins free, setup by sizing alone, hold in func and shift at SS,
-TT and FF, slew, a route from guides); `make signoff` with
-the project's layout checks, the scan shift simulation and the four-state reset
-simulation of the final netlist, and the hand-off views, each read back by a
-tool that uses it. Setup, hold in func and shift, slew, capacitance, IR drop,
-DRC, LVS and the reset simulation of the final netlist pass on r12. Release
-1.0 (781338a) rests on r11; r12 has not been tagged as a release.
+(frozen) and the self-checking testbench; constraints for func, shift and scan
+capture; the flow from RTL to GDS with the designed floorplan fixed to the
+frozen outline, scan swap, clock gates cloned by placement cluster, chains
+stitched by clock net with each scan_out gated by test_mode, the project's own
+clock-tree hooks (pin cell and trunk driver, nested gates folded, SLVT tree,
+gates hooked by latency, balance, trees of the three domains built to one
+latency) with the skew schedule, the power grid at 5.4 um pitch up to M9 with
+the bump-array feed points, routing and fill; one ECO round on the routed
+database (clock-pin slew and a trim of the tree's latencies, func repair with
+the mode pins free, setup by sizing alone, hold in func and shift at SS, TT and
+FF, slew, a route from guides); `make signoff` with the project's layout
+checks, the scan shift simulation and the four-state reset simulation of the
+final netlist, and the hand-off views, each read back by a tool that uses it
+and equal to the sign-off run's timing. Setup, hold in func and shift, slew,
+capacitance, IR drop, DRC, LVS and the reset simulation of the final netlist
+pass on r12. Release 1.0 (781338a) rests on r11; r12 has not been tagged as a
+release.
 
 Open, each with its figure in `signoff/pending`:
 
-* core_clk insertion delay is 351.1 ps and its skew 114.1 ps at SS (98.8 ps
-  at FF). No tree design has met both: r08's stock tree gave 492.4 and
-  73.8 ps, r09's (gates on the root net) 437.4 and 138.5 ps, and r10's (gates
-  hooked by latency) 360.8 and 118.3 ps on its base, each recorded in runs/.
-  Routing adds about 54 ps to the latest register through the solver gate's
-  own five-level tree.
-* dsp_clk skew is 83.1 ps at SS. The first two tree designs met it (46.5 and
-  57.2 ps) while missing core_clk insertion by 142 and 87 ps; the third misses
-  it by 2 to 3 ps.
-* Eight scheduled sinks are off their plan by up to 39.5 ps. 4 of 12 were in
-  plan with the r09 and r10 tree designs, and 9 of 12 with r08's stock tree,
-  which missed core_clk insertion by 142 ps.
-* Hold at FF is met by 1.5 ps: the second round kept a 10 ps margin, and
-  routing every net again took about 8 ps of it.
-* The scan_out gates are added by the second ECO round, not by the stitch, so
-  the placed database that CI simulates has none; moving them into the stitch
-  waits for a full run.
+* core_clk insertion delay is 379.2 ps from the pin and its skew 114.1 ps at
+  SS on r12 (98.8 ps at FF). No tree design has met both. By the old count
+  from the root mux input, r08's stock tree gave 492.4 and 73.8 ps, r09's
+  (gates on the root net) 437.4 and 138.5 ps, and r10's (gates hooked by
+  latency) 360.8 and 118.3 ps on its base. The fourth design (run r13) reads
+  363.6 ps from the pin at placement, about 29 ps later than r12's tree at the
+  same step, against a budget of 295 ps placed, and has not been routed. Its stage delays show where the time goes: the pin
+  cell and trunk driver take 56 ps, the 117 um trunk wire 30 to 54 ps
+  depending on the loads at its end, and each long arm to a gate 60 to 70 ps.
+  Clock wires estimated on M6 took 29 ps off a trial, but a global route with
+  every clock net held to M6 and M7 did not clear its overflow.
+* dsp_clk skew is 83.1 ps at SS on r12. The first two tree designs met it
+  while missing core_clk insertion.
+* Eight scheduled sinks are off their plan on r12 by up to 39.5 ps. No FF plan
+  has been re-derived from the new tree.
+* Hold at FF is met by 1.5 ps on r12. The single ECO round aims at 40 ps at FF
+  where a clock leaf changed; its routed gap is not measured.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
   Toeplitz operation changes no output; the design review gives the argument
   (doc/design_review.rst, section 2).
-* Scan capture (test_mode 1, scan_en 0) has no timing mode of its own and no
-  simulation, though shift mode times every D pin as well, and the CI scan
-  simulation reads the placed database ahead of the gate fold (design review,
-  row AC-1).
-* A full `make signoff` from a clean clone of the current commit, with both
-  ECO rounds in one run, has not been run; r12 ran the second round in r11's
-  clone.
+* No `make signoff` has run with the current flow, so its stage times and the
+  release 1.1 run are open.
 
 ## Building and testing
 
