@@ -245,6 +245,45 @@ argument. A covering run that does not exist yet is marked planned.
        non-default rule on clock nets.
      - Not covered: no `make signoff` has run with the single round, so the
        stage times are not measured
+   * - AC-3
+     - Architecture change after the plan: the fourth clock tree design. Large
+       gates are cloned by placement cluster after global placement, the root
+       mux is fixed beside its pin with an SLVT trunk driver, and gates and
+       clone families are hooked one driver from the trunk or the top net
+       (r13). This row was reviewed apart from the change's design, against
+       the constraints, the tree scripts and the tree step's databases. Each
+       clone takes its gate's clock, enable and test enable, through the fold
+       where the gate is nested, and every register keeps one clock. The
+       committed tree step places the latest core_clk register at 365.7 ps at
+       SS, 70.7 ps over the placed limit. The skew schedule hooks each macro
+       once, so a macro hooked later on a shared net slows those hooked before
+       it: the five solver macros end 26 to 37 ps later than planned (lane 0
+       moved from 276.6 to 309.2 ps after its hook), and the dsp_clk spread
+       grows from 37.8 to 51.0 ps. With the muxes at three edges, scan_clk in
+       shift reaches the dsp and reg roots 218 and 240 ps after the core root
+       before the ECO round buffers it, so building both trees to the core
+       tree's latency no longer keeps shift hold between the domains (worst
+       shift hold -298 ps at the tree step, -196 ps in the r12 flow).
+     - high
+     - Not fixed in this commit. The fixes are: the schedule measures every
+       scheduled sink again after the last hook and repeats the hooks until
+       each is within 15 ps, leaving out nets that carry gates, registers or
+       another sink's driver; each group of macros within 40 um takes a clone
+       of its own (trial v8 did so, and loaded the top net); the dsp and reg
+       trees take their aim from their shift arrivals; the tree step stops
+       above 295 ps placed, as Spec 8.1 requires before routing. Today no
+       script enforces that limit, so make signoff would route this tree.
+     - make layout-checks for insertion, skew and the schedule at SS and FF
+       on the routed layout; sign-off equivalence and gate-level simulation of
+       the final netlist (scan_en 0) for the clones; make scan-sim in CI on the
+       placed database, which holds the clones and their test enables. Not
+       covered: no run of this design has been routed, so neither the routing
+       allowance nor the ECO round's clock trim is measured on it (the trim
+       has run on r12's base only). No check before sign-off compares a
+       clone's enable with its gate's. Scan capture has no simulation, and the
+       final-netlist scan simulation holds scan_en high, so no clone enable is
+       exercised in test mode. The tree step reports each scheduled sink at
+       its hook, not after the last one
 
 2 Verification figures
 ======================

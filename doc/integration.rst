@@ -275,7 +275,7 @@ dsp_clk root muxes beside their root buffers, so each of those pins drives its
 trunk wire itself, and the trunk wire is part of the figures above (28.1 ps for
 core_clk and 6.3 ps for dsp_clk at SS). The core_clk pin load is about 25 fF.
 The flow of the current commit keeps each root mux beside its pin with an SLVT
-trunk driver after it, so the pin load is the mux input (about 2.5 fF); it has
+trunk driver after it, so the pin load is the mux input (about 0.9 fF); it has
 not been routed (run r13).
 
 scan_clk reaches every register in shift mode. Its tree is not measured

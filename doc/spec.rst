@@ -1042,8 +1042,8 @@ clock pin to its latest register for the solver's 3,564 in run r12). After globa
 placement and ahead of the scan stitch, each gate is therefore split by location
 into clones of at most 400 registers within 100 um, none under 16 registers, and
 the chains are stitched by clone. A clone takes its gate's clock, enable and test
-enable, so it is equivalent to the gate. The macros behind a cloned gate get clones
-of their own, one for each group of macros within 40 um. Each gate is placed at the
+enable, so it is equivalent to the gate. The macros behind a cloned gate get one
+clone of their own. Each gate is placed at the
 centre of its registers, and the builder's root buffer behind a gate is removed
 where it drives six branch buffers or fewer.
 

@@ -26,7 +26,7 @@ Design
 
 * The root mux stays beside its pin, fixed, and an SLVT BUFx24 beside it
   drives the trunk (flow/cts_pre.tcl). The pin's load is the mux input
-  (2.5 fF, against 25 fF in r12).
+  (0.9 fF, against 25 fF in r12).
 * Gates are cloned by placement cluster after global placement, ahead of the
   stitch (flow/gate_clone.tcl): parts of at most 400 registers and 100 um,
   none under 16. Nine gates gave 19 clones. The solver's macros get clones of
@@ -93,9 +93,11 @@ cell and trunk driver cost 56 ps where r12's mux cost 20 ps and the port's
 external driver carried the trunk. Whether the shallower gate trees move less
 once routed, as the deep ones did by up to 54 ps in r12, is not known.
 
-The tree step's own log reads later than a session that loads the database
-afresh: v5's balanced database read 323.6 ps in a fresh session, against
-350.5 ps in the step's log. The step's figure is the one the balance acted on.
+The figures are those of the tree step's own log, which the balance acted
+on. On v5's balanced database a fresh session of the project's analysis
+script read 323.6 ps, while the design review's session read 350.5 ps as the
+log does; the difference was not traced, and only the log's figures are used
+here.
 
 Stage delays
 ============
@@ -139,9 +141,16 @@ Left open
 * No variant met the 295 ps placed limit, so none was routed, and the
   routing allowance of the new tree is not measured.
 * In v9 the solver's matrix macro reaches 321.0 ps against its SS plan of
-  280.7 ps and lane 3's vector macro 296.2 ps, since one macro clone serves
-  all five macros; v8's clone for each group of macros put the macros on plan
-  but loaded the top net.
+  280.7 ps and lane 3's vector macro 296.2 ps at their hooks, since one macro
+  clone serves all five macros; v8's clone for each group of macros put the
+  macros nearer their plan but loaded the top net. The schedule hooks each
+  macro once, and later hooks on a shared net slow the earlier ones: after
+  the last hook the five solver macros are 26 to 37 ps later than planned
+  (design review, row AC-3).
+* With the root muxes at three edges, scan_clk reaches the dsp and reg roots
+  218 and 240 ps after the core root in shift at the tree step, and the worst
+  shift hold there is -298 ps (-196 ps in the r12 flow) before the ECO round.
+* No script stops the flow above the 295 ps placed limit.
 * The tree step's post-tree repair read setup -1.85 ps and hold +10.78 ps in
   the flow's view on v9.
 * The clock trim of the ECO round has run only on r12's base.

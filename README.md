@@ -137,7 +137,15 @@ Open, each with its figure in `signoff/pending`:
 * dsp_clk skew is 83.1 ps at SS on r12. The first two tree designs met it
   while missing core_clk insertion.
 * Eight scheduled sinks are off their plan on r12 by up to 39.5 ps. No FF plan
-  has been re-derived from the new tree.
+  has been re-derived from the new tree, and its schedule hooks each macro
+  once, so later hooks on a shared net leave the solver's macros 26 to 37 ps
+  late at the tree step (design review, row AC-3).
+* With the root muxes at their pins, scan_clk reaches the dsp and reg roots
+  218 and 240 ps after the core root in shift at the tree step (worst shift
+  hold -298 ps there, before the ECO round); the trees are still built to the
+  core tree's latency in func.
+* No script stops the flow when a tree exceeds the 295 ps placed limit, so
+  `make signoff` would route the current tree.
 * Hold at FF is met by 1.5 ps on r12. The single ECO round aims at 40 ps at FF
   where a clock leaf changed; its routed gap is not measured.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
