@@ -29,7 +29,7 @@ r09 ECO  42a07de                sign-off (GDS)   101,802     +6.6        0.00   
 r10      9c24b51 + eca74d7      sign-off (GDS)   95,446      -45.7       -0.20     met func  0    16,378
 r11      10ed225 (clean clone)  sign-off (GDS)   98,149      -49.7       -0.36     -29.4 ps  0    16,580
 r12      9146996 (ECO round 2)  sign-off (GDS)   98,183      +17.7       0.00      +1.5 ps   0    16,583
-r13      8d24898 (scratch)      tree step        see record  -1.9 flow   --        +10.8 ps  --   see record
+r13      8d24898 (scratch)      global route     see record  -1.9 flow   --        +10.8 ps  --   see record
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -58,4 +58,5 @@ Records:
   the paths each sink serves.
 * r13-tree-step.rst: the fourth clock-tree design (gate clones, pin cell and
   trunk driver) judged at the tree step in nine variants, with the stage
-  delays that limit it; not routed.
+  delays that limit it, and the last variant's global route, stopped in hold
+  repair; not routed in detail.

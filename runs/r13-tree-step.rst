@@ -135,6 +135,17 @@ M7, did not clear its overflow in 30 extra iterations, dropped the root
 net's non-default rule and started again, and was stopped. A layer range for
 the long clock nets alone is not available in the global router.
 
+Global route of v9
+==================
+
+v9 was taken on to global route to read its repair there, not to detailed
+routing. Setup repair with the global-route parasitics went from -228.6 ps on
+751 endpoints to +0.16 ps, as r12's did (from -220.7 ps on 904). Hold repair
+found 1,383 endpoints, starting at -105.9 ps (r12's base: -44.6 ps), and
+after 530 iterations and 661 buffers it still read -96.5 ps at
+u_solver.diag_q[45]/D, so it was stopped. The cause of that hold miss was not
+traced.
+
 Left open
 =========
 

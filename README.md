@@ -129,7 +129,9 @@ Open, each with its figure in `signoff/pending`:
   (gates on the root net) 437.4 and 138.5 ps, and r10's (gates hooked by
   latency) 360.8 and 118.3 ps on its base. The fourth design (run r13) reads
   363.6 ps from the pin at placement, about 29 ps later than r12's tree at the
-  same step, against a budget of 295 ps placed, and has not been routed. Its stage delays show where the time goes: the pin
+  same step, against a budget of 295 ps placed, and has not been routed in
+  detail; its global route's hold repair stalled at -96.5 ps (r12's base
+  started at -44.6 ps) and was stopped. Its stage delays show where the time goes: the pin
   cell and trunk driver take 56 ps, the 117 um trunk wire 30 to 54 ps
   depending on the loads at its end, and each long arm to a gate 60 to 70 ps.
   Clock wires estimated on M6 took 29 ps off a trial, but a global route with
