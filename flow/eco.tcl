@@ -568,12 +568,16 @@ if {$step eq "func"} {
   write_db $out/6_eco_func.odb
   write_sdc -no_timestamp $out/6_1_fill.sdc
 
-  # The routed parasitics no longer fit the nets that changed here, and the
-  # shift session must see the rebuffered scan_clk nets with their wires. Those
-  # nets are written with placement estimates for it.
+  # The routed parasitics no longer fit the nets that new cells joined, and
+  # the shift session must see the rebuffered scan_clk nets with their wires.
+  # Those nets are written with placement estimates for it. A resized cell's
+  # nets keep their routed parasitics: estimated, the leaf clock net of a
+  # resized flip-flop (clknet_leaf_78_u_correlator.clk) read its registers'
+  # clock early enough to leave a func hold path 32 ps short at FF.
   estimate_parasitics -placement -spef_file $out/6_eco_estimated.spef
   set estimated [lindex [glob $out/6_eco_estimated*.spef] 0]
-  set nets [eco_spef_subset $estimated $out/6_eco_func.spef [dict keys [eco_nets $changed]]]
+  set new_cells [lmap name $changed {expr {[dict exists $before $name] ? [continue] : $name}}]
+  set nets [eco_spef_subset $estimated $out/6_eco_func.spef [dict keys [eco_nets $new_cells]]]
   file delete {*}[glob $out/6_eco_estimated*.spef]
   puts "eco: $nets changed nets written with estimated parasitics"
 

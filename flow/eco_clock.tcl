@@ -854,6 +854,16 @@ proc eco_trim_report {clock label} {
       $clock $label [dict get {slow SS fast FF} $scene] [dict get $s high] [dict get $s low] [dict get $s spread] \
       [dict get $s mean] [llength $::trim($clock,pins)]]
   }
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $::trim($clock,pins) {
+    set slew [eco_trim_slew $::trim_pin($pin) typical]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+  }
+  puts [format "eco_trim: %-8s %-6s worst clock-pin slew at TT %.1f ps (%s)" $clock $label $worst [eco_spef_plain $worst_pin]]
   dict for {pin misses} [dict get $stats miss] {
     puts [format "eco_trim: %-8s %-6s %s off its plan by %+.1f ps at SS and %+.1f ps at FF" $clock $label \
       [eco_spef_plain $pin] [dict get $misses slow] [dict get $misses fast]]
@@ -866,7 +876,7 @@ proc eco_trim_report {clock label} {
 # The buffers above the latest registers are taken one size up while that
 # lowers the spread at SS plus FF and leaves no latest register later.
 proc eco_trim_late {clock} {
-  for {set move 0} {$move < $::eco_trim_moves} {incr move} {
+  for {set attempt 0} {$attempt < $::eco_trim_moves && $::eco_trim_moves_done < $::eco_trim_moves} {incr attempt} {
     set stats [eco_trim_stats $clock]
     set excess 0.0
     set late {}

@@ -121,7 +121,13 @@ LTO_ECO_HOLD_CELL         ?= BUFx2_ASAP7_75t_R
 LTO_ECO_HOLD_ROUNDS       ?= 8
 LTO_ECO_PORT_FANOUT       ?= 20
 LTO_ECO_REROUTE           ?= all
-LTO_ECO_DESIGN_REPAIR     ?= 1
+
+# repair_design reads no wires: on r12's base it put 120 buffers on nets
+# where eco_mend_slew, which acts on what the timer reads, cleared all 149
+# slew misses with 31 larger drivers and 10 buffers. One of its buffers left
+# a func hold path that its session read at +10 ps 17.7 ps short at FF once
+# the buffer's nets had wires.
+LTO_ECO_DESIGN_REPAIR     ?= 0
 
 # Clock trim: the spread each clock is brought toward at SS and FF, the
 # moves it may make, the TT slew its moves may leave at a register, and how

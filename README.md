@@ -111,9 +111,9 @@ clock-tree hooks (pin cell and trunk driver, nested gates folded, SLVT tree,
 gates hooked by latency, balance, trees of the three domains built to one
 latency) with the skew schedule, the power grid at 5.4 um pitch up to M9 with
 the bump-array feed points, routing and fill; one ECO round on the routed
-database (clock-pin slew and a trim of the tree's latencies, func repair with
-the mode pins free, setup by sizing alone, hold in func and shift at SS, TT and
-FF, slew, a route from guides); `make signoff` with the project's layout
+database (clock-pin slew and a trim of the tree's latencies, slew mended on
+the routed parasitics, setup by sizing alone, hold in func and shift at SS, TT
+and FF, a route from guides); `make signoff` with the project's layout
 checks, the scan shift simulation and the four-state reset simulation of the
 final netlist, and the hand-off views, each read back by a tool that uses it
 and equal to the sign-off run's timing. Setup, hold in func and shift, slew,
