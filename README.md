@@ -150,6 +150,12 @@ Open, each with its figure in `signoff/pending`:
   `make signoff` would route the current tree.
 * Hold at FF is met by 1.5 ps on r12. The single ECO round aims at 40 ps at FF
   where a clock leaf changed; its routed gap is not measured.
+* The ECO round's clock trim, run on r12's base in its func session (23.6 min,
+  17.8 of them the trim), took core_clk skew from 135.7 to 107.5 ps at SS and
+  from 110.8 to 88.4 ps at FF, and dsp_clk from 83.3 to 62.1 ps at SS, with all
+  twelve scheduled sinks within 15 ps of plan in the session. Its timing guard
+  refused the moves that would have gone further. The round has not been
+  routed.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
