@@ -177,11 +177,10 @@ lock,design,bench,coverage,mutants`, the four-state reset simulation and its
 self-test, the flow through detailed placement with the chains stitched and the
 post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
-run --early` on the placed database. It passed from clean clones of commit
-9146996 (34.0 minutes at 3 threads, beside the second ECO round's route) and
-6e74a45 (27.8 minutes at 6 threads, beside a sign-off run) and 0612a30
-(26.7 minutes at 8 threads, alone); it took 19.1 minutes at 8 threads alone on
-a14c166.
+run --early` on the placed database, which now holds the gate clones and the
+scan_out gates. It passed from clean clones of commit a451824 (28.1 minutes at
+6 threads, beside a tree-step run) and a8f7c0e (26.2 minutes at 8 threads);
+earlier it passed on 9146996, 6e74a45 and 0612a30 (26.7 to 34.0 minutes).
 
 `make signoff` rebuilds the block to GDS (`make final`), repairs it by one ECO
 round (`make eco`: clock-pin slew, a trim of the clock tree's latencies, slew,
