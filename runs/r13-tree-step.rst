@@ -143,8 +143,10 @@ routing. Setup repair with the global-route parasitics went from -228.6 ps on
 751 endpoints to +0.16 ps, as r12's did (from -220.7 ps on 904). Hold repair
 found 1,383 endpoints, starting at -105.9 ps (r12's base: -44.6 ps), and
 after 530 iterations and 661 buffers it still read -96.5 ps at
-u_solver.diag_q[45]/D, so it was stopped. The cause of that hold miss was not
-traced.
+u_solver.diag_q[45]/D, so it was stopped. At the tree step the same path
+(from u_solver.sdiag_q[45], behind gate _170507_ and three x4 delay buffers,
+to a register behind _170508_) had +85.0 ps of hold slack with placement
+estimates. The cause of the swing at global route was not traced.
 
 Left open
 =========
