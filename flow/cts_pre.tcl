@@ -16,8 +16,6 @@ set db    [ord::get_db]
 
 # ---- Root muxes ----
 
-set ::lto_root_cells {}
-
 foreach net_name {core_root_clk dsp_root_clk reg_root_clk} {
   set net [$block findNet $net_name]
   if {$net == "NULL"} {
@@ -39,20 +37,6 @@ foreach net_name {core_root_clk dsp_root_clk reg_root_clk} {
     puts "cts_pre: root mux [$inst getName] $master -> $wanted"
   }
   lto_place_at_port $inst [lto_clock_port $net_name]
-
-  # The builder pulled the mux beside its root buffer, so the clock pin drove
-  # the trunk itself (117 um and 25 fF on core_clk in r12). The mux stays at
-  # the pin and an SLVT BUFx24 beside it drives the trunk.
-  set trunk [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] "lto_cktrunk_$net_name"]
-  set mux_net [odb::dbNet_create $block "${net_name}_mux"]
-  $driver disconnect
-  $driver connect $mux_net
-  [$trunk findITerm A] connect $mux_net
-  [$trunk findITerm Y] connect $net
-  lassign [$inst getLocation] x y
-  $trunk setLocation $x $y
-  $trunk setPlacementStatus PLACED
-  lappend ::lto_root_cells $inst $trunk
 }
 
 # ---- Nested clock gates folded ----
@@ -161,19 +145,6 @@ foreach pair $::lto_enable_gates {
   $and setPlacementStatus PLACED
 }
 global_connect
-
-# The moved cells are legalized before the build, and the root cells are
-# fixed there.
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $::lto_root_cells {
-  $inst setPlacementStatus FIRM
-  lassign [$inst getLocation] x y
-  puts [format "cts_pre: %s (%s) fixed at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
 
 # ---- Scheduled sinks off the nets ----
 

@@ -8,7 +8,6 @@ set ::lto_delay_cell   BUFx4_ASAP7_75t_L
 set ::lto_balance_tol  8.0
 set ::lto_schedule_tol 5.0
 set ::lto_inserted     0
-set ::lto_gate_fanout  6
 
 # One delay buffer ahead of a load pin, placed at the pin
 proc lto_delay_ahead {pin_name} {
@@ -86,10 +85,8 @@ proc lto_balance {clock root_net} {
       }
       if {[llength $own]} {
         set need [expr {$latest - [tcl::mathfunc::max {*}$own]}]
-        set first [expr {![info exists ::lto_own($clock,$g)]}]
-        # The first delay ahead of a gate's own registers is the x12 driver
-        # itself, which would overshoot a small need.
-        if {$need > $::lto_balance_tol && (!$first || $need > $::lto_own_delay - $::lto_balance_tol)} {
+        if {$need > $::lto_balance_tol} {
+          set first [expr {![info exists ::lto_own($clock,$g)]}]
           set point [lto_own_point $clock $g]
           set n [lto_delay_pin $point [string map {/A /Y} $point] [expr {$need - $first * $::lto_own_delay}]]
           puts [format "cts_post: %s %s registers %.1f ps early, %d buffers at %s" $clock $g $need $n $point]
@@ -123,51 +120,6 @@ proc lto_balance {clock root_net} {
   }
 }
 
-# A leaf buffer whose registers all arrive well ahead of the aim gets delay
-# ahead of its input. Gate balance leaves the early end of each spread where
-# the builder put it (114 ps of core_clk skew in r12).
-set ::lto_leaf_window 30.0
-proc lto_balance_leaves {clock root_net} {
-  lto_walk_clock $clock $root_net
-  set leaves {}
-  foreach a [lto_sink_arrivals $clock] {
-    lassign $a pin gate arrival
-    set net [[lto_find_iterm $pin] getNet]
-    set name [$net getName]
-    if {![dict exists $leaves $name] || $arrival > [dict get $leaves $name]} {
-      dict set leaves $name $arrival
-    }
-  }
-  set block [ord::get_db_block]
-  set delayed 0
-  set buffers 0
-  dict for {name latest} $leaves {
-    set need [expr {$::lto_aim($clock) - $::lto_leaf_window / 2 - $latest}]
-    if {$::lto_aim($clock) - $latest <= $::lto_leaf_window} {
-      continue
-    }
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    # Only nets of registers alone, so no gate or branch below moves
-    set pure 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && ![lto_is_register [[[$iterm getInst] getMaster] getName]]} {
-        set pure 0
-      }
-    }
-    if {!$pure} {
-      continue
-    }
-    set inst [[$driver getInst] getName]
-    incr buffers [lto_delay_pin "$inst/A" "$inst/Y" $need]
-    incr delayed
-  }
-  puts [format "cts_post: %s %d leaf nets more than %.0f ps early, %d delay buffers" $clock $delayed $::lto_leaf_window $buffers]
-}
-
 # A gate's own registers share the top net of its tree with the child gates.
 # One buffer is put ahead of everything on that net but the gates, and the
 # delay goes ahead of it.
@@ -175,7 +127,7 @@ set ::lto_own_delay 25.0
 proc lto_own_point {clock gate} {
   set block [ord::get_db_block]
   if {$gate eq "root"} {
-    set out [$block findNet $::lto_top_net($clock)]
+    set out [$block findNet [lindex $::lto_clock_roots [expr {[lsearch $::lto_clock_roots $clock] + 1}]]]
   } else {
     set out [[[$block findInst $gate] findITerm GCLK] getNet]
   }
@@ -190,8 +142,7 @@ proc lto_own_point {clock gate} {
     }
     # Gates and the delay ahead of a gate stay in front
     set load [$iterm getInst]
-    if {[lto_is_icg [[$load getMaster] getName]] || [string match lto_ckdly* [$load getName]]
-        || [string match lto_ckfeed* [$load getName]]} {
+    if {[lto_is_icg [[$load getMaster] getName]] || [string match lto_ckdly* [$load getName]]} {
       continue
     }
     lappend loads [lto_pin_name $iterm]
@@ -211,13 +162,23 @@ proc lto_own_point {clock gate} {
 
 # The builder hangs each clock gate on a leaf of the register tree, so a gate
 # with a large tree of its own adds that tree to the latency (517 ps at SS on
-# the solver in r09's placed database). Each gate is hooked by latency
-# instead, one strong stage from the end of the trunk.
-set ::lto_wire_ps_per_um    0.1
-set ::lto_hook_reach        60.0
-set ::lto_gates_per_driver  8
-set ::lto_clones_per_driver 10
-set ::lto_big_delay         95.0
+# the solver in r09's placed database). Hung all on the top net, 53 gates
+# took its slew to 277 ps (r09). The gates of largest own delay (down to their
+# latest register) that lie near the root buffer hang on the top net, at most
+# four. Every other gate gets a driver of its own: a single one half way from
+# the root buffer where it needs an early clock, else a shared one under a
+# trunk buffer. The aim is set by the gate of the largest delay, and the root
+# registers are delayed to it first.
+set ::lto_wire_ps_per_um 0.1
+set ::lto_hook_reach     60.0
+set ::lto_feed_delay     45.0
+
+proc lto_hook_cost {distance} {
+  if {$distance <= $::lto_hook_reach} {
+    return [expr {$::lto_wire_ps_per_um * $distance}]
+  }
+  return [expr {$::lto_feed_delay + $::lto_wire_ps_per_um * $distance / 2}]
+}
 
 # A buffer ahead of some load pins of a net; returns its instance name
 proc lto_feed {net_name pins x y} {
@@ -247,18 +208,11 @@ proc lto_split {entries size} {
     [lto_split [lrange $sorted $half end] $size]]
 }
 
-proc lto_family {gate} {
-  regsub {_clone_([0-9]+|sram)$} $gate {} family
-  return $family
-}
-
 proc lto_hook_gates {clock root_net} {
   set block [ord::get_db_block]
   lto_walk_clock $clock $root_net
-  set hub [$block findNet $root_net]
-  set top [lto_first_fanout_net $hub]
+  set top [lto_first_fanout_net [$block findNet $root_net]]
   set top_name [$top getName]
-  set ::lto_top_net($clock) $top_name
   set top_driver [lto_pin_name [$top getFirstOutput]]
   set top_arrival [lto_arrival $top_driver]
   lassign [lto_location [$top getFirstOutput]] top_x top_y
@@ -284,30 +238,17 @@ proc lto_hook_gates {clock root_net} {
     return
   }
 
-  # Clones of one gate are hooked as one family
-  set families {}
-  foreach entry $own {
-    dict lappend families [lto_family [lindex $entry 0]] $entry
-  }
-  set cloned {}
-  set single {}
-  dict for {family members} $families {
-    if {[llength $members] > 1} {
-      lappend cloned $family $members
-    } else {
-      lappend single {*}$members
-    }
-  }
-
-  # Aim: the latest register that a gate reaches from the top net with its
-  # own delay, and the root registers are delayed to it
+  # Aim: the latest of the root registers and of every gate hung on the top net
   set root_latest [expr {[dict exists $latest_below root] ? [dict get $latest_below root] : 0.0}]
   set aim $root_latest
   foreach entry $own {
     lassign $entry g delay x y
-    set aim [expr {max($aim, $top_arrival + $::lto_wire_ps_per_um * (abs($x - $top_x) + abs($y - $top_y)) + $delay)}]
+    set cost [lto_hook_cost [expr {abs($x - $top_x) + abs($y - $top_y)}]]
+    set aim [expr {max($aim, $top_arrival + $cost + $delay)}]
   }
-  if {[dict exists $latest_below root] && $aim - $root_latest > $::lto_own_delay} {
+
+  # Root registers delayed to the aim
+  if {[dict exists $latest_below root] && $aim - $root_latest > $::lto_balance_tol} {
     set point [lto_own_point $clock root]
     set count [lto_delay_pin $point [string map {/A /Y} $point] [expr {$aim - $root_latest - $::lto_own_delay}]]
     estimate_parasitics -placement
@@ -315,97 +256,95 @@ proc lto_hook_gates {clock root_net} {
     puts [format "cts_post: %s root registers %.1f ps early, %d buffers at %s" $clock [expr {$aim - $root_latest}] $count $point]
   }
 
-  # The clones of a gate of large own delay share a driver at the end of
-  # the trunk, beside the root buffer, one stage from the trunk like the top
-  # net. Up to ten clone pins share one driver there, since every load at the
-  # end of the 117 um trunk slows all of it (five loads took the trunk wire
-  # from 30 to 54 ps). The gates of largest own delay within reach of the root
-  # buffer take the top net, at most four, and every other gate, small clones
-  # included, shares a driver by region on the top net, eight gates at most.
-  # A second stage of drivers near the gates cost about 60 ps of long wire.
-  set hub_name [$hub getName]
-  set big {}
-  set rest {}
-  foreach {family members} $cloned {
-    set delay [tcl::mathfunc::max {*}[lmap entry $members { lindex $entry 1 }]]
-    if {$delay >= $::lto_big_delay} {
-      lappend big [list $family [lmap entry $members { lindex $entry 0 }]]
-    } else {
-      foreach entry $members {
-        lappend single $entry
-      }
-    }
-  }
-  set on_top 0
-  foreach entry [lsort -real -decreasing -index 1 $single] {
+  # Gates added to the upper nets of the register tree slowed every register
+  # below them, so a gate hangs only on the top net or on a driver of its own.
+  set candidates [list [list $top_name [lto_arrival $top_driver] $top_x $top_y]]
+
+  # Largest delay first. The top net takes four gates at most, so the load
+  # added to it stays small.
+  set hooked {}
+  set feeds {}
+  set moved 0
+  foreach entry [lsort -real -decreasing -index 1 $own] {
     lassign $entry g delay x y
-    if {$on_top < 4 && abs($x - $top_x) + abs($y - $top_y) <= $::lto_hook_reach} {
-      set clk [[$block findInst $g] findITerm CLK]
-      if {[[$clk getNet] getName] ne $top_name} {
-        $clk disconnect
-        $clk connect $top
+    set wanted [expr {$aim - $delay}]
+    set best ""
+    set best_arrival -1e9
+    foreach c $candidates {
+      lassign $c net_name arrival cx cy
+      if {[dict exists $hooked $net_name] && [dict get $hooked $net_name] >= 4} {
+        continue
       }
-      incr on_top
-      puts [format "cts_post: %s gate %s own delay %.1f ps, on %s" $clock $g $delay $top_name]
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance > $::lto_hook_reach} {
+        continue
+      }
+      set predicted [expr {$arrival + $::lto_wire_ps_per_um * $distance}]
+      if {$predicted <= $wanted + $::lto_balance_tol && $predicted > $best_arrival} {
+        set best $net_name
+        set best_arrival $predicted
+      }
+    }
+    set clk [[$block findInst $g] findITerm CLK]
+    if {$best eq ""} {
+      # Out of reach of every net early enough: a driver of its own on the
+      # top net, half way to the gate
+      lappend feeds [list $g $x $y $wanted]
+      set best $top_name
+      set best_arrival [expr {$top_arrival + [lto_hook_cost [expr {abs($x - $top_x) + abs($y - $top_y)}]]}]
+      set where "a driver of its own"
     } else {
-      lappend rest [list $g $x $y]
+      set where $best
+      dict incr hooked $best
     }
-  }
-
-  # Families packed onto trunk drivers, largest first
-  set packs {}
-  set pack {}
-  foreach item [lsort -command {apply {{a b} {expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} $big] {
-    lassign $item family gates
-    if {[llength $pack] && [llength $pack] + [llength $gates] > $::lto_clones_per_driver} {
-      lappend packs $pack
-      set pack {}
-    }
-    lappend pack {*}$gates
-    puts [format "cts_post: %s family %s, %d clones, at the end of the trunk" $clock $family [llength $gates]]
-  }
-  if {[llength $pack]} {
-    lappend packs $pack
-  }
-  foreach pack $packs {
-    foreach g $pack {
-      set clk [[$block findInst $g] findITerm CLK]
+    if {[[$clk getNet] getName] ne $best} {
       $clk disconnect
-      $clk connect $hub
+      $clk connect [$block findNet $best]
     }
-    estimate_parasitics -placement
-    lto_feed $hub_name [lmap g $pack { string cat $g /CLK }] $top_x $top_y
+    incr moved
+    puts [format "cts_post: %s gate %s own delay %.1f ps, wants %.1f ps, on %s at %.1f ps" \
+      $clock $g $delay $wanted $where $best_arrival]
   }
 
-  set regions 0
-  foreach part [lto_split $rest $::lto_gates_per_driver] {
-    foreach entry $part {
-      set clk [[$block findInst [lindex $entry 0]] findITerm CLK]
-      if {[[$clk getNet] getName] ne $top_name} {
-        $clk disconnect
-        $clk connect $top
-      }
-    }
-    lassign [lto_stats [lmap entry $part { lindex $entry 1 }]] n lo hi x
-    lassign [lto_stats [lmap entry $part { lindex $entry 2 }]] n lo hi y
-    estimate_parasitics -placement
-    lto_feed $top_name [lmap entry $part { string cat [lindex $entry 0] /CLK }] $x $y
-    incr regions
-  }
-
-  # A clone that clocks only macros hangs on the top net, the earliest net
-  # there is, and the schedule delays its macros from there.
-  foreach g $::lto_tree(gates,$clock) {
-    if {$::lto_tree(parent,$g) eq "root" && [string match *_clone_sram $g]} {
-      set clk [[$block findInst $g] findITerm CLK]
-      $clk disconnect
-      $clk connect $top
-      puts "cts_post: $clock gate $g, macros only, on $top_name"
-    }
-  }
+  # The resizer's parasitics are brought up to date before it inserts
   estimate_parasitics -placement
-  puts [format "cts_post: %s aim %.1f ps, %d trunk drivers for %d families, %d gates on the top net, %d region drivers" \
-    $clock $aim [llength $packs] [llength $big] $on_top $regions]
+  set single {}
+  set grouped {}
+  foreach feed $feeds {
+    lassign $feed g x y wanted
+    if {$wanted < $top_arrival + 2 * $::lto_feed_delay + $::lto_balance_tol} {
+      lappend single [list "$g/CLK" $x $y]
+    } else {
+      lappend grouped [list "$g/CLK" $x $y]
+    }
+  }
+  foreach feed $single {
+    lassign $feed pin x y
+    lto_feed $top_name [list $pin] [expr {($x + $top_x) / 2}] [expr {($y + $top_y) / 2}]
+  }
+
+  # The rest share drivers by place, and the drivers share a trunk buffer
+  # for each group of them
+  set drivers {}
+  foreach group [lto_split $grouped 4] {
+    set xs [lmap f $group { lindex $f 1 }]
+    set ys [lmap f $group { lindex $f 2 }]
+    lassign [lto_stats $xs] n lo hi mean_x
+    lassign [lto_stats $ys] n lo hi mean_y
+    set driver [lto_feed $top_name [lmap f $group { lindex $f 0 }] $mean_x $mean_y]
+    lappend drivers [list "$driver/A" $mean_x $mean_y]
+  }
+  if {[llength $drivers] > 2} {
+    foreach group [lto_split $drivers 4] {
+      set xs [lmap f $group { lindex $f 1 }]
+      set ys [lmap f $group { lindex $f 2 }]
+      lassign [lto_stats $xs] n lo hi mean_x
+      lassign [lto_stats $ys] n lo hi mean_y
+      lto_feed $top_name [lmap f $group { lindex $f 0 }] [expr {($mean_x + $top_x) / 2}] [expr {($mean_y + $top_y) / 2}]
+    }
+  }
+  set fed [llength $feeds]
+  puts [format "cts_post: %s aim %.1f ps, %d clock gates hooked, %d with a driver of their own" $clock $aim $moved $fed]
 }
 
 # Tree buffers left without a load
@@ -502,18 +441,12 @@ proc lto_schedule {plan} {
     set every {}
     foreach n $::lto_tree(nets,$clock) {
       lassign $n net_name g driver
-      if {[lto_family $g] ne [lto_family $gate] || $driver eq ""} {
+      if {$g ne $gate || $driver eq ""} {
         continue
       }
-      # Only nets of tree buffers and gates. Joined to the root mux's own net,
-      # capture bank 2's write clock slowed the whole dsp_clk tree by 60 ps
-      # (r08).
-      # The x4 delay buffers are left out: a sink driver hung on one slowed
-      # the dsp_clk root registers below it by about 20 ps.
-      set driver_inst [[lto_find_iterm $driver] getInst]
-      set driver_master [[$driver_inst getMaster] getName]
-      if {!([string match BUF* $driver_master] || [lto_is_icg $driver_master])
-          || [string match lto_ckdly* [$driver_inst getName]]} {
+      # Only nets of tree buffers. Joined to the root mux's own net, capture
+      # bank 2's write clock slowed the whole dsp_clk tree by 60 ps (r08).
+      if {![string match BUF* [[[[lto_find_iterm $driver] getInst] getMaster] getName]]} {
         continue
       }
       # Estimate: the driver's output arrival, the sink driver and 0.1 ps/um
@@ -595,43 +528,6 @@ foreach {clock root} $::lto_clock_roots {
   }
 }
 puts "cts_post: $swapped tree buffers to SLVT"
-
-# The builder starts each gate's tree with a root buffer that drives only
-# its first branch buffers. The gate drives them itself, which saves a stage
-# of about 25 ps.
-set removed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![lto_is_icg [[$inst getMaster] getName]]} {
-    continue
-  }
-  set out [[$inst findITerm GCLK] getNet]
-  if {$out == "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$out getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match clkbuf_0_* [$buffer getName]]} {
-    continue
-  }
-  set below [[$buffer findITerm Y] getNet]
-  if {[llength [$below getITerms]] > 1 + $::lto_gate_fanout} {
-    continue
-  }
-  [$inst findITerm GCLK] disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $out
-  [$inst findITerm GCLK] connect $below
-  incr removed
-}
-puts "cts_post: $removed gate root buffers removed"
 estimate_parasitics -placement
 
 foreach {clock root} $::lto_clock_roots {
@@ -667,10 +563,6 @@ foreach pass {1 2 3} {
     lto_balance $clock $root
   }
 }
-foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
-  lto_balance_leaves $clock $root
-}
-
 foreach {clock root} {core_clk core_root_clk dsp_clk dsp_root_clk reg_clk reg_root_clk} {
   lto_walk_clock $clock $root
   set values {}

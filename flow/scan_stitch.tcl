@@ -2,8 +2,6 @@
 # scan_stitch.tcl  Scan chains stitched by placement, one domain each
 # ----------------------------------------------------------------------------
 
-source $::env(LTO_FLOW)/gate_clone.tcl
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
