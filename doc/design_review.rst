@@ -199,10 +199,15 @@ argument. A covering run that does not exist yet is marked planned.
        port constraints left out (Spec 8.1). The mux stays beside the pin,
        fixed, and an SLVT BUFx24 beside it drives the trunk. The budget is
        written term by term and no tree above about 295 ps placed is routed.
+       No construction met that limit, and the fourth design read 483.9 ps
+       at SS at global route (Spec 8.4), so release 1.1 routes r12's tree
+       again, with the pin driving its trunk, and lists its insertion as a
+       miss.
      - make layout-checks-selftest in CI (a case that fails only by the
-       trunk), and the layout check rerun on r12's final database (379.2 ps).
-       Not covered: no tree of the fourth design has met the 295 ps placed
-       limit (run r13), so none has been routed
+       trunk), and the layout check rerun on r12's final database (379.2 ps)
+       and in release 1.1's run r14. Not covered: no tree of the fourth design
+       has met the 295 ps placed limit (run r13), so none has been routed in
+       detail, and no script stops the flow above that limit
    * - CT-2
      - Review of the fourth tree design: tree changes made in an ECO round are
        timed without their own wires, and the hold aim came from a round that
@@ -234,8 +239,10 @@ argument. A covering run that does not exist yet is marked planned.
      - Gates are cloned after global placement, ahead of the stitch, and the
        chains are grouped by clock net, so by clone (Spec 8.3, 10).
      - make flow-ci and make scan-sim in CI on the placed database, which
-       holds the clones. Not covered: the hold-buffer breakdown by clone pair
-       needs a routed run
+       held the clones until the fourth design left the flow (run r13).
+       Release 1.1 builds r12's tree without clones, so the finding has
+       nothing to act on there. Not covered: the hold-buffer breakdown by
+       clone pair, which needs a routed run of the fourth design
    * - CT-5
      - Review of the fourth tree design: one ECO round still leaves no margin
        in a session's landing window.
@@ -265,14 +272,18 @@ argument. A covering run that does not exist yet is marked planned.
        tree's latency no longer keeps shift hold between the domains (worst
        shift hold -298 ps at the tree step, -196 ps in the r12 flow).
      - high
-     - Not fixed in this commit. The fixes are: the schedule measures every
+     - The fourth design is left out of release 1.1: at global route its
+       region drivers' long arms read about twice their placed delay, and the
+       latest core_clk register reached 483.9 ps at SS (run r13, Spec 8.4).
+       Before it can return, the fixes are: the schedule measures every
        scheduled sink again after the last hook and repeats the hooks until
        each is within 15 ps, leaving out nets that carry gates, registers or
        another sink's driver; each group of macros within 40 um takes a clone
        of its own (trial v8 did so, and loaded the top net); the dsp and reg
        trees take their aim from their shift arrivals; the tree step stops
-       above 295 ps placed, as Spec 8.1 requires before routing. Today no
-       script enforces that limit, so make signoff would route this tree.
+       above 295 ps placed, as Spec 8.1 requires before routing; and no clock
+       net is left with a long unbuffered arm, whose placed estimate does not
+       track global route. No script enforces the 295 ps limit.
      - make layout-checks for insertion, skew and the schedule at SS and FF
        on the routed layout; sign-off equivalence and gate-level simulation of
        the final netlist (scan_en 0) for the clones; make scan-sim in CI on the

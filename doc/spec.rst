@@ -959,9 +959,13 @@ are a few hundred cells, far inside the 25% SLVT limit. core_clk runs a trunk fr
 east pin to the centre of the core before the tree fans out. dsp_clk and reg_clk enter
 next to their logic on the south and west edges and have shorter reach.
 
-The core_clk budget at SS is given term by term in the following table. A tree whose
-latest register is placed above 295 ps is not routed, because routing moved the
-arrivals of deep gate trees by up to 54 ps in run r12.
+The core_clk budget at SS is given term by term in the following table, for a root mux
+fixed beside the pin with its own trunk driver (section 8.4). A tree whose latest
+register is placed above 295 ps should not be routed, because routing moved the
+arrivals of deep gate trees by up to 54 ps in run r12. No construction has met it.
+The release routes the third construction (section 8.3), whose latest register is
+placed at about 335 ps, because a release needs a routed tree, and its insertion delay
+is listed as a miss.
 
 =================================================================== ===========
 Term                                                                Budget (ps)
@@ -1026,47 +1030,62 @@ accumulators.
 8.3 Tree construction
 ---------------------
 
-Each root mux is an SLVT x2 cell placed beside its clock pin and fixed there
-before the build, and an SLVT BUFx24 beside it drives the trunk. The pin's load
-in the timing and layout views is therefore the mux input. The tree builder is
-run without its own delay chains between the macro and register trees, and the
-scheduled sinks are off the nets while it runs.
+The tree builder is run without its own delay chains between the macro and register
+trees, and the scheduled sinks are off the nets while it runs. Each root mux is an
+SLVT x2 cell. It is placed beside its clock pin before the build, but the builder
+moves the core_clk and dsp_clk muxes beside their root buffers, so each of those pins
+drives its trunk wire directly (core_clk about 117 um and 25 fF). The trunk wire
+counts toward the insertion delay (28.1 ps of core_clk's 379.2 ps at SS in run r12),
+and the pin's load in the timing and layout views is the trunk.
 
 Synthesis nests the gates that it infers behind the unit gates of the solver and the
-noise unit. Before the tree is built, each nested gate is folded onto its parent's
+noise unit, which put two gates and two trees on a register's clock path (492 ps at
+SS in run r08). Before the tree is built, each nested gate is folded onto its parent's
 clock, and the parent's enable joins its own through an AND gate. Both gates take
-scan_en on their test enable, so shift is unchanged.
+scan_en on their test enable, so shift is unchanged. Each gate is placed at the centre
+of the registers that it clocks.
 
-A gate of several hundred registers grew a deep tree of its own (192 ps from its
-clock pin to its latest register for the solver's 3,564 in run r12). After global
-placement and ahead of the scan stitch, each gate is therefore split by location
-into clones of at most 400 registers within 100 um, none under 16 registers, and
-the chains are stitched by clone. A clone takes its gate's clock, enable and test
-enable, so it is equivalent to the gate. The macros behind a cloned gate get one
-clone of their own. Each gate is placed at the
-centre of its registers, and the builder's root buffer behind a gate is removed
-where it drives six branch buffers or fewer.
+The builder treats a clock gate as a leaf, so each gate would add a whole tree to the
+latency. After the build the tree buffers are swapped to SLVT, and each gate is hooked
+by latency. A gate's own delay runs from its clock pin to its latest register (67 ps
+for 15 registers, 192 ps for the solver's 3,564). The aim is the latest arrival that
+any gate reaches from the top net with its own delay, and the root registers are
+delayed to it. Up to four gates of the largest own delay within 60 um of the root
+buffer hang on the top net. Every other gate gets a driver of its own, an SLVT
+BUFx24: half way from the root buffer for a gate that needs an early clock, or shared
+by up to four nearby gates under a trunk buffer. Gates are never hung on the inner
+nets of the register tree, because the load they add there slows every register
+below. The branches are then balanced against the latest register. A gate whose
+registers all arrive early gets LVT buffers ahead of its clock pin, and the registers
+of a gate's own tree get them ahead of that tree. Last, each scheduled sink is joined
+to the net of its own gate's tree that reaches nearest below its planned latency,
+through an x12 driver for the macro's 25 fF clock pin and any delay buffers that are
+needed.
 
-After the build the tree buffers are swapped to SLVT, and each gate is hooked by
-latency. A gate's own delay runs from its clock pin to its latest register. The
-clones of a gate whose own delay is 95 ps or more share drivers placed at the end
-of the trunk, at most ten clone pins to a driver. The four gates of largest own
-delay within 60 um of the root buffer hang on the top net. Every other gate shares
-a driver with the gates of its region, at most eight, on the top net. The macros'
-clones hang on the top net. Each load at the end of the trunk slows the whole
-trunk, and a second stage of drivers near the gates costs more wire delay than it
-saves, so every gate is one driver from the trunk or the top net.
+After routing, the ECO round trims the tree on the extracted parasitics at SS and FF
+by driver size and by delay cells beside existing pins only.
 
-The branches are then balanced against the latest register with LVT delay
-buffers, first ahead of gates whose registers all arrive early, then ahead of the
-registers of a gate's own tree, then ahead of each leaf driver whose registers all
-arrive more than 30 ps early. Last, each scheduled sink is joined to the net of its
-own gate's family that reaches nearest below its planned latency, through an x12
-driver for the macro's 25 fF clock pin and any delay buffers that are needed. The
-x4 delay buffers of the balance are not used as hook points, because a sink driver
-hung on one slowed the registers below it. After routing, the ECO round trims the
-tree on the extracted parasitics at SS and FF by driver size and by delay cells
-beside existing pins only.
+8.4 Fourth design
+-----------------
+
+A fourth construction was built to the budget of section 8.1 and judged at the tree
+step and at global route (run r13). It is not part of the release flow. Its root mux
+was fixed beside the pin with an SLVT BUFx24 trunk driver, so the pin's load was 0.9
+fF. Gates of several hundred registers were cloned by location after global placement
+(at most 400 registers within 100 um each) and the chains were stitched by clone.
+Clone families hung on drivers at the end of the trunk, and the other gates shared a
+driver by region, eight at most, on the top net.
+
+Its latest core_clk register was placed at 363.6 ps from the pin at SS, with 60.5 ps
+of skew, against the 295 ps that a tree may have before routing. At global route the
+long arms from the region drivers read about twice their placed delay. On the path
+into u_solver.diag_q[45], the region driver and the delay buffer behind it took 150.3
+and 78.0 ps at FF with the global-route parasitics, against 71.5 and 32.3 ps with the
+placed estimate. That path's hold slack went from +24.1 to -104.9 ps at FF, and its
+capture register's clock reached 484 ps at SS. The clock wires of the tree step are
+estimated on M5, and the platform's own clock wire resistance, 2.7 times that of M5,
+predicted the capture side within 17 ps but the launch side 71 ps late, so neither
+estimate tracks global route on long unbuffered arms.
 
 9 Floorplan
 ===========

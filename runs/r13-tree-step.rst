@@ -146,13 +146,39 @@ after 530 iterations and 661 buffers it still read -96.5 ps at
 u_solver.diag_q[45]/D, so it was stopped. At the tree step the same path
 (from u_solver.sdiag_q[45], behind gate _170507_ and three x4 delay buffers,
 to a register behind _170508_) had +85.0 ps of hold slack with placement
-estimates. The cause of the swing at global route was not traced.
+estimates.
+
+The swing was traced afterwards on a global route of v9's tree-step database
+without repair, read in the flow's own timing view. The capture side runs
+from the root buffer through region driver lto_ckfeed_713404, which drives six
+x4 delay buffers up to 62 um away over 219 um of global-route wire. Its stage
+and the delay buffer behind it read 150.3 and 78.0 ps at FF with the
+global-route parasitics, against 71.5 and 32.3 ps with the tree step's
+placement estimate. The launch side, through a short arm, moved by 2 ps.
+
+======================================== ========== ========== ============
+u_solver.diag_q[45]/D, FF                 placed     placed,    global
+                                          (M5 wire)  platform   route
+                                                     clock wire
+======================================== ========== ========== ============
+launch gate _170507_ GCLK                 168.4      237.1      166.1
+capture gate _170508_ GCLK                223.1      338.8      356.4
+hold slack                                +24.1      -9.7       -104.9
+======================================== ========== ========== ============
+
+Neither the M5 clock wire of the tree step nor the platform's clock wire (2.7
+times the resistance) tracks global route on both arms. At SS the capture
+register's clock reaches 483.9 ps, and the design's worst setup slack before
+repair is -326.6 ps. v9 is therefore not routed in detail, and the release
+flow builds r12's tree again (the fourth design's flow is at 275509f).
 
 Left open
 =========
 
-* No variant met the 295 ps placed limit, so none was routed, and the
-  routing allowance of the new tree is not measured.
+* No variant met the 295 ps placed limit, so none was routed. The routing
+  allowance of the new tree was read only at global route, where the long
+  arms of its region drivers took the capture side about 130 ps later at
+  FF.
 * In v9 the solver's matrix macro reaches 321.0 ps against its SS plan of
   280.7 ps and lane 3's vector macro 296.2 ps at their hooks, since one macro
   clone serves all five macros; v8's clone for each group of macros put the
