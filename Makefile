@@ -12,8 +12,8 @@ SO_OUT     := build/signoff
 include flow/flow.mk
 
 # Sign-off, the project's checks and the hand-off views read the database of
-# the ECO round, which repairs the routed base.
-LTO_SIGNED     = $(LTO_ECO_DIR)
+# the ECO round's closing step, which follows the round's route.
+LTO_SIGNED     = $(LTO_CLOSE_DIR)
 LTO_FINAL_ODB  = $(LTO_SIGNED)/6_final.odb
 LTO_FINAL_SPEF = $(LTO_SIGNED)/6_final.spef
 HANDOFF_ODB    = $(LTO_SIGNED)/6_final.odb
@@ -120,9 +120,12 @@ signoff-steps:
 
 tree-measure: $(LTO_CHECKS)/func_ss.json $(LTO_CHECKS)/func_ff.json
 
+# SIGNOFF_FLAGS=--release runs the steps with the release bars
+SIGNOFF_FLAGS ?=
+
 signoff-run:
 	@mkdir -p $(SO_OUT)
-	set -o pipefail; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SO_OUT)/full 2>&1 | tee $(SIGNOFF_LOG)
+	set -o pipefail; signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SO_OUT)/full 2>&1 | tee $(SIGNOFF_LOG)
 	tail -1 $(SIGNOFF_LOG) | grep -q "^SIGNOFF PASS" || { echo "signoff-run: verdict is not SIGNOFF PASS"; exit 1; }
 
 scan-sim-final:

@@ -471,6 +471,168 @@ if {$step eq "report"} {
 }
 
 # ============================================================================
+# Closing step: threshold-voltage swaps on the routed result
+# ============================================================================
+
+# The last setup and slew misses after the round's route are mended by
+# threshold voltage alone. An RVT cell and its LVT twin share one footprint
+# and pin layout, so every wire stays as routed and the round's parasitics
+# still hold. A swap that leaves a hold path short, in func here or in shift
+# in the next session, is undone.
+set close_margin 3.0
+set close_hold   2.0
+
+proc close_faster {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      set twin [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+        return $twin
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc close_swap {inst master} {
+  replace_cell [get_cells [eco_pattern [$inst getName]]] [lindex [get_lib_cells */$master] 0]
+}
+
+# Data-path instances of a path, from its launch on
+proc close_path_insts {path_end} {
+  set pins [[$path_end path] pins]
+  if {[lindex $pins 0] eq [$path_end pin]} {
+    set pins [lreverse $pins]
+  }
+  set insts {}
+  set launched 0
+  foreach pin $pins {
+    set iterm [eco_iterm [get_full_name $pin]]
+    if {$iterm eq "NULL"} {
+      set launched 1
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] && ([$master isBlock] || [regexp {^S?DF} [$master getName]])} {
+      set launched 1
+      continue
+    }
+    if {$launched && [$iterm isOutputSignal]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Undo swaps on hold paths below the hold floor; returns the number undone
+proc close_guard_hold {swapped} {
+  set undone 0
+  set failing [find_timing_paths -path_delay min -slack_max $::close_hold -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $failing {
+    foreach inst [close_path_insts $path] {
+      set name [$inst getName]
+      if {[dict exists $swapped $name]} {
+        close_swap $inst [dict get $swapped $name]
+        dict unset ::close_swapped $name
+        incr undone
+        puts "eco: close undone $name, hold [format %.1f [expr {[$path slack] * 1e12}]] ps at [get_full_name [$path pin]]"
+      }
+    }
+  }
+  return $undone
+}
+
+if {$step eq "close-func"} {
+  set start [clock seconds]
+  eco_load $::env(LTO_ECO_INPUT) func [list $::env(LTO_ECO_CLOSE_SPEF)]
+  eco_slack "close before"
+  set ::close_swapped {}
+
+  # Setup at SS, a few rounds over the worst paths
+  for {set round 1} {$round <= 6} {incr round} {
+    set failing [find_timing_paths -path_delay max -scenes slow -slack_max $close_margin \
+      -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $failing]} {
+      break
+    }
+    set count 0
+    foreach path $failing {
+      foreach inst [close_path_insts $path] {
+        set master [[$inst getMaster] getName]
+        set twin [close_faster $master]
+        # SLVT stays with the clock tree, except where nothing else is left
+        if {$twin eq "" || ([string match *_SL $twin] && $round < 4)} {
+          continue
+        }
+        if {![dict exists $::close_swapped [$inst getName]]} {
+          dict set ::close_swapped [$inst getName] $master
+        }
+        close_swap $inst $twin
+        incr count
+      }
+    }
+    puts "eco: close setup round $round, [llength $failing] endpoints under $close_margin ps, $count cells swapped"
+    if {!$count} {
+      break
+    }
+  }
+
+  # Slew: the driver of each pin over the limit
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set over [lsort -unique [lmap line [split $text \n] {
+    expr {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin] ? $pin : [continue]}
+  }]]
+  foreach pin $over {
+    set iterm [eco_iterm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set twin [close_faster $master]
+    if {$twin ne ""} {
+      if {![dict exists $::close_swapped [$inst getName]]} {
+        dict set ::close_swapped [$inst getName] $master
+      }
+      close_swap $inst $twin
+      puts "eco: close slew at $pin, driver [$inst getName] $master -> $twin"
+    }
+  }
+
+  set undone [close_guard_hold $::close_swapped]
+  puts "eco: close func, [dict size $::close_swapped] cells swapped, $undone undone for hold"
+  eco_slack "close func"
+  eco_write_list $out/6_close_swaps.txt [lmap {name master} $::close_swapped {list $name $master}]
+  write_db $out/6_close_func.odb
+  eco_time "close func" $start
+  exit
+}
+
+if {$step eq "close-shift"} {
+  set start [clock seconds]
+  eco_load $out/6_close_func.odb shift [list $::env(LTO_ECO_CLOSE_SPEF)]
+  set ::close_swapped {}
+  foreach line [eco_read_list $out/6_close_swaps.txt] {
+    dict set ::close_swapped {*}$line
+  }
+  set undone [close_guard_hold $::close_swapped]
+  puts "eco: close shift, $undone undone for hold"
+  eco_slack "close shift"
+  write_db $out/6_1_fill.odb
+  eco_time "close shift" $start
+  exit
+}
+
+# ============================================================================
 # Func mode: design repair, hold and setup
 # ============================================================================
 

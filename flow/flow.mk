@@ -157,9 +157,9 @@ lto_eco_run = $(ORFS_AT) NUM_CORES=$(2) FLOW_VARIANT=eco run RUN_SCRIPT=$(LTO_FL
   LTO_ECO_SLEW_MARGIN=$(LTO_ECO_SLEW_MARGIN) LTO_ECO_HOLD_CELL=$(LTO_ECO_HOLD_CELL) \
   LTO_ECO_HOLD_ROUNDS=$(LTO_ECO_HOLD_ROUNDS) LTO_ECO_PORT_FANOUT=$(LTO_ECO_PORT_FANOUT) $(LTO_ECO_SETTINGS)
 
-.PHONY: eco eco-shift eco-func eco-route eco-finish eco-report
+.PHONY: eco eco-shift eco-func eco-route eco-finish eco-close eco-report
 
-eco: eco-func eco-shift eco-route eco-finish
+eco: eco-func eco-shift eco-route eco-finish eco-close
 
 eco-func:
 	test -f $(LTO_RESULTS)/6_final.odb
@@ -177,6 +177,23 @@ eco-route:
 
 eco-finish:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Closing step on the round's routed result, finished as the variant
+# 'close': the last setup and slew misses are mended by threshold-voltage
+# swaps, which keep every wire, so nothing is routed again. In r14 the
+# round's sessions read setup +20.1 ps at SS and sign-off -7.3 ps once
+# routed, with one pin 2.8 ps over the slew limit.
+LTO_CLOSE_DIR = $(LTO_BUILD)/results/asap7/lto/close
+lto_close_run = $(call lto_eco_run,$(LTO_ECO_DIR)/6_final.odb,$(LTO_STAGE_CORES),$(LTO_ECO_DIR)/6_final.spef) \
+  FLOW_VARIANT=close LTO_ECO_DIR=$(LTO_CLOSE_DIR) LTO_ECO_CLOSE_SPEF=$(LTO_ECO_DIR)/6_final.spef
+
+eco-close:
+	test -f $(LTO_ECO_DIR)/6_final.spef
+	mkdir -p $(LTO_CLOSE_DIR)
+	cp $(LTO_ECO_DIR)/6_1_fill.sdc $(LTO_CLOSE_DIR)/6_1_fill.sdc
+	$(lto_close_run) LTO_ECO_STEP=close-func RUN_LOG_NAME_STEM=6_close_func
+	$(lto_close_run) LTO_ECO_STEP=close-shift RUN_LOG_NAME_STEM=6_close_shift
+	$(ORFS) FLOW_VARIANT=close do-6_report do-gds
 
 # Slack of one mode on a routed database, e.g. the base run's before the
 # round: LTO_ECO_ODB=.../base/6_final.odb LTO_ECO_MODE=shift. The round's
