@@ -4,12 +4,12 @@ lto,cell_area_um2,12529.9
 lto,core_area_um2,34589.1
 lto,die_area_um2,35420.1
 lto,excepted_endpoints,372
-lto,exceptions,28
-lto,hold_slack_ns,0.001486
+lto,exceptions,30
+lto,hold_slack_ns,0.002182
 lto,max_delays_ns,7.3812
 lto,period_ns,1.1765
 lto,power_mw,60.9431
-lto,setup_slack_ns,0.017746
+lto,setup_slack_ns,0.004361
 lto,synth_cells,92356
-lto,timed_endpoints,41742
+lto,timed_endpoints,62617
 lto,wire_length_um,610897
