@@ -217,9 +217,15 @@ argument. A covering run that does not exist yet is marked planned.
        ECO round's clock trim only sizes drivers and adds delay cells beside
        existing pins, and hold aims at 40 ps at FF on registers whose leaf
        changed until the round's own gap is measured.
-     - the ECO round's sessions on r12's base (trim and hold figures in the
-       commit of the single round). Not covered: the round has not been
-       routed, so its session-to-route hold gap is not measured
+     - the ECO round's sessions on r12's base, and run r14, where the round
+       was routed: its worst hold at FF went from +10.3 ps in the func
+       session to +2.6 ps routed, and from +10.0 to +2.2 ps in shift, a gap
+       of about 8 ps, and its setup at SS from +20.1 to -7.3 ps, a gap of
+       27.4 ps that the closing step mended by threshold voltage. On the
+       registers whose clock leaf the trim changed, func hold at FF went from
+       +40.1 ps in the session to +25.7 ps routed, a gap of 14.4 ps against
+       the 40 ps assumed from r11 (make eco-report on r14). Not covered: the
+       hold aim on changed leaves is still 40 ps
    * - CT-3
      - Review of the fourth tree design: delay alone cannot put every sink on
        its FF plan, and the exact FF plan costs the served paths' hold.
@@ -229,9 +235,11 @@ argument. A covering run that does not exist yet is marked planned.
        hold as the check. The solver's macros hang on a clone of their own on
        the top net, which brings lane 2's vector macro earlier.
      - the tree step's log of run r13 (sinks against their SS plan: lane 2's
-       vector macro on plan, the matrix macro 40.3 ps late). Not covered: no
-       FF plan has been re-derived, since the new tree has no routed FF
-       figures
+       vector macro on plan, the matrix macro 40.3 ps late), and the layout
+       check of run r14 (10 of 12 sinks within 15 ps of both plans; capture
+       bank 0's write clock sits 21.5 ps early at SS and 23.3 ps at FF, an
+       FF-to-SS ratio of 0.69 against the 0.55 assumed). Not covered: no FF
+       plan has been re-derived
    * - CT-4
      - Review of the fourth tree design: clones made after the stitch would
        cut the chains at every clone boundary.
@@ -250,8 +258,10 @@ argument. A covering run that does not exist yet is marked planned.
      - One ECO round; the base route at 12 threads as the round's; the
        sign-off command, the checks and the views side by side; no
        non-default rule on clock nets.
-     - Not covered: no `make signoff` has run with the single round, so the
-       stage times are not measured
+     - run r14: `make signoff` from a clean clone in one piece in 4 h 30 min
+       (base 2 h 11 min, round 1 h 51 min, sign-off steps 27.5 min), and the
+       closing step added after it 10.5 min. Not covered: no single run has
+       gone from a clean clone through the closing step
    * - AC-3
      - Architecture change after the plan: the fourth clock tree design. Large
        gates are cloned by placement cluster after global placement, the root

@@ -42,6 +42,9 @@ r12 views        ``make handoff`` and the clock-tree measurement on that      91
                  database (r12)
 r12 views 2      ``make handoff`` on the same database with the mended clock  629ca34
                  gate Liberty and an SDC view for each corner
+r14              release 1.1: ``make signoff`` from a clean clone, then the   accbcc5,
+                 ECO round's closing step, with its sign-off run, layout      0a41131
+                 checks, tree measurement and ``make handoff``
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -86,20 +89,20 @@ goes untimed in shift. The condition is dropped from each gate's fall arc, as
 sign-off does with the kit's views. Without that change, run r12 views gave
 shift hold at FF of +10.9 ps against +1.5 ps in sign-off.
 
-Every view was read back cleanly in run r12 views 2. The netlist, SDC and SPEF
-views read together give the worst slacks of the sign-off run on the same
-database, as the following table shows in ps. TT has no views of its own and was
-read back once, with HANDOFF_CORNERS set to TT.
+Every view was read back cleanly in run r14. The netlist, SDC and SPEF views
+read together give the worst slacks of the sign-off run on the same database,
+as the following table shows in ps. TT has no views of its own; r12's views
+were read back once at TT, with HANDOFF_CORNERS set to TT.
 
 ===== ====== =============== =============== =============== =============== ===========
 Mode  Corner Setup, views    Setup, sign-off Hold, views     Hold, sign-off  Run
 ===== ====== =============== =============== =============== =============== ===========
-func  SS     +17.7           +17.7           +32.8           +32.8           r12 views 2
+func  SS     +4.4            +4.4            +6.9            +6.9            r14
+func  FF     +421.9          +421.9          +2.6            +2.6            r14
+shift SS     +5094.5         +5094.5         +6.9            +6.9            r14
+shift FF     +5372.1         +5372.1         +2.2            +2.2            r14
 func  TT     +301.4          +301.4          +17.9           +17.9           r12 views 2
-func  FF     +371.7          +371.7          +1.5            +1.5            r12 views 2
-shift SS     +5028.8         +5028.8         +32.8           +32.8           r12 views 2
 shift TT     +5228.9         +5228.9         +17.9           +17.9           r12 views 2
-shift FF     +5349.3         +5349.3         +1.5            +1.5            r12 views 2
 ===== ====== =============== =============== =============== =============== ===========
 
 2 Outline and pins
@@ -261,22 +264,19 @@ each corner. The scheduled sinks (section 4.3) are left out.
 ========== ====== ========= ============ ============ ============ =============
 Clock      Corner Registers Minimum (ps) Mean (ps)    Maximum (ps) Run
 ========== ====== ========= ============ ============ ============ =============
-core_clk   SS     9,289     265.1        299.2        379.2        r12
-core_clk   FF     9,289     181.4        208.1        280.3        r12
-dsp_clk    SS     651       261.0        298.2        344.1        r12
-dsp_clk    FF     651       165.9        188.3        210.6        r12
-reg_clk    SS     113       329.8        340.8        347.4        r12
-reg_clk    FF     113       198.8        204.9        209.5        r12
+core_clk   SS     9,289     294.3        330.5        380.8        r14
+core_clk   FF     9,289     200.2        225.4        264.8        r14
+dsp_clk    SS     651       255.5        294.4        330.6        r14
+dsp_clk    FF     651       161.1        186.4        202.8        r14
+reg_clk    SS     113       328.6        343.1        350.6        r14
+reg_clk    FF     113       198.3        206.6        211.4        r14
 ========== ====== ========= ============ ============ ============ =============
 
-The figures are read from the final database with the flow's parasitics, by the
-layout check at commit 4e84c78. In r12 the tree builder moved the core_clk and
-dsp_clk root muxes beside their root buffers, so each of those pins drives its
-trunk wire itself, and the trunk wire is part of the figures above (28.1 ps for
-core_clk and 6.3 ps for dsp_clk at SS). The core_clk pin load is about 25 fF.
-The flow of the current commit keeps each root mux beside its pin with an SLVT
-trunk driver after it, so the pin load is the mux input (about 0.9 fF); it has
-not been routed (run r13).
+The figures are read from the final database with its extracted parasitics by
+the layout check. The tree builder moves the core_clk and dsp_clk root muxes
+beside their root buffers, so each of those pins drives its trunk wire itself,
+and the trunk wire is part of the figures above (27.6 ps for core_clk and 6.1 ps
+for dsp_clk at SS). The core_clk pin load is about 25 fF of trunk.
 
 scan_clk reaches every register in shift mode. Its tree is not measured
 separately. The clock-tree arcs of the shift Liberty views give 353 to 701 ps at SS
@@ -313,7 +313,7 @@ and lto_skew_paths.csv the start and end groups that it serves, with their worst
 setup and hold slack as built and with the sink moved to zero offset. At zero
 offset the hold into the capture banks and the results macro turns negative at FF
 (down to -39.8 ps in run r12 views), which is the reason for the early clock.
-Eight of the twelve sinks miss their plan by 15 ps or more in run r12 (section
+Two of the twelve sinks miss their plan by more than 15 ps in run r14 (section
 10).
 
 5 Port timing
@@ -513,31 +513,27 @@ views cannot show them.
 10 Open items
 =============
 
-The block is not signed off: the project's clock-tree checks fail on run r12,
-the second ECO round, whose setup, hold, slew and reset simulation pass. The
-following table lists every open item, with its figure, that an integrator
-meets in the views.
+The block is not signed off: the project's clock-tree checks fail on run r14,
+release 1.1, whose setup, hold, slew and reset simulation pass. The following
+table lists every open item, with its figure, that an integrator meets in the
+views.
 
 ======================================= ============================================ =================
 Item                                    Figure                                       Run
 ======================================= ============================================ =================
-hold at FF, func and shift              met by only 1.5 ps, so a flat top that adds  r12
-                                        some hold skew inside the block can see
-                                        it miss
-core_clk insertion delay at SS          379.2 ps from the pin (limit 350 ps)         r12
-core_clk skew                           114.1 ps at SS, 98.8 ps at FF (limit 80 ps)  r12
-dsp_clk skew at SS                      83.1 ps (limit 80 ps)                        r12
-scheduled sinks                         8 of 12 off plan by more than 15 ps, worst   r12
-                                        39.5 ps (lane 2 vector macro at SS)
-scan_out gates                          added by r12's second ECO round; the current r12
-                                        flow adds them in the stitch (Interface
-                                        Specification, section 2)
+hold at FF, func and shift              met by 2.6 and 2.2 ps, so a flat top that    r14
+                                        adds some hold skew inside the block can
+                                        see it miss
+setup at SS                             met by 4.4 ps after threshold-voltage swaps  r14
+core_clk insertion delay at SS          380.8 ps from the pin (limit 350 ps)         r14
+core_clk skew at SS                     86.5 ps (limit 80 ps)                        r14
+scheduled sinks                         2 of 12 off plan by more than 15 ps, worst   r14
+                                        23.3 ps (capture bank 0 write clock at FF)
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit
-capture mode                            timed by sign-off as a mode of its own from  plan
-                                        the current commit; r12's views have no
-                                        capture view
+capture mode                            timed by sign-off as a mode of its own; the  r14
+                                        views hold func and shift only
 ======================================= ============================================ =================
 
 Internal hold is not in the Liberty views, which hold only the port arcs, but

@@ -964,7 +964,7 @@ fixed beside the pin with its own trunk driver (section 8.4). A tree whose lates
 register is placed above 295 ps should not be routed, because routing moved the
 arrivals of deep gate trees by up to 54 ps in run r12. No construction has met it.
 The release routes the third construction (section 8.3), whose latest register is
-placed at about 335 ps, because a release needs a routed tree, and its insertion delay
+placed at 352.2 ps in run r14, because a release needs a routed tree, and its insertion delay
 is listed as a miss.
 
 =================================================================== ===========

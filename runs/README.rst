@@ -30,6 +30,8 @@ r10      9c24b51 + eca74d7      sign-off (GDS)   95,446      -45.7       -0.20  
 r11      10ed225 (clean clone)  sign-off (GDS)   98,149      -49.7       -0.36     -29.4 ps  0    16,580
 r12      9146996 (ECO round 2)  sign-off (GDS)   98,183      +17.7       0.00      +1.5 ps   0    16,583
 r13      8d24898 (scratch)      global route     see record  -1.9 flow   --        +10.8 ps  --   see record
+r14 rnd  accbcc5 (clean clone)  sign-off (GDS)   97,190      -7.3        -0.01     +2.2 ps   0    16,521
+r14      0a41131 (closing)      sign-off (GDS)   97,190      +4.4        0.00      +2.2 ps   0    16,521
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -60,3 +62,8 @@ Records:
   trunk driver) judged at the tree step in nine variants, with the stage
   delays that limit it, and the last variant's global route, stopped in hold
   repair; not routed in detail.
+* r14-release.rst: release 1.1, ``make signoff`` from a clean clone in one
+  piece with the single ECO round on r12's tree design, its stage times, the
+  closing step of threshold-voltage swaps that followed on the same build, and
+  the release sign-off run; r14-skew-schedule.csv and r14-skew-paths.csv are
+  its skew schedule and the paths each sink serves.

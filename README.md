@@ -11,35 +11,32 @@ the far-end coefficient request leave on the tap bus, and the results are kept
 for the register port.
 
 The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with nine
-SRAM macros. The routed figures below come from run r12, the second ECO round
-(`make eco2`) on the final database of run r11 (`make signoff` from a clean
-clone, commit 10ed225), followed by `make signoff-steps` at commit 9146996.
-The sign-off command passes on r12: `signoff run signoff/lto.toml --record` on
-its build gave SIGNOFF PASS with 27 checks passed (commit 82b3202), and
-`--release` after it SIGNOFF PASS with 28 (commit 29b94b2). Setup, hold in
-both modes, slew and the four-state reset simulation of the final netlist
-pass. The block is not signed off: the project's own clock-tree checks fail on
-r12, core_clk insertion delay (379.2 ps from the pin, 29.2 ps over) and skew,
-dsp_clk skew (3.1 ps over) and eight scheduled sinks, and each item is in
+SRAM macros. Release 1.1 rests on run r14: `make signoff` from a clean clone of
+commit accbcc5, in one piece (4 h 30 min), and the ECO round's closing step of
+commit 0a41131 with the sign-off steps run again on the same build (the
+sign-off record renewed at e4ae2ae). The figures below come from r14 unless a
+row names another run. `make signoff-run SIGNOFF_FLAGS=--release` on the
+closed database gave SIGNOFF PASS with 29 checks passed, lock and record among
+them. The block is not signed off: the project's layout checks fail on four
+clock items, core_clk insertion delay (380.8 ps from the pin, 30.8 ps over)
+and skew at SS (86.5 ps, 6.5 ps over) and two scheduled sinks, and each is in
 `signoff/pending`.
 
-The current commit's flow differs from r12's and has not been routed: a fourth
-tree design (gates cloned by placement cluster, the root mux fixed beside its
-pin with an SLVT trunk driver), the scan_out gates in the stitch, one ECO round
-with a clock trim instead of two, and scan capture timed as a mode of its own.
-Its tree step reads core_clk insertion 363.6 ps from the pin at SS at
-placement (run r13), above the 295 ps that the insertion budget allows a tree
-to be routed with, so no run of it has gone past the tree step.
+The release builds r12's clock tree (the third design). The fourth design
+(gates cloned by placement cluster, the root mux fixed beside its pin with an
+SLVT trunk driver) read 363.6 ps at placement and 483.9 ps at global route
+(run r13), so it was not routed in detail.
 
-![Routed layout r12](doc/images/lto_route_r12.png)
+![Routed layout r14](doc/images/lto_route_r14.png)
 
-Routed layout of run r12 (final database of the second ECO round): the L-shaped
-outline with the PLL notch (hatched) in the northeast, the matrix macro on the
-west edge, the four vector macros east of the lane channel, the results macro
+Routed layout of run r14 (release 1.1's closed database): the L-shaped outline
+with the PLL notch (hatched) in the northeast, the matrix macro on the west
+edge, the four vector macros east of the lane channel, the results macro
 against the notch and the three capture banks under it. Flip-flops are
 coloured by unit (lanes 0 to 3 red to green-yellow, solver green, correlator
 blue, noise purple, capture magenta, register bridge brown, sequencer cyan);
-gates are grey, and hatched strips between macros are soft blockages.
+gates are grey, and hatched strips between macros are soft blockages. It was
+drawn by scripts/layout_picture.py.
 
 ## RTL freeze
 
@@ -58,40 +55,40 @@ need a reason from a report, a review or a failing test. The outline that the
 ## Targets and results
 
 Each figure names the run and commit that made it. Runs are recorded in
-[runs/](runs/README.rst). r11 is `make signoff` from a clean clone: its base is
-r10's flow (9c24b51 through placement, tree hook eca74d7), rebuilt stage for
-stage, and its first ECO round is that of commit 10ed225. r12 is the second
-ECO round on r11's result in the same clone, at commit 9147249 (sessions) and
-52a59c6 (route), and its sign-off steps at 9146996 ("r12", the final
-database). "r10 base" is r10's routed database before any ECO round.
+[runs/](runs/README.rst). "r14" is release 1.1's final database: `make
+signoff` from a clean clone of accbcc5 (base, ECO round, sign-off steps), then
+the round's closing step and the sign-off steps again at 0a41131 on the same
+build. "r14 round" is the round's routed result before the closing step, as
+`make signoff` left it. r12 is the previous signed-off database (two ECO
+rounds on r11).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | +17.7 ps (TT +301.4, FF +371.7). r11 -49.7 ps on 22 endpoints, the clock-gating check of _170505_ | r12 | 9146996 |
-| Hold, func (SS, TT, FF) | slack not negative | +32.8, +17.9 and +1.5 ps. r11 +7.2, -14.6 and -29.4 ps | r12 | 9146996 |
-| Hold, shift | slack not negative | +32.8, +17.9 and +1.5 ps at SS, TT and FF; r10 base -162, -120 and -97 ps | r12 | 9146996 |
-| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | r12 signoff bench, test=workload | 9146996 |
-| Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | r12 signoff bench and gatesim | 9146996 |
-| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,356 | r11 | 10ed225 |
-| Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r12 | 9146996 |
-| Starting utilization after the scan swap | 54% | 54.24%; final 58.42% | r12 | 9146996 |
-| Insertion delay from the clock pin (core, dsp) at SS | at most 350 ps | 379.2 ps (missed; 351.1 ps counted from the root mux input, as the check did until this commit; r11 352.1, r10 base 360.8, r09 437.4, r08 492.4 by that count), 344.1 ps (337.9 ps from the mux input) | r12, check rerun at 4e84c78 | 9146996 |
-| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 114.1 ps (missed; r10 base 118.3, r09 138.5, r08 73.8 with 492.4 ps of insertion), 83.1 ps (missed; r09 57.2, r08 46.5) | r12 | 9146996 |
-| Insertion delay from the pin and skew at FF | 350 ps, 80 ps | core 280.3 and 98.8 ps (skew missed), dsp 210.6 and 44.7 ps | r12, check rerun at 4e84c78 | 9146996 |
-| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 4 of 12 within; worst 39.5 ps off (lane 2 vector macro at SS) | r12 | 9146996 |
-| Hold buffers | under 8% of cell area | 2.94% (5,047 buffers, the ECO rounds' included) | r12 | 9146996 |
-| SLVT share of cells | at most 25% | 1.23% (1,207 of 98,183, the clock tree) | r12 | 9146996 |
-| Power on the workload (sign-off) | reported | 60.94 mW (estimate: typical-only macro views) | r12 | 9146996 |
-| Static IR drop | at most 2% per rail | 1.38% (9.6 mV), worst rail; r08 12.7% and 10.3% | r12 | 9146996 |
-| Clock slew at register pins | at most 60 ps at TT | 52.6 ps (r10 base 245.4 ps at 71 pins) | r12 | 9146996 |
-| Slew, capacitance, fanout | within Liberty limits | clean at SS, TT and FF (r11 2 pins at 326.8 ps; r10 base 149 pins, worst 1,017 ps) | r12 | 9146996 |
-| DRC, LVS, routing, antennas | clean | clean; base detailed route 1 h 57 min at 8 threads (r11), each ECO route from guides 73.9 and 77.4 min at 12 threads | r11, r12 | 10ed225, 52a59c6 |
-| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | r12 signoff mutants | 9146996 |
-| Line and branch coverage | 90% | 99.0% and 96.9% | r12 signoff coverage | 9146996 |
-| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; the shift simulation of the final netlist passes (10,053 flip-flops, 1,805 clocks), through the scan_out gates | r12 | 9146996 |
-| Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the final netlist; its self-test (core reset never asserted) fails as it must with 14,223 findings. r11's final netlist failed on scan_out (7,064 findings) | r12 | 9146996 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; not applicable: lock (no lock beside the clone; `signoff lock` in the project passes), frozen, antenna, rebuilt, levels, faults, record (written). This is `signoff run --record` on r12's build; the run inside `make signoff-steps` just before had failed only on four pending rows that no longer failed and on r11's record. `make signoff-steps` ended FAIL in signoff-run and layout-checks (the twelve clock items); the scan simulation, both reset simulations and the hand-off views passed. `signoff run signoff/lto.toml --release` on the same build after the record (commit 29b94b2): SIGNOFF PASS, 28 checks passed, record among them | r12 | 82b3202, 29b94b2 |
-
+| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | +4.4 ps (TT +293.7, FF +430.3). r14 round -7.3 ps on 3 endpoints, after +20.1 ps in the round's session; r12 +17.7 | r14 | 0a41131 |
+| Hold, func (SS, TT, FF) | slack not negative | +6.9, +8.0 and +2.6 ps (r12 +32.8, +17.9 and +1.5) | r14 | 0a41131 |
+| Hold, shift and capture | slack not negative | +6.9, +8.0 and +2.2 ps at SS, TT and FF in shift, the same in capture (r12 shift +32.8, +17.9 and +1.5) | r14 | 0a41131 |
+| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | r14 signoff bench, test=workload | accbcc5 |
+| Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | r14 signoff bench and gatesim | accbcc5 |
+| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,356 | r14 | accbcc5 |
+| Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r14 | 0a41131 |
+| Starting utilization after the scan swap | 54% | 54.24%; final 58.20% | r14 | 0a41131 |
+| Insertion delay from the clock pin (core, dsp) at SS | at most 350 ps | 380.8 ps (missed; r12 379.2, fourth design 363.6 placed and 483.9 at global route), 330.6 ps (r12 344.1) | r14 | 0a41131 |
+| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 86.5 ps (missed; routed base 116.5, r12 114.1), 75.1 ps (r12 83.1, missed) | r14 | 0a41131 |
+| Insertion delay from the pin and skew at FF | 350 ps, 80 ps | core 264.8 and 64.5 ps, dsp 202.8 and 41.7 ps (r12 core skew 98.8, missed) | r14 | 0a41131 |
+| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 10 of 12 within (r12 4); capture bank 0 wclk 21.5 and 23.3 ps off, bank 1 rclk 17.4 ps off at SS | r14 | 0a41131 |
+| Hold buffers | under 8% of cell area | 2.32% (3,961 buffers) | r14 | 0a41131 |
+| SLVT share of cells | at most 25% | 1.25% (1,216 of 97,190: the clock tree and one flip-flop of the closing step) | r14 | 0a41131 |
+| Power on the workload (sign-off) | reported | 60.97 mW (estimate: typical-only macro views) | r14 | 0a41131 |
+| Static IR drop | at most 2% per rail | 1.38% (9.6 mV), worst rail | r14 | 0a41131 |
+| Clock slew at register pins | at most 60 ps at TT | 52.8 ps (sign-off); 57.2 ps by the layout check | r14 | 0a41131 |
+| Slew, capacitance, fanout | within Liberty limits | clean at SS, TT and FF; the round alone left one pin at 322.8 ps against 320 ps, mended by the closing step | r14 | 0a41131 |
+| DRC, LVS, routing, antennas | clean | clean, no router violation; base detailed route 78.6 min and the round's route 82.8 min, each at 12 threads | r14 | accbcc5, 0a41131 |
+| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | r14 signoff mutants | accbcc5 |
+| Line and branch coverage | 90% | 99.0% and 96.9% | r14 signoff coverage | accbcc5 |
+| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; the shift simulation of the final netlist passes, through the scan_out gates | r14 | 0a41131 |
+| Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the final netlist; its self-test (core reset never asserted) fails as it must | r14 | 0a41131 |
+| `make signoff` in one piece | at least an hour to spare in a session | 4 h 30 min from a clean clone (base 2 h 11 min, ECO round 1 h 51 min, sign-off steps 27.5 min); the closing step adds 10.5 min | r14 | accbcc5, 0a41131 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed (lock and record among them); not applicable: frozen, antenna, rebuilt, levels, faults. `make signoff` on the round alone ended FAIL in its sign-off step (setup, slew and the record, before the record was renewed) and in the layout checks; the project's layout checks on the closed database fail on the four clock items, and the scan simulation, the three reset simulations and the hand-off views pass | r14 | 0a41131, e4ae2ae |
 ![IR drop VSS r09](doc/images/lto_ir_vss_r09.png)
 
 Static IR drop of VSS on the r09 ECO database, from the sign-off run's pin
@@ -105,64 +102,56 @@ Closed: the specification, interface, integration notes and review
 documents; the bit-exact reference model and its generated cases; the full RTL
 (frozen) and the self-checking testbench; constraints for func, shift and scan
 capture; the flow from RTL to GDS with the designed floorplan fixed to the
-frozen outline, scan swap, clock gates cloned by placement cluster, chains
-stitched by clock net with each scan_out gated by test_mode, the project's own
-clock-tree hooks (pin cell and trunk driver, nested gates folded, SLVT tree,
-gates hooked by latency, balance, trees of the three domains built to one
+frozen outline, scan swap, chains stitched by clock net with each scan_out
+gated by test_mode, the project's own clock-tree hooks (nested gates folded,
+SLVT tree, gates hooked by latency, trees of the three domains built to one
 latency) with the skew schedule, the power grid at 5.4 um pitch up to M9 with
 the bump-array feed points, routing and fill; one ECO round on the routed
 database (clock-pin slew and a trim of the tree's latencies, slew mended on
 the routed parasitics, setup by sizing alone, hold in func and shift at SS, TT
-and FF, a route from guides); `make signoff` with the project's layout
-checks, the scan shift simulation and the four-state reset simulation of the
-final netlist, and the hand-off views, each read back by a tool that uses it
-and equal to the sign-off run's timing. Setup, hold in func and shift, slew,
-capacitance, IR drop, DRC, LVS and the reset simulation of the final netlist
-pass on r12. Release 1.0 (781338a) rests on r11; r12 has not been tagged as a
-release.
+and FF, a route from guides) and its closing step of threshold-voltage swaps,
+which keeps every wire; `make signoff` with the project's layout checks, the
+scan shift simulation and the four-state reset simulation of the final
+netlist, and the hand-off views, each read back by a tool that uses it. On
+release 1.1 (r14) setup, hold in func, shift and capture, slew, capacitance,
+IR drop, DRC, LVS, dsp_clk insertion and skew, core_clk insertion and skew at
+FF, 10 of 12 scheduled sinks and the reset simulation of the final netlist
+pass.
 
 Open, each with its figure in `signoff/pending`:
 
-* core_clk insertion delay is 379.2 ps from the pin and its skew 114.1 ps at
-  SS on r12 (98.8 ps at FF). No tree design has met both. By the old count
-  from the root mux input, r08's stock tree gave 492.4 and 73.8 ps, r09's
-  (gates on the root net) 437.4 and 138.5 ps, and r10's (gates hooked by
-  latency) 360.8 and 118.3 ps on its base. The fourth design (run r13) reads
-  363.6 ps from the pin at placement, about 29 ps later than r12's tree at the
-  same step, against a budget of 295 ps placed, and has not been routed in
-  detail; its global route's hold repair stalled at -96.5 ps (r12's base
-  started at -44.6 ps) and was stopped. Its stage delays show where the time goes: the pin
-  cell and trunk driver take 56 ps, the 117 um trunk wire 30 to 54 ps
-  depending on the loads at its end, and each long arm to a gate 60 to 70 ps.
-  Clock wires estimated on M6 took 29 ps off a trial, but a global route with
-  every clock net held to M6 and M7 did not clear its overflow.
-* dsp_clk skew is 83.1 ps at SS on r12. The first two tree designs met it
-  while missing core_clk insertion.
-* Eight scheduled sinks are off their plan on r12 by up to 39.5 ps. No FF plan
-  has been re-derived from the new tree, and its schedule hooks each macro
-  once, so later hooks on a shared net leave the solver's macros 26 to 37 ps
-  late at the tree step (design review, row AC-3).
-* With the root muxes at their pins, scan_clk reaches the dsp and reg roots
-  218 and 240 ps after the core root in shift at the tree step (worst shift
-  hold -298 ps there, before the ECO round); the trees are still built to the
-  core tree's latency in func.
-* No script stops the flow when a tree exceeds the 295 ps placed limit, so
-  `make signoff` would route the current tree.
-* Hold at FF is met by 1.5 ps on r12. The single ECO round aims at 40 ps at FF
-  where a clock leaf changed; its routed gap is not measured.
-* The ECO round's clock trim, run on r12's base in its func session (23.6 min,
-  17.8 of them the trim), took core_clk skew from 135.7 to 107.5 ps at SS and
-  from 110.8 to 88.4 ps at FF, and dsp_clk from 83.3 to 62.1 ps at SS, with all
-  twelve scheduled sinks within 15 ps of plan in the session. Its timing guard
-  refused the moves that would have gone further. The round has not been
-  routed.
+* core_clk insertion delay is 380.8 ps from the pin at SS on r14 (limit
+  350 ps). The ECO round's trim cannot shorten a tree, since it only sizes
+  drivers and adds delay. Four tree designs have been built. By the old count
+  from the root mux input, r08's stock tree gave 492.4 ps, r09's (gates on the
+  root net) 437.4 ps and r10's (gates hooked by latency) 360.8 ps; counted
+  from the pin, r12 read 379.2 ps and r14 380.8 ps with that third design.
+  The fourth design (gates cloned by placement cluster, the pin's mux fixed
+  beside it with an SLVT trunk driver, run r13) placed its latest register at
+  363.6 ps, against 295 ps allowed before routing, and at global route its
+  region drivers' long arms read about twice their placed delay, so the
+  latest register reached 483.9 ps and it was not routed in detail. The
+  release routes the third design although it places at about 352 ps, above
+  the 295 ps limit, because a release needs a routed tree; no script stops
+  the flow above that limit.
+* core_clk skew is 86.5 ps at SS on r14 (limit 80 ps; 64.5 ps at FF). The
+  trim took it from 116.5 ps on the routed base until its timing guard
+  refused moves that cost setup.
+* Two scheduled sinks are off their plan: capture bank 0's write clock by
+  21.5 ps at SS and 23.3 ps at FF, bank 1's read clock by 17.4 ps at SS. No FF
+  plan has been re-derived from the measured FF-to-SS ratios.
+* Hold at FF is met by 2.6 ps in func and 2.2 ps in shift, and setup at SS by
+  4.4 ps. The round's sessions read 27.4 ps more setup and about 8 ps more
+  hold than the routed result, and 14.4 ps more hold on the registers whose
+  clock leaf the trim changed (aimed at 40 ps).
+* r14's `make signoff` ran without the closing step, which was added after it
+  and run on the same build, so no single run from a clean clone has gone
+  through the closing step.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
   Toeplitz operation changes no output; the design review gives the argument
   (doc/design_review.rst, section 2).
-* No `make signoff` has run with the current flow, so its stage times and the
-  release 1.1 run are open.
 
 ## Building and testing
 
@@ -178,34 +167,37 @@ self-test, the flow through detailed placement with the chains stitched and the
 post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
 run --early` on the placed database, which now holds the gate clones and the
-scan_out gates. It passed from clean clones of commit a451824 (28.1 minutes at
+scan_out gates. It passed from a clean clone of d2779ba (34.6 minutes at 3
+threads, beside run r14), and earlier from clean clones of commit a451824 (28.1 minutes at
 6 threads, beside a tree-step run) and a8f7c0e (26.2 minutes at 8 threads);
 earlier it passed on 9146996, 6e74a45 and 0612a30 (26.7 to 34.0 minutes).
 
 `make signoff` rebuilds the block to GDS (`make final`), repairs it by one ECO
 round (`make eco`: clock-pin slew, a trim of the clock tree's latencies, slew,
-hold in both modes and setup by sizing, then a route from the guides), then
-runs `make signoff-steps`: `signoff run signoff/lto.toml` over every check,
-the project's layout checks (`make layout-checks`: utilization, insertion delay
-and skew, scheduled sinks, hold-buffer and SLVT share, clock slew where the SDC
-limits it), the scan shift simulation of the final netlist, the four-state reset
-simulation of the RTL and of the final netlist (with a self-test that leaves
-core reset released) and the hand-off views (`make handoff`), all on the
-round's database. The sign-off command, the checks and the views run side by
-side, each with its own log under `build/signoff/steps`, at 8, 2 and 4
-threads. The target fails unless every step passes and the verdict is SIGNOFF
-PASS, and it names each failed step. Detailed routing takes 12 threads, in the
-base flow and in the ECO round (LTO_ROUTE_CORES), since the round routes every
-net from the guides again; every other stage takes 8 (LTO_STAGE_CORES). In r11
-the run to the base GDS took 2 h 35 min (1 h 57 min in detailed routing at 8
-threads), the first ECO round 1 h 34 min (its route 73.9 min at 12) and the
-sign-off run 22 minutes; the single round has not yet been run in one piece.
+hold in both modes and setup by sizing, a route from the guides, then the
+closing step of threshold-voltage swaps, `make eco-close`), then runs `make
+signoff-steps`: `signoff run signoff/lto.toml` over every check, the
+project's layout checks (`make layout-checks`: utilization, insertion delay
+and skew, scheduled sinks, hold-buffer and SLVT share, clock slew where the
+SDC limits it), the scan shift simulation of the final netlist, the
+four-state reset simulation of the RTL and of the final netlist (with a
+self-test that leaves core reset released) and the hand-off views (`make
+handoff`), all on the closing step's database. The sign-off command, the
+checks and the views run side by side, each with its own log under
+`build/signoff/steps`, at 8, 2 and 4 threads; `SIGNOFF_FLAGS=--release` adds
+the release bars. The target fails unless every step passes and the verdict
+is SIGNOFF PASS, and it names each failed step. Detailed routing takes 12
+threads, in the base flow and in the ECO round (LTO_ROUTE_CORES); every other
+stage takes 8 (LTO_STAGE_CORES). In r14 the base took 2 h 11 min (detailed
+routing 78.6 min), the ECO round 1 h 51 min (its route 83.3 min), the
+sign-off steps 27.5 minutes, 4 h 30 min in all; the closing step, added after
+that run, took 10.5 minutes.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final` run the flow stages
 into `build/flow`; `make eco` runs the repair round on the routed database as
 the flow variant `eco` (func session with the clock trim, shift-mode hold,
-route, report and GDS), and `make eco-report` gives one mode's slack on a
+route, report and GDS) and its closing step as the variant `close`, and `make eco-report` gives one mode's slack on a
 routed database and, on the round's own result, the gap to the hold that its
 sessions read; `make signoff-steps` runs the sign-off steps alone on the
 databases that are there; `make bench` runs the testbench under `signoff`.
