@@ -185,8 +185,8 @@ Not checked or left open
 * No single run went from a clean clone through the closing step, which was
   added after ``make signoff`` ended. The closing step, the checks, the views
   and the release sign-off ran on the same build with the clone advanced to
-  0a41131 and e4ae2ae; neither commit changes an input of the base flow or
-  of the round.
+  0a41131 and e4ae2ae; 0a41131 adds the closing step's own section and target
+  and changes no step that the base flow or the round ran.
 * The sign-off steps after the closing step ran apart, not through ``make
   signoff-steps``: the checks and the views beside the record run, then the
   release sign-off run.
