@@ -205,9 +205,9 @@ argument. A covering run that does not exist yet is marked planned.
        miss.
      - make layout-checks-selftest in CI (a case that fails only by the
        trunk), and the layout check rerun on r12's final database (379.2 ps)
-       and in release 1.1's run r14. Not covered: no tree of the fourth design
-       has met the 295 ps placed limit (run r13), so none has been routed in
-       detail, and no script stops the flow above that limit
+       and in release 1.1's runs r14 and r15. Not covered: no tree of the
+       fourth design has met the 295 ps placed limit (run r13), so none has
+       been routed in detail, and no script stops the flow above that limit
    * - CT-2
      - Review of the fourth tree design: tree changes made in an ECO round are
        timed without their own wires, and the hold aim came from a round that
@@ -238,8 +238,10 @@ argument. A covering run that does not exist yet is marked planned.
        vector macro on plan, the matrix macro 40.3 ps late), and the layout
        check of run r14 (10 of 12 sinks within 15 ps of both plans; capture
        bank 0's write clock sits 21.5 ps early at SS and 23.3 ps at FF, an
-       FF-to-SS ratio of 0.69 against the 0.55 assumed). Not covered: no FF
-       plan has been re-derived
+       FF-to-SS ratio of 0.69 against the 0.55 assumed; run r15 gives the
+       same). The trim left that pin untried because core_clk used 39 of the
+       40 moves that the clocks share (the round's log in r14 and r15). Not
+       covered: no FF plan has been re-derived
    * - CT-4
      - Review of the fourth tree design: clones made after the stitch would
        cut the chains at every clone boundary.
@@ -258,10 +260,11 @@ argument. A covering run that does not exist yet is marked planned.
      - One ECO round; the base route at 12 threads as the round's; the
        sign-off command, the checks and the views side by side; no
        non-default rule on clock nets.
-     - run r14: `make signoff` from a clean clone in one piece in 4 h 30 min
-       (base 2 h 11 min, round 1 h 51 min, sign-off steps 27.5 min), and the
-       closing step added after it 10.5 min. Not covered: no single run has
-       gone from a clean clone through the closing step
+     - run r15: `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+       in one piece, closing step included, in 4 h 33 min (base 2 h 7 min,
+       round with its closing step 1 h 58 min, sign-off steps 27.0 min),
+       with SIGNOFF PASS; run r14 before it, without the closing step, in
+       4 h 30 min
    * - AC-3
      - Architecture change after the plan: the fourth clock tree design. Large
        gates are cloned by placement cluster after global placement, the root

@@ -45,6 +45,11 @@ r12 views 2      ``make handoff`` on the same database with the mended clock  62
 r14              release 1.1: ``make signoff`` from a clean clone, then the   accbcc5,
                  ECO round's closing step, with its sign-off run, layout      0a41131
                  checks, tree measurement and ``make handoff``
+r15              release 1.1: ``make signoff`` from a clean clone in one      45e09e8
+                 piece, closing step included, with its sign-off run, layout
+                 checks, tree measurement and ``make handoff``; its
+                 databases equal r14's
+r15 TT           ``make handoff-timing`` at TT on r15's final database        45e09e8
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -89,20 +94,21 @@ goes untimed in shift. The condition is dropped from each gate's fall arc, as
 sign-off does with the kit's views. Without that change, run r12 views gave
 shift hold at FF of +10.9 ps against +1.5 ps in sign-off.
 
-Every view was read back cleanly in run r14. The netlist, SDC and SPEF views
-read together give the worst slacks of the sign-off run on the same database,
-as the following table shows in ps. TT has no views of its own; r12's views
-were read back once at TT, with HANDOFF_CORNERS set to TT.
+Every view was read back cleanly in runs r14 and r15, which wrote the same
+views. The netlist, SDC and SPEF views read together give the worst slacks of
+the sign-off run on the same database, as the following table shows in ps. TT
+has no views of its own; r15's were read back once at TT, with
+HANDOFF_CORNERS set to TT.
 
 ===== ====== =============== =============== =============== =============== ===========
 Mode  Corner Setup, views    Setup, sign-off Hold, views     Hold, sign-off  Run
 ===== ====== =============== =============== =============== =============== ===========
-func  SS     +4.4            +4.4            +6.9            +6.9            r14
-func  FF     +421.9          +421.9          +2.6            +2.6            r14
-shift SS     +5094.5         +5094.5         +6.9            +6.9            r14
-shift FF     +5372.1         +5372.1         +2.2            +2.2            r14
-func  TT     +301.4          +301.4          +17.9           +17.9           r12 views 2
-shift TT     +5228.9         +5228.9         +17.9           +17.9           r12 views 2
+func  SS     +4.4            +4.4            +6.9            +6.9            r15
+func  FF     +421.9          +421.9          +2.6            +2.6            r15
+shift SS     +5094.5         +5094.5         +6.9            +6.9            r15
+shift FF     +5372.1         +5372.1         +2.2            +2.2            r15
+func  TT     +293.7          +293.7          +8.0            +8.0            r15 TT
+shift TT     +5268.0         +5268.0         +8.0            +8.0            r15 TT
 ===== ====== =============== =============== =============== =============== ===========
 
 2 Outline and pins
@@ -241,11 +247,11 @@ following table.
 ========================== =============================================== =================
 Figure                     Value                                           Run
 ========================== =============================================== =================
-static drop, VSS           1.38%, 9.65 mV, at (215.946, 77.220) between    r12    
+static drop, VSS           1.38%, 9.64 mV, at (215.946, 77.220) between    r15
                            capture banks 1 and 2
-static drop, VDD           0.89%, 6.26 mV, at capture bank 1 (202.468,     r12    
+static drop, VDD           0.90%, 6.27 mV, at capture bank 1 (202.468,     r15
                            62.304)
-power on the workload, TT  60.94 mW, estimate (section 8)                  r12    
+power on the workload, TT  60.97 mW, estimate (section 8)                  r15
 SRAM power in the analysis 2 mW for each 128 x 64 macro, 4 mW for the      plan
                            256 x 128 macro, 20 mW in all
 ========================== =============================================== =================
@@ -264,12 +270,12 @@ each corner. The scheduled sinks (section 4.3) are left out.
 ========== ====== ========= ============ ============ ============ =============
 Clock      Corner Registers Minimum (ps) Mean (ps)    Maximum (ps) Run
 ========== ====== ========= ============ ============ ============ =============
-core_clk   SS     9,289     294.3        330.5        380.8        r14
-core_clk   FF     9,289     200.2        225.4        264.8        r14
-dsp_clk    SS     651       255.5        294.4        330.6        r14
-dsp_clk    FF     651       161.1        186.4        202.8        r14
-reg_clk    SS     113       328.6        343.1        350.6        r14
-reg_clk    FF     113       198.3        206.6        211.4        r14
+core_clk   SS     9,289     294.3        330.5        380.8        r15
+core_clk   FF     9,289     200.2        225.4        264.8        r15
+dsp_clk    SS     651       255.5        294.4        330.6        r15
+dsp_clk    FF     651       161.1        186.4        202.8        r15
+reg_clk    SS     113       328.6        343.1        350.6        r15
+reg_clk    FF     113       198.3        206.6        211.4        r15
 ========== ====== ========= ============ ============ ============ =============
 
 The figures are read from the final database with its extracted parasitics by
@@ -313,7 +319,7 @@ and lto_skew_paths.csv the start and end groups that it serves, with their worst
 setup and hold slack as built and with the sink moved to zero offset. At zero
 offset the hold into the capture banks and the results macro turns negative at FF
 (down to -39.8 ps in run r12 views), which is the reason for the early clock.
-Two of the twelve sinks miss their plan by more than 15 ps in run r14 (section
+Two of the twelve sinks miss their plan by more than 15 ps in run r15 (section
 10).
 
 5 Port timing
@@ -329,17 +335,17 @@ register of each clock whose arrival is nearest the mean at that corner as the
 -reference_pin of every port delay, as sign-off resolves the block's SDC. The
 following table gives these registers.
 
-========== ====== ====== ================================================ =============
-Clock      Mode   Corner Reference register                               Run
-========== ====== ====== ================================================ =============
-core_clk   func   SS     u_solver.hfile_q[62]$_DFFE_PP_                   r12 views 2
-core_clk   func   FF     u_solver.u_lane[1].u_mac.pend_hi[10]$_DFFE_PP_   r12 views 2
-dsp_clk    func   SS     u_capture.buffer_q[0][27]$_DFFE_PP_              r12 views 2
-dsp_clk    func   FF     u_capture.cap_data_q[136]$_DFF_P_                r12 views 2
-reg_clk    func   SS, FF u_reg_bridge.u_irq_sync.q$_DFF_P_                r12 views 2
-scan_clk   shift  SS     u_solver.u_lane[1].u_mac.pend_addr[1]$_DFFE_PP_  r12 views 2
-scan_clk   shift  FF     u_tap_update.tap_data[20]$_SDFFE_PP0P_           r12 views 2
-========== ====== ====== ================================================ =============
+========== ====== ====== ==================================================== =============
+Clock      Mode   Corner Reference register                                   Run
+========== ====== ====== ==================================================== =============
+core_clk   func   SS     u_noise.partial_q[111]$_DFF_P_                       r15
+core_clk   func   FF     u_sequencer.st_solve_cycles[28]$_SDFFE_PP0P_         r15
+dsp_clk    func   SS     u_capture.buffer_q[0][48]$_DFFE_PP_                  r15
+dsp_clk    func   FF     u_tap_update.far_status_q[4]$_DFF_P_                 r15
+reg_clk    func   SS, FF u_reg_bridge.reg_wdata_q[28]$_DFF_P_                 r15
+scan_clk   shift  SS     u_correlator.pair_sum_q[152]$_DFFE_PP_               r15
+scan_clk   shift  FF     u_solver.u_lane[1].u_mac.track_lo[10]$_SDFFE_PP0P_   r15
+========== ====== ====== ==================================================== =============
 
 A top that times both corners with one of these views shifts the other corner's
 budgets by the difference between the two registers' arrivals there, about 4 ps
@@ -380,29 +386,29 @@ gives the worst of each interface, and the views give each pin.
 ============== ===== ====== ========== ========= =================== =============
 Interface      Mode  Corner Setup (ps) Hold (ps) Clock to out (ps)   Run
 ============== ===== ====== ========== ========= =================== =============
-capture bus    func  SS     61         77        403 to 410          r12 views
-capture bus    func  FF     -11        88        244 to 245          r12 views
-tap bus        func  SS     92         -12       408 to 477          r12 views
-tap bus        func  FF     1          43        249 to 277          r12 views
-far-end status func  SS     88         64                            r12 views
-far-end status func  FF     -8         73                            r12 views
-register port  func  SS     332        -175      461 to 480          r12 views
-register port  func  FF     106        -55       264 to 272          r12 views
-resets         func  SS     283                                      r12 views
-resets         func  FF     90                                       r12 views
-every port     shift SS     128        259       585 to 1091         r12 views
-every port     shift FF     13         178       334 to 603          r12 views
+capture bus    func  SS     -41        157       408 to 415          r15
+capture bus    func  FF     -67        112       252                 r15
+tap bus        func  SS     -11        69        413 to 484          r15
+tap bus        func  FF     -44        82        251 to 279          r15
+far-end status func  SS     -13        125                           r15
+far-end status func  FF     -55        107                           r15
+register port  func  SS     166        -54       463 to 485          r15
+register port  func  FF     31         9         266 to 275          r15
+resets         func  SS     151                                      r15
+resets         func  FF     27                                       r15
+every port     shift SS     113        264       516 to 980          r15
+every port     shift FF     9          171       310 to 565          r15
 ============== ===== ====== ========== ========= =================== =============
 
-Against r09 every input window moved later by 150 to 220 ps: setup
-requirements grew and hold requirements fell, and some are negative. The
-likely cause, not traced path by path, is the hold buffers that r11's first ECO round
-puts behind the input ports for the shift mode's port hold (538 in three
-rounds). The figures count from the pin, with the block's
-clock pin reached early by the mean insertion delay (section 4.2). The reset pins
-have no hold arc, since the block's SDC checks no hold on them. scan_en is held at
-1 in the shift views, as throughout shift, so it has no arc there. The shift views
-of run r12 views left it free, and this table leaves out the arcs it had there.
+The figures are read from the views by scripts/handoff/port_figures.py. Against
+run r12 views every input window is later, by about 80 to 100 ps on the dsp_clk
+interfaces and 120 to 170 ps on the register port and the resets at SS; the
+cause has not been traced. The figures count from the pin, with the block's
+clock pin reached early by the mean insertion delay (section 4.2). The reset
+pins have no hold arc, since the block's SDC checks no hold on them. scan_en
+is held at 1 in the shift views, as throughout shift, so it has no arc there.
+In func the views also give the scan ports a setup arc (up to 310 ps at SS),
+which this table leaves out.
 
 6 Resets
 ========
@@ -451,10 +457,10 @@ in the following table.
 ====== ========== ======= ======== ==========================================
 Chain  Domain     Length  Inverts  Run
 ====== ========== ======= ======== ==========================================
-0 to 4 core_clk   1,548   no       r09 (stitch), r12 (shift simulation)
-5      core_clk   1,549   yes      r09 (stitch), r12 (shift simulation)
-6      dsp_clk    651     yes      r09 (stitch), r12 (shift simulation)
-7      reg_clk    113     yes      r09 (stitch), r12 (shift simulation)
+0 to 4 core_clk   1,548   no       r09 (stitch), r15 (shift simulation)
+5      core_clk   1,549   yes      r09 (stitch), r15 (shift simulation)
+6      dsp_clk    651     yes      r09 (stitch), r15 (shift simulation)
+7      reg_clk    113     yes      r09 (stitch), r15 (shift simulation)
 ====== ========== ======= ======== ==========================================
 
 To shift, test_mode and scan_en are held at 1 and scan_clk runs at up to 100 MHz
@@ -462,13 +468,15 @@ To shift, test_mode and scan_en are held at 1 and scan_clk runs at up to 100 MHz
 clocks are not used. Every input, the resets included, and every output takes an
 outside delay of 4.0 ns against the mean scan_clk arrival, with 300 ps of setup
 uncertainty. The scan shift simulation of the final netlist passed on all eight
-chains (r12). scan_en is buffered inside the block and reaches 10,110 pins, and
+chains (r15). scan_en is buffered inside the block and reaches 10,110 pins, and
 scan_in, scan_out and test_mode have a buffer at their pin. Each scan_out bit is
 the AND of its chain's end and test_mode, so it is 0 whenever test_mode is 0
 (r12 on).
 
-The block has no constraint for capture with test_mode at 1 and scan_en at 0, so
-capture at speed is not timed (section 10).
+Capture, with test_mode at 1 and scan_en at 0, has constraints of its own
+(constraints/capture.sdc), and sign-off times it as the mode capture: hold in
+run r15 is +6.9, +8.0 and +2.2 ps at SS, TT and FF, as in shift. The views hold
+func and shift only (section 10).
 
 8 SRAM macros
 =============
@@ -513,7 +521,7 @@ views cannot show them.
 10 Open items
 =============
 
-The block is not signed off: the project's clock-tree checks fail on run r14,
+The block is not signed off: the project's clock-tree checks fail on run r15,
 release 1.1, whose setup, hold, slew and reset simulation pass. The following
 table lists every open item, with its figure, that an integrator meets in the
 views.
@@ -521,18 +529,18 @@ views.
 ======================================= ============================================ =================
 Item                                    Figure                                       Run
 ======================================= ============================================ =================
-hold at FF, func and shift              met by 2.6 and 2.2 ps, so a flat top that    r14
+hold at FF, func and shift              met by 2.6 and 2.2 ps, so a flat top that    r15
                                         adds some hold skew inside the block can
                                         see it miss
-setup at SS                             met by 4.4 ps after threshold-voltage swaps  r14
-core_clk insertion delay at SS          380.8 ps from the pin (limit 350 ps)         r14
-core_clk skew at SS                     86.5 ps (limit 80 ps)                        r14
-scheduled sinks                         2 of 12 off plan by more than 15 ps, worst   r14
+setup at SS                             met by 4.4 ps after threshold-voltage swaps  r15
+core_clk insertion delay at SS          380.8 ps from the pin (limit 350 ps)         r15
+core_clk skew at SS                     86.5 ps (limit 80 ps)                        r15
+scheduled sinks                         2 of 12 off plan by more than 15 ps, worst   r15
                                         23.3 ps (capture bank 0 write clock at FF)
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit
-capture mode                            timed by sign-off as a mode of its own; the  r14
+capture mode                            timed by sign-off as a mode of its own; the  r15
                                         views hold func and shift only
 ======================================= ============================================ =================
 

@@ -32,6 +32,7 @@ r12      9146996 (ECO round 2)  sign-off (GDS)   98,183      +17.7       0.00   
 r13      8d24898 (scratch)      global route     see record  -1.9 flow   --        +10.8 ps  --   see record
 r14 rnd  accbcc5 (clean clone)  sign-off (GDS)   97,190      -7.3        -0.01     +2.2 ps   0    16,521
 r14      0a41131 (closing)      sign-off (GDS)   97,190      +4.4        0.00      +2.2 ps   0    16,521
+r15      45e09e8 (clean clone)  sign-off (GDS)   97,190      +4.4        0.00      +2.2 ps   0    16,521
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -67,3 +68,6 @@ Records:
   closing step of threshold-voltage swaps that followed on the same build, and
   the release sign-off run; r14-skew-schedule.csv and r14-skew-paths.csv are
   its skew schedule and the paths each sink serves.
+* r15-release.rst: release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` from
+  a clean clone in one piece through the closing step, which rebuilt r14's
+  databases exactly.
