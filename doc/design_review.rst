@@ -240,8 +240,10 @@ argument. A covering run that does not exist yet is marked planned.
        bank 0's write clock sits 21.5 ps early at SS and 23.3 ps at FF, an
        FF-to-SS ratio of 0.69 against the 0.55 assumed; run r15 gives the
        same). The trim left that pin untried because core_clk used 39 of the
-       40 moves that the clocks share (the round's log in r14 and r15). Not
-       covered: no FF plan has been re-derived
+       40 moves that the clocks share (the round's log in r14 and r15); a
+       budget for each clock put it within 9 ps at both corners in the
+       round's session (run r16). Not covered: no FF plan has been
+       re-derived, and the budget for each clock has not been routed
    * - CT-4
      - Review of the fourth tree design: clones made after the stitch would
        cut the chains at every clone boundary.

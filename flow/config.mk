@@ -137,3 +137,8 @@ export POST_CTS_TCL = $(LTO_FLOW)/cts_post.tcl
 export CTS_ARGS     = -sink_clustering_enable -no_insertion_delay -dont_use_dummy_load -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# 1 puts a feed buffer beside the tree net's driver ahead of each SRAM's
+# sink driver, so the wire to the macro leaves the registers' tree net
+# (run r16, judged at global route only; release 1.1 builds with 0)
+export LTO_SCHEDULE_FEED ?= 0

@@ -411,6 +411,44 @@ proc lto_mean_arrival {clock} {
   return [lindex [lto_stats $values] 3]
 }
 
+# A strong sink driver at the macro's 25 fF pin, under a new number unless
+# it replaces one just taken out; returns it. With
+# LTO_SCHEDULE_FEED = 1 a feed buffer beside the tree net's driver goes ahead
+# of it, so the tree net carries one input pin and not the wire to the macro,
+# which delayed the solver's registers by 43 ps in r14.
+proc lto_sink_drivers {iterm pin fresh net_name tree_x tree_y pin_x pin_y} {
+  set block [ord::get_db_block]
+  $iterm connect [$block findNet $net_name]
+  if {$fresh} {
+    incr ::lto_inserted
+  }
+  set name "lto_cksink_$::lto_inserted"
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net_name -load_pins [get_pins $pin] \
+    -location [list $pin_x $pin_y] -buffer_name $name -net_name $name
+  set sink [[[$iterm getNet] getFirstOutput] getInst]
+  if {$::lto_schedule_feed} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net_name -load_pins [get_pins [$sink getName]/A] \
+      -location [list $tree_x $tree_y] -buffer_name "lto_cksinkfeed_$::lto_inserted" \
+      -net_name "lto_cksinkfeed_$::lto_inserted"
+  }
+  return [$sink getName]
+}
+
+# Takes a pin's sink driver, and its feed, out again
+proc lto_sink_remove {iterm} {
+  set sink_net [$iterm getNet]
+  set sink [[$sink_net getFirstOutput] getInst]
+  set feed_net [[$sink findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $sink
+  odb::dbNet_destroy $sink_net
+  if {$::lto_schedule_feed} {
+    set feed [[$feed_net getFirstOutput] getInst]
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+  }
+}
+
 proc lto_schedule {plan} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -453,9 +491,9 @@ proc lto_schedule {plan} {
       set d [lto_arrival $driver]
       lassign [lto_location [lto_find_iterm $driver]] dx dy
       set predicted [expr {$d + 30.0 + 0.1 * (abs($dx - $px) + abs($dy - $py))}]
-      lappend every [list $predicted $net_name]
+      lappend every [list $predicted $net_name $dx $dy]
       if {$predicted <= $target} {
-        lappend candidates [list $predicted $net_name]
+        lappend candidates [list $predicted $net_name $dx $dy]
       }
     }
     if {![llength $every]} {
@@ -465,32 +503,21 @@ proc lto_schedule {plan} {
       set candidates [lrange [lsort -real -index 0 $every] 0 0]
     }
 
-    # A strong sink driver for the macro's 25 fF pin, and delay ahead of it
+    # Sink drivers, and delay ahead of the one at the macro
     set chosen ""
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-      $iterm connect [$block findNet [lindex $candidate 1]]
-      incr ::lto_inserted
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [lindex $candidate 1] -load_pins [get_pins $pin] \
-        -location [list $px $py] -buffer_name "lto_cksink_$::lto_inserted" -net_name "lto_cksink_$::lto_inserted"
-      set drv_net [$iterm getNet]
-      set drv [[$drv_net getFirstOutput] getInst]
-      set driver_name [$drv getName]
+      set driver_name [lto_sink_drivers $iterm $pin 1 {*}[lrange $candidate 1 3] $px $py]
       if {[lto_arrival $pin] <= $target + $::lto_schedule_tol} {
         set chosen [lindex $candidate 1]
         break
       }
-      # Too late from here: take the driver out again and try an earlier net
-      $iterm disconnect
-      odb::dbInst_destroy $drv
-      odb::dbNet_destroy $drv_net
+      # Too late from here: take the drivers out again and try an earlier net
+      lto_sink_remove $iterm
     }
     if {$chosen eq ""} {
       # Left on the earliest net; the schedule check reports the miss
       set candidate [lindex [lsort -real -index 0 $candidates] 0]
-      $iterm connect [$block findNet [lindex $candidate 1]]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [lindex $candidate 1] -load_pins [get_pins $pin] \
-        -location [list $px $py] -buffer_name "lto_cksink_$::lto_inserted" -net_name "lto_cksink_$::lto_inserted"
-      set driver_name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+      set driver_name [lto_sink_drivers $iterm $pin 0 {*}[lrange $candidate 1 3] $px $py]
       set chosen [lindex $candidate 1]
       puts "cts_post: warning, every net of $orig's tree reaches $key after its plan"
     }
@@ -580,5 +607,9 @@ if {[info exists ::env(LTO_TREE_BALANCED_DB)]} {
   write_db $::env(LTO_TREE_BALANCED_DB)
 }
 
+set ::lto_schedule_feed $::env(LTO_SCHEDULE_FEED)
+if {$::lto_schedule_feed ni {0 1}} {
+  error "cts_post: LTO_SCHEDULE_FEED is 0 or 1, not $::lto_schedule_feed"
+}
 lto_schedule [lto_read_plan $::env(LTO_FLOW)/skew_plan.txt]
 

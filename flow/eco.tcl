@@ -657,6 +657,7 @@ if {$step eq "func"} {
   if {$::env(LTO_ECO_CLOCK_TRIM)} {
     set ::eco_trim_aim              $::env(LTO_ECO_CLOCK_TRIM_AIM)
     set ::eco_trim_moves            $::env(LTO_ECO_CLOCK_TRIM_MOVES)
+    set ::eco_trim_budget           $::env(LTO_ECO_CLOCK_TRIM_BUDGET)
     set ::eco_trim_slew_limit       $::env(LTO_ECO_CLOCK_TRIM_SLEW)
     set ::eco_trim_wns_allowance    $::env(LTO_ECO_CLOCK_TRIM_WNS)
     set ::eco_trim_tns_allowance    $::env(LTO_ECO_CLOCK_TRIM_TNS)

@@ -1135,6 +1135,9 @@ proc eco_trim_srams {clock} {
 # Returns the register pins whose leaf the trim changed: the leaf driver was
 # resized or given a delay cell, or the pin itself got one.
 proc eco_clock_trim {plan_path} {
+  if {$::eco_trim_budget ni {shared clock}} {
+    error "eco_trim: LTO_ECO_CLOCK_TRIM_BUDGET is shared or clock, not $::eco_trim_budget"
+  }
   set start [clock seconds]
   set ::eco_trim_plan [eco_trim_read_plan $plan_path]
   set ::eco_trim_changes {}
@@ -1150,6 +1153,9 @@ proc eco_clock_trim {plan_path} {
     dict set summary $clock before [eco_trim_report $clock before]
   }
   foreach clock {core_clk dsp_clk reg_clk} {
+    if {$::eco_trim_budget eq "clock"} {
+      set ::eco_trim_moves_done 0
+    }
     eco_trim_late $clock
     eco_trim_early $clock
     eco_trim_srams $clock

@@ -33,6 +33,7 @@ r13      8d24898 (scratch)      global route     see record  -1.9 flow   --     
 r14 rnd  accbcc5 (clean clone)  sign-off (GDS)   97,190      -7.3        -0.01     +2.2 ps   0    16,521
 r14      0a41131 (closing)      sign-off (GDS)   97,190      +4.4        0.00      +2.2 ps   0    16,521
 r15      45e09e8 (clean clone)  sign-off (GDS)   97,190      +4.4        0.00      +2.2 ps   0    16,521
+r16      scratch, on r14        global route     see record  -45.1 grt   --        +10.7 ps  --   see record
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -71,3 +72,6 @@ Records:
 * r15-release.rst: release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` from
   a clean clone in one piece through the closing step, which rebuilt r14's
   databases exactly.
+* r16-schedule-trials.rst: the tree-step gap between r12 and r14 traced, a
+  trim budget for each clock in the ECO round's session, and feed buffers
+  for the SRAM sink drivers judged at the tree step and at global route.

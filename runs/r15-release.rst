@@ -104,5 +104,5 @@ Not checked or left open
 ========================
 
 * core_clk insertion and skew at SS and two scheduled sinks miss (signoff
-  pending rows).
+  pending rows). The causes found beside this run are in run r16.
 * The hand-off views have no capture-mode view.

@@ -147,6 +147,15 @@ Open, each with its figure in `signoff/pending`:
   of its registers at SS and 42.0 ps at FF, against a plan of 60 and 33 ps,
   so no change that moves both corners alike meets both; no FF plan has been
   re-derived from the measured FF-to-SS ratios.
+* Run r16 traced more of the tree's cost and tried two fixes, neither of them
+  routed. A trim budget for each clock (LTO_ECO_CLOCK_TRIM_BUDGET = clock)
+  brought capture bank 0's write clock within 9 ps of its plan in the
+  round's session. Feed buffers ahead of the SRAM sink drivers
+  (LTO_SCHEDULE_FEED = 1) took core_clk's latest register from 352.2 to
+  326.2 ps at the tree step and dsp_clk's by 64 ps, but at global route
+  core_clk read about 410 ps in both builds, set by register clock nets
+  routed on M2 and M3. Both settings are off by default, so that the flow
+  builds release 1.1.
 * Hold at FF is met by 2.6 ps in func and 2.2 ps in shift, and setup at SS by
   4.4 ps. The round's sessions read 27.4 ps more setup and about 8 ps more
   hold than the routed result, and 14.4 ps more hold on the registers whose
