@@ -1160,6 +1160,15 @@ leaf of the same gate lay on their side, the tree step placed the latest registe
 358.5 ps instead of 321.2 ps, because the buffers raised the gates' own delays and with
 them the aim, so it is not part of the flow.
 
+Run r19 split each clock gate of at most 600 registers whose registers face each other
+across a macro or the vector macro column, after global placement and ahead of the
+scan stitch, so that each side has a gate of its own (flow/gate_split.tcl,
+LTO_GATE_SPLIT = 1). At global route the leaves that detour across the column fell from
+16 to 4, none of them a small gated tree's, and core_clk's skew from 137.7 ps to 107.3
+to 123.1 ps in two trials. The latest register stayed near 380 ps at global route, set
+by the solver's own tree, since the split removes detours and not a level of the tree.
+No split design has been routed in detail, so the split is off in the release flow.
+
 9 Floorplan
 ===========
 

@@ -150,3 +150,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # sink drivers loaded the solver's tree nets by 26 ps at the tree step (r16);
 # 0 builds release 1.1's schedule.
 export LTO_SCHEDULE_FEED ?= 1
+
+# 1 splits each clock gate of at most 600 registers whose registers face
+# each other across a macro or the vector macro column, after global
+# placement (flow/gate_split.tcl). It took the detoured leaves across the
+# column from 16 to 4 at global route (run r19), but no run with it has been
+# routed in detail, so the release flow leaves it off.
+export LTO_GATE_SPLIT ?= 0

@@ -2,6 +2,12 @@
 # scan_stitch.tcl  Scan chains stitched by placement, one domain each
 # ----------------------------------------------------------------------------
 
+# LTO_GATE_SPLIT = 1 splits clock gates at the macros first (a trial, off
+# in the release flow), so that the chains follow the clones
+if {[info exists ::env(LTO_GATE_SPLIT)] && $::env(LTO_GATE_SPLIT)} {
+  source $::env(LTO_FLOW)/gate_split.tcl
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
