@@ -354,7 +354,13 @@ argument. A covering run that does not exist yet is marked planned.
        and the gated trees' leaves stay open (run r17 record); Spec 8.1 now
        gives only terms read where two tree steps differ in one change. The
        placed limit still only prints, and the matrix hook, bank 1's aim and
-       the FF plans are unchanged.
+       the FF plans are unchanged. Release 1.2 (run r18) built the design of
+       commit 5d4be0c, without the trunk rule. Its routed base read core_clk
+       at 364.9 ps with 116.7 ps of skew at SS, and after the ECO round's
+       trim the closed database reads 343.0 and 66.5 ps, within their limits,
+       with 11 of 12 scheduled sinks within 15 ps. A split of the gated
+       trees at the vector macro column was tried to global route only (run
+       r19) and is off in the flow.
      - CT5-1: leaf_nets.tcl on r15's routed base and on r17's tree step and
        global route. CT5-2: clock_tree.tcl at SS and FF on r17's tree step
        and global route (386.8 and 283.7 ps, core_clk spread 137.7 and
@@ -370,7 +376,14 @@ argument. A covering run that does not exist yet is marked planned.
        detailed wires), the per-clock trim budget and the closed database are
        unmeasured. No FF/SS ratio of the SLVT feed construction has been
        characterized. The 26 ps sink step was never used, since every sink
-       took 0 delay buffers in r17
+       took 0 delay buffers in r17. Run r18 (release 1.2, after the review)
+       gives the routed and closed figures: make layout-checks on the closed
+       database (core_clk 343.0 and 240.6 ps, skew 66.5 and 54.4 ps at SS and
+       FF; the lane 2 vector memory 16.6 ps off its FF plan) and
+       clock_tree.tcl and leaf_nets.tcl on its routed base, where 13 leaves
+       across the vector macro column route at 1.5 times their Steiner length
+       or more (r17 16). Still not covered: no FF/SS ratio of the feed
+       construction has been characterized
 
 2 Verification figures
 ======================

@@ -1126,7 +1126,7 @@ estimate tracks global route on long unbuffered arms.
 ----------------
 
 The fifth construction is the third (section 8.3) with the following changes. It is
-the flow's tree at the head of main, and no release has been built with it.
+the flow's tree, and release 1.2 (run r18) is built with it.
 
 * The builder clusters register sinks within 20 um, 16 sinks at most. Without a size or
   a diameter it had clustered by its buffers' load alone, and 14 leaf nets of r15 took
@@ -1159,6 +1159,15 @@ tried on r17's placement. With a buffer of their own for the far registers where
 leaf of the same gate lay on their side, the tree step placed the latest register at
 358.5 ps instead of 321.2 ps, because the buffers raised the gates' own delays and with
 them the aim, so it is not part of the flow.
+
+Release 1.2 (run r18) built the construction without the trunk rule. Its routed base
+read core_clk's latest register at 364.9 ps and the skew at 116.7 ps at SS. The ECO
+round's trim sized the late leaves' drivers up and delayed the early branches, and the
+closed database reads 343.0 ps and 66.5 ps at SS (240.6 and 54.4 ps at FF), within the
+350 ps and 80 ps limits. Eleven of the twelve scheduled sinks are within 15 ps of
+their plan. The lane 2 vector memory is 16.6 ps early at FF, because the round's route
+rerouted the repeater net ahead of its resized sink driver from 111.2 um to 60.4 um
+after the trim had timed it on the base route.
 
 Run r19 split each clock gate of at most 600 registers whose registers face each other
 across a macro or the vector macro column, after global placement and ahead of the

@@ -35,6 +35,7 @@ r14      0a41131 (closing)      sign-off (GDS)   97,190      +4.4        0.00   
 r15      45e09e8 (clean clone)  sign-off (GDS)   97,190      +4.4        0.00      +2.2 ps   0    16,521
 r16      scratch, on r14        global route     see record  -45.1 grt   --        +10.7 ps  --   see record
 r17      b253939 (scratch)      detailed route   see record  -15.6 eco   --        +4.8 ps   6    see record
+r18      5d4be0c (clean clone)  sign-off (GDS)   96,451      +15.2       0.00      +1.9 ps   0    16,416
 r19      5d4be0c + split        global route     see record  --          --        --        --   see record
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
@@ -82,6 +83,10 @@ Records:
   base, the detoured leaves, the trunk rule's router violations and the ECO
   round's func session. The slack is the round's session on the routed base
   (SS) and hold its FF figure; the DRC count is the router's.
+* r18-release.rst: release 1.2, ``make signoff SIGNOFF_FLAGS=--release``
+  from a clean clone in one piece with the fifth tree design, its stage
+  times, the clock figures on the routed base and the final database, and
+  the cause of the one scheduled sink that misses.
 * r19-gate-split.rst: clock gates split where their registers face each
   other across the vector macro column, three trials from global placement
   judged at the tree step and at global route; not routed in detail.

@@ -1,15 +1,15 @@
 name,figure,value
 lto,bench_pass_cycles,35096
-lto,cell_area_um2,12529.9
+lto,cell_area_um2,12362.7
 lto,core_area_um2,34589.1
 lto,die_area_um2,35420.1
 lto,excepted_endpoints,372
 lto,exceptions,30
-lto,hold_slack_ns,0.002182
+lto,hold_slack_ns,0.001917
 lto,max_delays_ns,7.3812
 lto,period_ns,1.1765
-lto,power_mw,60.9431
-lto,setup_slack_ns,0.004361
+lto,power_mw,60.1593
+lto,setup_slack_ns,0.015189
 lto,synth_cells,92356
 lto,timed_endpoints,62617
-lto,wire_length_um,610897
+lto,wire_length_um,609811
