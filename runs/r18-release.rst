@@ -143,6 +143,27 @@ repeater net from 123.7 to 84.4 um), from 6.4 ps late in the session to
 route will reroute with its base route, so its session cannot see a detour
 that the reroute removes.
 
+A probe on the closed database timed the pin with the sink driver in
+another threshold voltage, with the wires and extracted parasitics kept
+(scripts/sink_vt_probe.tcl, one corner a session; each swap is undone and
+no database is written). The threshold-voltage flavours share their footprint, so such a
+swap keeps every wire, as the closing step's swaps do. The following table
+gives the pin's offset from its plan in ps.
+
+================================== ========== ==========
+Sink driver lto_cksink_17613584    SS         FF
+================================== ========== ==========
+BUFx12f, SLVT (as built)           -13.8      -16.6
+BUFx12f, LVT                       -7.8       -14.4
+BUFx12f, RVT                       +1.8       -10.4
+================================== ========== ==========
+
+With an RVT driver the pin lies within 15 ps of both plans. The repeater
+ahead of it, lto_cksinkrep_176_113585, gives nearly the same in RVT (+14.4
+ps at SS, +5.1 ps at FF). The closing step
+swaps threshold voltages for setup and slew only, and does not look at the
+scheduled sinks.
+
 Not checked or left open
 ========================
 

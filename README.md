@@ -131,8 +131,11 @@ Open:
   the round's route then rerouted the repeater net ahead of it from 111.2 um
   to 60.4 um, so it arrived about 15 ps earlier. The trim cannot see a
   detour that the reroute will remove. The matrix macro moved the same way
-  and sits 12.2 ps early at SS and 14.1 ps at FF, inside the tolerance. No
-  FF plan has been characterized for the feed construction.
+  and sits 12.2 ps early at SS and 14.1 ps at FF, inside the tolerance. A
+  probe on the closed database (run r18 record) puts the pin within 1.8 and
+  10.4 ps of its plans with an RVT sink driver, a swap that keeps every
+  wire, but the closing step does not swap for scheduled sinks. No FF plan
+  has been characterized for the feed construction.
 * core_clk insertion passes by 7.0 ps (343.0 ps at SS), and only after the
   round's trim: the routed base read 364.9 ps and 116.7 ps of skew. The tree
   step placed the latest register at 321.2 ps against the 318 ps placed
