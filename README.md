@@ -140,8 +140,8 @@ Open:
   round's trim: the routed base read 364.9 ps and 116.7 ps of skew. The tree
   step placed the latest register at 321.2 ps against the 318 ps placed
   limit, which it prints and does not enforce.
-* Leaves of small gated trees still cross the vector macro column (16 at
-  1.5 to 3.6 times their Steiner length in r17). Run r19 split those gates
+* Leaves of small gated trees still cross the vector macro column: 13 route
+  at 1.5 times their Steiner length or more on r18's routed base (r17 16). Run r19 split those gates
   at the column and took the detoured leaves to 4 at global route, but no
   split design has been routed, so LTO_GATE_SPLIT is off.
 * Hold at FF is met by 1.9 ps in func and shift, and setup at SS by 15.2
@@ -167,7 +167,8 @@ lock,design,bench,coverage,mutants`, the four-state reset simulation and its
 self-test, the flow through detailed placement with the chains stitched and the
 post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
-run --early` on the placed database, which holds the scan_out gates. `.ci/run` passed from a clean clone of 45656b7 (23.6 minutes at 3 threads,
+run --early` on the placed database, which holds the scan_out gates. `.ci/run` passed from clean clones of ba308b5 and 3c0d1d9 (18.3 minutes
+each at 8 threads), of 45656b7 (23.6 minutes at 3 threads,
 beside run r18's ECO route), of 3ec149a (20.1 minutes
 at 8 threads), of 5b8c02c (33.9 minutes at 3 threads, beside run r17) and of
 22938a3 (23.3 minutes at 8 threads), the project's CI passed on 45e09e8 (27.4 minutes), and the
