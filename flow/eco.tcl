@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(LTO_FLOW)/eco_clock.tcl
+source $::env(LTO_FLOW)/eco_sink.tcl
 
 set step  $::env(LTO_ECO_STEP)
 set out   $::env(LTO_ECO_DIR)
@@ -19,7 +20,8 @@ file mkdir $out
 # repaired in a session of its own: func first, because its design repair
 # rebuffers the scan_clk gate net into the root muxes and so moves the shift
 # clocks, then shift hold on the result.
-set mode_sdc [dict create func $::env(LTO_ECO_FUNC_SDC) shift $::env(LTO_ECO_SHIFT_SDC)]
+set mode_sdc [dict create func $::env(LTO_ECO_FUNC_SDC) shift $::env(LTO_ECO_SHIFT_SDC) \
+  capture $::env(LTO_ECO_CAPTURE_SDC)]
 
 # Sign-off times every mode at SS, TT and FF
 set corner_libs [dict create \
@@ -654,6 +656,10 @@ if {$step eq "close-func"} {
   set start [clock seconds]
   eco_load $::env(LTO_ECO_INPUT) func [list $::env(LTO_ECO_CLOSE_SPEF)]
   eco_slack "close before"
+
+  # Scheduled sinks first, on the round's own wires
+  set sink_swaps [sink_pass $::env(LTO_FLOW)/skew_plan.txt]
+
   set ::close_swapped {}
 
   # Setup at SS, a few rounds over the worst paths
@@ -715,25 +721,36 @@ if {$step eq "close-func"} {
 
   set undone [close_guard_hold $::close_swapped]
   puts "eco: close func, [dict size $::close_swapped] cells swapped, $undone undone for hold"
+  set sink_swaps [sink_guard $sink_swaps "close func"]
   eco_slack "close func"
   eco_write_list $out/6_close_swaps.txt [lmap {name master} $::close_swapped {list $name $master}]
+  eco_write_list $out/6_close_sink_swaps.txt $sink_swaps
   write_db $out/6_close_func.odb
   eco_time "close func" $start
   exit
 }
 
-if {$step eq "close-shift"} {
+# Shift and capture each check hold on the swaps of the sessions before
+foreach {mode input output} {shift 6_close_func.odb 6_close_shift.odb capture 6_close_shift.odb 6_1_fill.odb} {
+  if {$step ne "close-$mode"} {
+    continue
+  }
   set start [clock seconds]
-  eco_load $out/6_close_func.odb shift [list $::env(LTO_ECO_CLOSE_SPEF)]
+  eco_load $out/$input $mode [list $::env(LTO_ECO_CLOSE_SPEF)]
   set ::close_swapped {}
   foreach line [eco_read_list $out/6_close_swaps.txt] {
-    dict set ::close_swapped {*}$line
+    if {$line ne ""} {
+      dict set ::close_swapped {*}$line
+    }
   }
   set undone [close_guard_hold $::close_swapped]
-  puts "eco: close shift, $undone undone for hold"
-  eco_slack "close shift"
-  write_db $out/6_1_fill.odb
-  eco_time "close shift" $start
+  puts "eco: close $mode, $undone undone for hold"
+  set sink_swaps [sink_guard [lsearch -all -inline -not -exact [eco_read_list $out/6_close_sink_swaps.txt] ""] "close $mode"]
+  eco_slack "close $mode"
+  eco_write_list $out/6_close_swaps.txt [lmap {name master} $::close_swapped {list $name $master}]
+  eco_write_list $out/6_close_sink_swaps.txt $sink_swaps
+  write_db $out/$output
+  eco_time "close $mode" $start
   exit
 }
 

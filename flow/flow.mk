@@ -160,6 +160,7 @@ LTO_ECO_SETTINGS = LTO_ECO_HOLD_MARGIN=$(LTO_ECO_HOLD_MARGIN) LTO_ECO_HOLD_MARGI
 lto_eco_run = $(ORFS_AT) NUM_CORES=$(2) FLOW_VARIANT=eco run RUN_SCRIPT=$(LTO_FLOW_DIR)/eco.tcl \
   LTO_RESULTS=$(LTO_RESULTS) LTO_ECO_DIR=$(LTO_ECO_DIR) LTO_ECO_INPUT=$(1) LTO_ECO_TAG=eco LTO_ECO_SPEF=$(3) \
   LTO_ECO_FUNC_SDC=$(LTO_TOP_DIR)/constraints/func.sdc LTO_ECO_SHIFT_SDC=$(LTO_TOP_DIR)/constraints/shift.sdc \
+  LTO_ECO_CAPTURE_SDC=$(LTO_TOP_DIR)/constraints/capture.sdc \
   LTO_ECO_CORNERS='$(LTO_ECO_CORNERS)' LTO_ECO_PORT_HOLD_MARGIN=$(LTO_ECO_PORT_HOLD_MARGIN) \
   LTO_ECO_SLEW_MARGIN=$(LTO_ECO_SLEW_MARGIN) LTO_ECO_HOLD_CELL=$(LTO_ECO_HOLD_CELL) \
   LTO_ECO_HOLD_ROUNDS=$(LTO_ECO_HOLD_ROUNDS) LTO_ECO_PORT_FANOUT=$(LTO_ECO_PORT_FANOUT) $(LTO_ECO_SETTINGS)
@@ -189,7 +190,10 @@ eco-finish:
 # 'close': the last setup and slew misses are mended by threshold-voltage
 # swaps, which keep every wire, so nothing is routed again. In r14 the
 # round's sessions read setup +20.1 ps at SS and sign-off -7.3 ps once
-# routed, with one pin 2.8 ps over the slew limit.
+# routed, with one pin 2.8 ps over the slew limit. Scheduled sinks are put
+# back toward their plan the same way (flow/eco_sink.tcl), because the
+# round's route moved the lane 2 vector memory 15 ps from where the trim
+# had timed it in r18. Shift and capture then check hold on every swap.
 LTO_CLOSE_DIR = $(LTO_BUILD)/results/asap7/lto/close
 lto_close_run = $(call lto_eco_run,$(LTO_ECO_DIR)/6_final.odb,$(LTO_STAGE_CORES),$(LTO_ECO_DIR)/6_final.spef) \
   FLOW_VARIANT=close LTO_ECO_DIR=$(LTO_CLOSE_DIR) LTO_ECO_CLOSE_SPEF=$(LTO_ECO_DIR)/6_final.spef
@@ -200,6 +204,7 @@ eco-close:
 	cp $(LTO_ECO_DIR)/6_1_fill.sdc $(LTO_CLOSE_DIR)/6_1_fill.sdc
 	$(lto_close_run) LTO_ECO_STEP=close-func RUN_LOG_NAME_STEM=6_close_func
 	$(lto_close_run) LTO_ECO_STEP=close-shift RUN_LOG_NAME_STEM=6_close_shift
+	$(lto_close_run) LTO_ECO_STEP=close-capture RUN_LOG_NAME_STEM=6_close_capture
 	$(ORFS) FLOW_VARIANT=close do-6_report do-gds
 
 # Slack of one mode on a routed database, e.g. the base run's before the
