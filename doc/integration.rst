@@ -449,7 +449,25 @@ Against the windows of release 1.1's final database (run r15, views with the
 derates), the func input windows of release 1.2 at SS lie earlier on the capture
 bus, the tap bus and the far-end status, where setup rises by 76 to 101 ps and
 hold falls by 58 to 77 ps. On the register port they lie later, with setup 87 ps
-lower and hold 74 ps higher. The cause of this shift has not been traced.
+lower and hold 74 ps higher.
+
+The shift comes from the input paths, not from the clocks. At SS the median delay
+from pin to register rose by 71 ps on the capture bus, 85 ps on the tap bus and 93
+ps on the far-end status, with two or three more buffers on each path, and fell by
+122 ps on the register port, where the paths hold 12 buffers instead of 16. The clock
+latency at the capturing registers moved by 24 ps or less. As between r12 and r15,
+the buffers follow the ECO round's shift-mode hold repair. The fifth tree design
+clocks the dsp_clk port registers later against the mean scan_clk arrival than the
+third did (the capture bus registers 16 ps after the mean instead of 28 ps before it)
+and the register port's earlier (79 ps after the mean instead of 136 ps), and the
+round put about 1.3 more buffers on each dsp_clk input path and about 3.9 fewer on
+each register port path. The base flow's own hold repair also added one or two
+buffers to each dsp_clk input path, which has not been traced further. The figures
+come from ``make handoff-windows`` on each release's final database, which times
+every input path as the view writer does and splits each window into register
+clock, path and latency, and from scripts/handoff/port_windows.py, which sets two
+runs side by side. The stored views of release 1.1 were written without the
+derates, so the comparison times r15's database again with release 1.2's writer.
 
 Up to release 1.1 the views timed each input window without the SDC's derates,
 because write_timing_model sets them aside, so each window is narrower on both

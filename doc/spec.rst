@@ -1044,8 +1044,9 @@ Scheduled sinks are kept off the tree builder's macro tree. They are joined afte
 tree at a planned latency relative to the mean register arrival of their domain. The
 first schedule clocks every macro 60 ps early at SS. This covers most of the macros'
 50 ps input hold, an estimate from their typical view, and gives the read paths more
-time. An offset built from buffer delay shrinks at FF to about 0.55 of its SS value,
-so 60 ps early at SS is about 33 ps early at FF. Each scheduled sink therefore has its
+time. An offset built from buffer delay was taken to shrink at FF to about 0.55 of its
+SS value, so 60 ps early at SS is about 33 ps early at FF. The construction as built
+measures about 0.67 (section 8.6). Each scheduled sink therefore has its
 own planned latency at SS and at FF, and hold at the macro inputs is checked at FF
 against the FF plan.
 
@@ -1177,6 +1178,65 @@ LTO_GATE_SPLIT = 1). At global route the leaves that detour across the column fe
 to 123.1 ps in two trials. The latest register stayed near 380 ps at global route, set
 by the solver's own tree, since the split removes detours and not a level of the tree.
 No split design has been routed in detail, so the split is off in the release flow.
+
+8.6 Sinks on the final wires
+----------------------------
+
+The ECO round's trim times its moves with the base route's parasitics, and the
+round's route then lays every wire again. A trim move that changes a sink driver's
+footprint therefore lands on wires that the trim never timed. In release 1.2 the
+round's route removed a detour of the repeater net ahead of the lane 2 vector
+memory's resized driver (111.2 to 60.4 um), and the pin arrived about 15 ps earlier
+than the trim had timed it.
+
+The closing step therefore ends with a sink pass on the round's extracted
+parasitics, in the session that mends the last setup and slew misses. It reads every
+scheduled sink at SS and FF against the mean register arrival of its clock. A sink
+whose larger corner miss is 12 ps or more (within 3 ps of the tolerance, or over it)
+is taken up. For each one, every combination of threshold-voltage flavours on its
+chain is timed: the sink driver, its repeaters and its feed, up to five clock buffers
+that drive nothing else. The flavours share one footprint and pin layout, so no wire
+changes. The combination whose larger corner miss is smallest is kept, with fewer
+swaps first on a tie. A sink's swaps are undone when a path into or out of its macro
+falls below 3 ps of setup at SS or 2 ps of hold at SS, TT or FF in func, shift or
+capture mode, and every swap on a clock is undone when its latest register arrival
+or its register spread rises by more than 0.5 ps. The step prints every sink before
+and after at both corners.
+
+The chains are SLVT, so the pass can only make a sink later. A sink that comes out of
+the round late stays where it is and is listed as open.
+
+The FF/SS ratio of the construction was characterized from its cells and wires at
+both corners (scripts/feed_ratio.tcl, one corner a session, and
+scripts/feed_ratio_table.py) on the routed base of run r18, where the chains are as
+the tree step built them. The following table gives each chain from the tree net to
+the macro pin. Stages are F (feed), R (repeater) and D (sink driver), and Tree is the
+ratio of the delay from the same tree net to the mean register arrival.
+
+============= ====== ========= ======= ======= ===== ===== ==== ====
+Sink          Stages Wire (um) SS (ps) FF (ps) FF/SS Cells Wire Tree
+============= ====== ========= ======= ======= ===== ===== ==== ====
+u_bank_0/wclk FD     67.2      66.1    43.3    0.66  0.61  0.97 0.69
+u_bank_1/wclk FRD    88.9      89.0    58.4    0.66  0.62  1.01 0.67
+u_bank_2/wclk FRD    106.4     93.1    61.7    0.66  0.62  0.99 0.67
+u_bank_0/rclk FD     42.1      62.7    41.2    0.66  0.61  0.98 0.64
+u_bank_1/rclk FD     87.2      73.1    48.3    0.66  0.60  0.97 0.68
+u_bank_2/rclk FD     65.6      67.3    44.7    0.66  0.62  0.96 0.64
+u_results/clk FRD    107.0     95.9    63.9    0.67  0.62  0.98 0.68
+u_lane[0]/clk FD     86.5      79.3    54.6    0.69  0.61  0.98 0.69
+u_lane[1]/clk FD     95.2      79.9    54.9    0.69  0.61  0.98 0.69
+u_lane[2]/clk FRD    170.8     121.7   84.2    0.69  0.61  0.97 0.68
+u_lane[3]/clk FRD    146.9     112.8   76.3    0.68  0.61  0.97 0.68
+u_matrix/clk  FRD    203.7     132.9   93.5    0.70  0.61  0.97 0.68
+============= ====== ========= ======= ======= ===== ===== ==== ====
+
+The chains' cells scale at 0.61 and their wires at 0.97, and whole chains at 0.66 to
+0.70 (0.675 over all twelve). The tree from the same taps to the register mean scales
+at 0.64 to 0.69, so an offset, the difference of the two, also scales at about 0.67. A
+sink on its -60 ps SS plan then lies about 7 ps earlier than its -33 ps FF plan, which
+the 0.55 of section 8.2 assumed. The plan is kept as it is in release 1.3, and an FF
+plan from this table, checked against the served paths' FF hold, is left to the next
+clock job.
 
 9 Floorplan
 ===========

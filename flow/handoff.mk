@@ -78,7 +78,7 @@ handoff_run = \
 handoff_read = grep -h "$(2)" $(HANDOFF_WORK)/$(1).log > $(HANDOFF_READ)/$(3).txt && test -s $(HANDOFF_READ)/$(3).txt
 
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
-  handoff-timing handoff-skew handoff-manifest handoff-inputs
+  handoff-timing handoff-windows handoff-skew handoff-manifest handoff-inputs
 
 handoff: handoff-manifest
 
@@ -228,6 +228,27 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_constraints,$(mode),$(corner)))))
 
 handoff-timing: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_READ)/timing_$(model).txt)
+
+# Input windows split into register clock, pin-to-register path and clock
+# latency, one table for each mode and corner, so that two releases' windows
+# can be set side by side (scripts/handoff/port_windows.py --dir --runs)
+HANDOFF_WINDOWS     = $(HANDOFF_WORK)/windows
+HANDOFF_WINDOWS_TAG ?= final
+
+define handoff_windows
+$(HANDOFF_WINDOWS)/$(HANDOFF_WINDOWS_TAG)_$(1)_$(2).tsv: $(HANDOFF_TIMED) $(call handoff_mended,$(2)) \
+    $(LTO_TOP_DIR)/constraints/$(1).sdc $(HANDOFF_SCRIPTS)/port_windows.tcl | handoff-inputs
+	mkdir -p $(HANDOFF_WINDOWS)
+	$(call handoff_run,openroad,port_windows.tcl,port_windows_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
+	  HANDOFF_SDC=$(LTO_TOP_DIR)/constraints/$(1).sdc PORT_WINDOWS_OUT=$$@.part)
+	mv $$@.part $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_windows,$(mode),$(corner)))))
+
+handoff-windows: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WINDOWS)/$(HANDOFF_WINDOWS_TAG)_$(model).tsv)
 
 # ----------------------------------------------------------------------------
 # Skew schedule and manifest

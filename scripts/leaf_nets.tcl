@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# leaf_nets.tcl  Register clock leaf nets, lengths, slews and congestion
+# leaf_nets.tcl  Clock leaf and sink chain nets, lengths, slews, congestion
 # ----------------------------------------------------------------------------
 
 set top_dir [file normalize [file join [file dirname [info script]] ..]]
@@ -17,6 +17,8 @@ set sdc_path    [file normalize $::env(LTO_LEAF_SDC)]
 set parasitics  $::env(LTO_LEAF_PARASITICS)
 set out_path    $::env(LTO_LEAF_TSV)
 set clock_names [expr {[info exists ::env(LTO_LEAF_CLOCKS)] ? $::env(LTO_LEAF_CLOCKS) : {core_clk dsp_clk}}]
+set plan_path   [file normalize [expr {[info exists ::env(LTO_LEAF_PLAN)] ? $::env(LTO_LEAF_PLAN) : "$top_dir/flow/skew_plan.txt"}]]
+set chain_path  [expr {[info exists ::env(LTO_LEAF_CHAIN_TSV)] ? $::env(LTO_LEAF_CHAIN_TSV) : "[file rootname $out_path]_chains.tsv"}]
 
 if {$corner ni {SS FF}} {
   error "leaf_nets: corner $corner, expected SS or FF"
@@ -24,7 +26,7 @@ if {$corner ni {SS FF}} {
 if {$parasitics ni {placement global_route spef}} {
   error "leaf_nets: parasitics $parasitics, expected placement, global_route or spef"
 }
-foreach path [list $odb_path $sdc_path] {
+foreach path [list $odb_path $sdc_path $plan_path] {
   if {![file isfile $path]} {
     error "leaf_nets: no file $path"
   }
@@ -130,6 +132,103 @@ if {![llength $leaf_nets]} {
   error "leaf_nets: no register clock pins of $clock_names"
 }
 puts "leaf_nets: [llength $leaf_nets] leaf nets of $clock_names"
+
+# ============================================================================
+# Scheduled sink chains
+# ============================================================================
+
+set plan {}
+set handle [open $plan_path]
+set number 0
+while {[gets $handle line] >= 0} {
+  incr number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  lassign $fields pin clock ss ff
+  if {[llength $fields] < 4 || ![string match */* $pin] || ![string is double -strict $ss] || ![string is double -strict $ff]} {
+    close $handle
+    error "leaf_nets: line $number of $plan_path not understood: $line"
+  }
+  lappend plan [list $pin $clock]
+}
+close $handle
+if {![llength $plan]} {
+  error "leaf_nets: no scheduled sinks in $plan_path"
+}
+
+proc plan_iterm {pin} {
+  foreach name [list $pin [string map {[ \\[ ] \\]} $pin]] {
+    set iterm [$::block findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "leaf_nets: scheduled sink $pin is not in $::odb_path"
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [concat $loads [$net getBTerms]]
+}
+
+# The nets from the tree net's last buffer down to the pin, tree side first.
+# The trim renames and resizes the chain's cells, so the walk follows
+# connectivity: back through buffers whose input net has no other load.
+proc sink_chain {pin} {
+  set iterm [plan_iterm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "leaf_nets: scheduled sink $pin is not connected"
+  }
+  set chain {}
+  while {1} {
+    set chain [linsert $chain 0 $net]
+    if {[llength $chain] > 40} {
+      error "leaf_nets: the chain to $pin runs past 40 nets"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "leaf_nets: chain net [$net getName] to $pin has no driver"
+    }
+    set inst [$driver getInst]
+    if {![lto_is_clock_buffer [[$inst getMaster] getName]]} {
+      break
+    }
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} {
+      error "leaf_nets: [$inst getName] on the chain to $pin has no input net"
+    }
+    set upstream [$input getNet]
+    if {[llength [net_loads $upstream]] != 1} {
+      break
+    }
+    set net $upstream
+  }
+  return $chain
+}
+
+set chains {}
+set chain_nets {}
+foreach entry $plan {
+  lassign $entry pin clock
+  set chain [sink_chain $pin]
+  dict set chains $pin [list $clock $chain]
+  lappend chain_nets {*}$chain
+}
+puts "leaf_nets: [llength $chain_nets] chain nets to [llength $plan] scheduled sinks"
 
 # ============================================================================
 # Global-route congestion
@@ -240,11 +339,11 @@ proc grid_index {lines value} {
 # ============================================================================
 
 # The router writes its per-layer lengths to a file only; it is read back here.
-proc layer_lengths {flag tag} {
+proc layer_lengths {nets flag tag} {
   set path $::out_path.$tag.csv
   grt::create_wl_report_file $path 1
   utl::redirectStringBegin
-  foreach net $::leaf_nets {
+  foreach net $nets {
     grt::report_net_wire_length $net [expr {$flag eq "global"}] [expr {$flag eq "detailed"}] 1 $path
   }
   utl::redirectStringEnd
@@ -256,8 +355,11 @@ proc layer_lengths {flag tag} {
   set result {}
   foreach text [lrange $lines 1 end] {
     set line [regexp -all -inline {\S+} $text]
-    if {[llength $line] < 6} {
+    if {![llength $line]} {
       continue
+    }
+    if {[llength $line] < 6 || ![string is double -strict [lindex $line 2]]} {
+      error "leaf_nets: router length line not understood: $text"
     }
     set name [lindex $line 1]
     set parts {}
@@ -272,12 +374,13 @@ proc layer_lengths {flag tag} {
 }
 
 set detailed {}
-if {[grt::have_detailed_route $block]} {
-  set detailed [layer_lengths detailed drt]
+set routed [grt::have_detailed_route $block]
+if {$routed} {
+  set detailed [layer_lengths [concat $leaf_nets $chain_nets] detailed drt]
 }
 set global {}
 if {$parasitics eq "global_route"} {
-  set global [layer_lengths global grt]
+  set global [layer_lengths [concat $leaf_nets $chain_nets] global grt]
 }
 
 # ============================================================================
@@ -397,3 +500,91 @@ foreach net $leaf_nets {
 close $out
 file rename -force $out_path.part $out_path
 puts "leaf_nets: [llength $leaf_nets] nets written to $out_path (parasitics $parasitics, congestion [expr {$congestion ? "from the stored gcell grid" : "not stored"}])"
+
+# ============================================================================
+# Chain report
+# ============================================================================
+
+# A chain net that the router does not report stops the script where the
+# database holds a route, rather than showing as unrouted
+proc chain_lengths {lengths name kind} {
+  if {[dict exists $lengths $name]} {
+    lassign [dict get $lengths $name] total layers
+    return [list [format %.2f $total] [expr {$layers eq "" ? "-" : $layers}]]
+  }
+  if {$kind} {
+    error "leaf_nets: no routed length for chain net $name"
+  }
+  return {- -}
+}
+
+proc timed {value pin} {
+  if {![string is double -strict $value] || abs($value) >= 1e9} {
+    error "leaf_nets: the timer gives no figure at [get_full_name $pin]"
+  }
+  return [format %.2f $value]
+}
+
+proc sta_pin {iterm} {
+  set pin [get_pins -quiet [lto_pin_name $iterm]]
+  if {$pin eq ""} {
+    error "leaf_nets: the timer has no pin [lto_pin_name $iterm]"
+  }
+  return $pin
+}
+
+# A chain net has two pins and routes within 10% of its Steiner length
+# unless it detours, so a lower ratio is flagged than for the leaves
+set chain_detour 1.2
+
+set out [open $chain_path.part w]
+puts $out "# leaf_nets.tcl chains database $odb_path corner $corner parasitics $parasitics plan $plan_path"
+puts $out [join {sink clock stage net driver driver_cell loads hpwl_um steiner_um routed_um routed_over_steiner
+  routed_layers grt_um grt_layers driver_arrival_ps load_arrival_ps load_slew_ps} "\t"]
+dict for {sink entry} $chains {
+  lassign $entry clock chain
+  set stage 0
+  set chain_routed 0.0
+  set chain_steiner 0.0
+  foreach net $chain {
+    incr stage
+    set name [$net getName]
+    set driver [$net getFirstOutput]
+    set loads [net_loads $net]
+    set points [list [lto_location $driver]]
+    if {[llength [$net getBTerms]]} {
+      error "leaf_nets: chain net $name reaches a port"
+    }
+    foreach load $loads {
+      lappend points [lto_location $load]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set steiner [steiner_length $points]
+    lassign [chain_lengths $detailed $name $routed] routed_length routed_layers
+    lassign [chain_lengths $global $name [expr {$parasitics eq "global_route"}]] grt_length grt_layers
+    set ratio -
+    if {$routed_length ne "-" && $steiner > 0} {
+      set ratio [format %.2f [expr {$routed_length / $steiner}]]
+      set chain_routed [expr {$chain_routed + $routed_length}]
+    }
+    set chain_steiner [expr {$chain_steiner + $steiner}]
+    set load_pin [sta_pin [lindex $loads 0]]
+    puts $out [join [list [string map {\\ {}} $sink] $clock $stage [string map {\\ {}} $name] \
+      [string map {\\ {}} [[$driver getInst] getName]] [[[$driver getInst] getMaster] getName] [llength $loads] \
+      [format %.2f $hpwl] [format %.2f $steiner] $routed_length $ratio $routed_layers $grt_length $grt_layers \
+      [timed [get_property [sta_pin $driver] arrival_max_rise] [sta_pin $driver]] \
+      [timed [get_property $load_pin arrival_max_rise] $load_pin] [timed [pin_slew $load_pin] $load_pin]] "\t"]
+    if {$ratio ne "-" && $ratio >= $::chain_detour} {
+      puts "leaf_nets: detour on the chain to [string map {\\ {}} $sink]: [string map {\\ {}} $name] routed $routed_length um against a Steiner length of [format %.2f $steiner] um ($routed_layers)"
+    }
+  }
+  if {$routed} {
+    puts [format "leaf_nets: chain to %s, %d nets, routed %.2f um against a Steiner length of %.2f um" \
+      [string map {\\ {}} $sink] [llength $chain] $chain_routed $chain_steiner]
+  }
+}
+close $out
+file rename -force $chain_path.part $chain_path
+puts "leaf_nets: [llength $chain_nets] chain nets of [dict size $chains] scheduled sinks written to $chain_path"
