@@ -382,8 +382,48 @@ argument. A covering run that does not exist yet is marked planned.
        FF; the lane 2 vector memory 16.6 ps off its FF plan) and
        clock_tree.tcl and leaf_nets.tcl on its routed base, where 13 leaves
        across the vector macro column route at 1.5 times their Steiner length
-       or more (r17 16). Still not covered: no FF/SS ratio of the feed
-       construction has been characterized
+       or more (r17 16). The FF/SS ratio of the feed construction was
+       characterized after release 1.2 (Spec 8.6, row AC-5)
+
+   * - AC-5
+     - Architecture change after the plan: scheduled sinks on the final wires
+       (Spec 8.6). The closing step ends with a sink pass that swaps the
+       threshold-voltage flavours of each marginal sink's chain on the round's
+       extracted parasitics, guarded by the served paths and the register
+       arrivals, and capture mode joins shift in checking the closing swaps'
+       hold. The plan was reviewed before the build against release 1.2's
+       records and scripts, with four findings. SK-1: a split candidate and
+       its fallback need two release runs in one session. SK-2: the chains
+       are SLVT, so the pass can only make a sink later. SK-3: the 0.55 FF
+       plan builds an early error into every FF reading. SK-4: insertion and
+       skew rest on the same untimed reroute as the lane 2 miss.
+     - high
+     - SK-1: release 1.3 is built with the sink pass alone on release 1.2's
+       flow, and the gate split is tried afterwards in a scratch build.
+       SK-2: accepted for release 1.3, since the marginal sinks of r18's
+       round are early; a late sink is listed as open. SK-3: the FF/SS ratio
+       of the construction is characterized and recorded, and the plan is
+       kept. SK-4: the round's record sets every trimmed cell's session
+       arrival against its routed one. Left to the next clock job: a sink
+       lever in both directions, footprint-changing trim moves kept off sink
+       chains, the trim reaching its own aim in its session, FF plans from
+       the characterized ratio, the split, and the placed limit enforced.
+     - SK-1: run r20 record (make signoff from a clean clone of 156b185 in
+       3 h 27 min; its base and round byte for byte r18's). SK-2: the closing
+       step's sink table in run r20 (lane 2 16.6 to 8.6 ps, matrix 14.1 to 7.5
+       ps) and make layout-checks on its final database (12 of 12 sinks within
+       15 ps). SK-3: the table of Spec 8.6 (scripts/feed_ratio.tcl on r18's
+       routed base, 0.675 over all chains). SK-4: scripts/trim_arrivals.tcl
+       on run r20's round (resized sink drivers 15.1 and 18.3 ps earlier
+       routed than in the session, slew drivers up to 52.7 ps) and
+       scripts/leaf_nets.tcl's chain listing on its routed base, which flags
+       the two detours the round removed. The sink pass's served-path guard
+       was seen to undo both swaps when its hold floor was raised to 40 ps on
+       r18's round. Not covered: no sink came out of the round late, so the
+       pass has never met the case it cannot mend; its register guard and the
+       capture session's guard were seen to pass only, never to undo a swap;
+       the split's routed base is in the run r20 record as a trial, not in the
+       flow
 
 2 Verification figures
 ======================

@@ -55,6 +55,11 @@ r18              release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` from   5d
                  clock-tree design, with its sign-off run, layout checks,
                  tree measurement, scan and reset simulations and ``make
                  handoff``
+r20              release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` from   156b185
+                 a clean clone in one piece (3 h 27 min), r18's flow with the
+                 closing step's sink pass; its base and ECO round equal
+                 r18's, and it is the release database
+r20 TT           ``make handoff-timing`` at TT on r20's final database        156b185
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -99,23 +104,22 @@ goes untimed in shift. The condition is dropped from each gate's fall arc, as
 sign-off does with the kit's views. Without that change, run r12 views gave
 shift hold at FF of +10.9 ps against +1.5 ps in sign-off.
 
-Every view of release 1.2 was read back cleanly in run r18. The netlist, SDC
+Every view of release 1.3 was read back cleanly in run r20. The netlist, SDC
 and SPEF views read together give the worst slacks of the sign-off run on the
-same database, as the following table shows in ps. TT has no views of its own.
-Release 1.1's views (run r15) were read back once at TT with HANDOFF_CORNERS
-set to TT, and that read-back was not repeated on release 1.2, so the TT rows
-are r15's. The sign-off run of r18 gives +315.2 ps setup in func, +5308.6 ps
-setup in shift and +10.8 ps hold in both at TT.
+same database, as the following table shows in ps. TT has no views of its own,
+and the TT rows come from a read-back with HANDOFF_CORNERS set to TT on r20's
+final database. The setup figures of shift are those of the scan_out outputs,
+which are the worst shift setup in both.
 
 ===== ====== =============== =============== =============== =============== ===========
 Mode  Corner Setup, views    Setup, sign-off Hold, views     Hold, sign-off  Run
 ===== ====== =============== =============== =============== =============== ===========
-func  SS     +15.2           +15.2           +28.1           +28.1           r18
-func  FF     +379.9          +379.9          +1.9            +1.9            r18
-shift SS     +5152.0         +5152.0         +28.1           +28.1           r18
-shift FF     +5405.2         +5405.2         +1.9            +1.9            r18
-func  TT     +293.7          +293.7          +8.0            +8.0            r15 TT
-shift TT     +5268.0         +5268.0         +8.0            +8.0            r15 TT
+func  SS     +15.2           +15.2           +28.1           +28.1           r20
+func  FF     +379.9          +379.9          +1.9            +1.9            r20
+shift SS     +5152.0         +5152.0         +28.1           +28.1           r20
+shift FF     +5405.2         +5405.2         +1.9            +1.9            r20
+func  TT     +315.2          +315.2          +10.8           +10.8           r20 TT
+shift TT     +5308.6         +5308.6         +10.8           +10.8           r20 TT
 ===== ====== =============== =============== =============== =============== ===========
 
 2 Outline and pins
@@ -254,11 +258,11 @@ following table.
 ========================== =============================================== =================
 Figure                     Value                                           Run
 ========================== =============================================== =================
-static drop, VSS           1.44%, 10.09 mV, at (215.946, 77.220) between   r18
+static drop, VSS           1.44%, 10.09 mV, at (215.946, 77.220) between   r20
                            capture banks 1 and 2
-static drop, VDD           0.89%, 6.26 mV, at capture bank 1 (202.468,     r18
+static drop, VDD           0.89%, 6.26 mV, at capture bank 1 (202.468,     r20
                            62.304)
-power on the workload, TT  60.16 mW, estimate (section 8)                  r18
+power on the workload, TT  60.16 mW, estimate (section 8)                  r20
 SRAM power in the analysis 2 mW for each 128 x 64 macro, 4 mW for the      plan
                            256 x 128 macro, 20 mW in all
 ========================== =============================================== =================
@@ -277,12 +281,12 @@ each corner. The scheduled sinks (section 4.3) are left out.
 ========== ====== ========= ============ ============ ============ =============
 Clock      Corner Registers Minimum (ps) Mean (ps)    Maximum (ps) Run
 ========== ====== ========= ============ ============ ============ =============
-core_clk   SS     9,289     276.5        303.0        343.0        r18
-core_clk   FF     9,289     186.2        208.3        240.6        r18
-dsp_clk    SS     651       253.6        286.0        307.4        r18
-dsp_clk    FF     651       160.3        183.7        203.6        r18
-reg_clk    SS     113       320.7        325.1        330.7        r18
-reg_clk    FF     113       192.1        195.9        200.1        r18
+core_clk   SS     9,289     276.5        303.0        343.0        r20
+core_clk   FF     9,289     186.2        208.3        240.6        r20
+dsp_clk    SS     651       253.6        286.0        307.4        r20
+dsp_clk    FF     651       160.3        183.7        203.6        r20
+reg_clk    SS     113       320.7        325.1        330.7        r20
+reg_clk    FF     113       192.1        195.9        200.1        r20
 ========== ====== ========= ============ ============ ============ =============
 
 The figures are read from the final database with its extracted parasitics by
@@ -290,11 +294,13 @@ the layout check. The tree builder moves the core_clk and dsp_clk root muxes
 beside their root buffers, so each of those pins drives its trunk wire itself,
 and the trunk wire is part of the figures above (29.4 ps for core_clk and 6.4 ps
 for dsp_clk at SS). The core_clk pin load is about 18 fF of trunk wire in the
-extraction of run r18.
+extraction of run r20.
 
 scan_clk reaches every register in shift mode. Its tree is not measured
-separately. The clock-tree arcs of the shift Liberty views give 318 to 557 ps at SS
-and 203 to 334 ps at FF, rise and fall together (r18).
+separately. The clock-tree arcs of the shift Liberty views give 325 to 557 ps at SS
+and 210 to 334 ps at FF, rise and fall together (r20). Their minimum is a macro's
+clock pin, which the closing step's sink pass made later than in r18 (318 and
+203 ps).
 
 4.2 Latency to budget at the top
 --------------------------------
@@ -326,20 +332,23 @@ lto_skew_schedule.csv gives each sink's planned and achieved latency at SS and F
 and lto_skew_paths.csv the start and end groups that it serves, with their worst
 setup and hold slack as built and with the sink moved to zero offset. At zero
 offset the hold into the capture banks and the results macro turns negative at FF
-(down to -16.7 ps at the write clock of capture bank 0 in run r18), which is the
+(down to -16.7 ps at the write clock of capture bank 0 in run r20), which is the
 reason for the early clock. Some hold into the solver's memories turns negative
-there too, by up to 12.2 ps.
+there too, by up to 12.1 ps.
 
-Eleven of the twelve sinks lie within 15 ps of their plan in run r18. The clock
-pin of the lane 2 vector memory (u_solver.u_lane[2].u_mac.u_vector.u_macro/clk)
-is clocked 73.8 ps before the mean at SS and 49.6 ps before it at FF, 16.6 ps
-off its plan at FF. The ECO round's trim resized the driver of that sink and
-timed it on the base route. The round's own route then shortened the repeater
-net ahead of the sink from 111.2 um (38.2 um on M4, 73.0 um on M5) to 60.4 um,
-so the sink is clocked about 15 ps earlier than the trim had timed it. Every
-path that it serves keeps positive slack as built, at worst 249.6 ps setup at SS
-and 37.4 ps hold at FF, estimates as described in section 8. The miss is the
-one open clock item (section 10).
+All twelve sinks lie within 15 ps of their plan in run r20, the largest miss
+12.0 ps (capture bank 1's write clock, late at SS). In release 1.2 the ECO
+round's trim had resized the driver of the lane 2 vector memory's sink and timed
+it on the base route, and the round's route then shortened the repeater net
+ahead of it, so the sink was clocked 16.6 ps earlier than its FF plan. The
+closing step now ends with a sink pass that swaps the threshold voltage of the
+sink chains, which keeps every wire: the lane 2 vector memory is clocked 52.9 ps
+before the mean at SS and 41.6 ps before it at FF in r20, and the matrix memory
+55.8 and 40.5 ps before it. Every path that the lane 2 vector memory serves
+keeps at least 228.7 ps of setup at SS and 29.5 ps of hold at FF as built,
+estimates as described in section 8. The FF plan assumes an offset of 0.55 of
+the SS one, while the construction measures about 0.67, so the sinks read a few
+ps early at FF (section 10).
 
 5 Port timing
 =============
@@ -357,14 +366,14 @@ following table gives these registers.
 ========== ====== ====== ==================================================== =============
 Clock      Mode   Corner Reference register                                   Run
 ========== ====== ====== ==================================================== =============
-core_clk   func   SS     u_solver.pick_q[15]$_SDFFE_PP0P_                     r18
-core_clk   func   FF     u_sequencer.res_wdata[4]$_SDFFE_PP0P_                r18
-dsp_clk    func   SS     u_capture.buffer_q[0][211]$_DFFE_PP_                 r18
-dsp_clk    func   FF     u_capture.buffer_q[0][81]$_DFFE_PP_                  r18
-reg_clk    func   SS     u_reg_bridge.reg_rdata[8]$_SDFFE_PP0P_               r18
-reg_clk    func   FF     u_reg_reset_sync.q$_DFF_P_                           r18
-scan_clk   shift  SS     u_solver.col_p3[31]$_DFF_P_                          r18
-scan_clk   shift  FF     u_solver.cprime_q[54]$_SDFFE_PP0P_                   r18
+core_clk   func   SS     u_solver.pick_q[15]$_SDFFE_PP0P_                     r20
+core_clk   func   FF     u_sequencer.res_wdata[4]$_SDFFE_PP0P_                r20
+dsp_clk    func   SS     u_capture.buffer_q[0][211]$_DFFE_PP_                 r20
+dsp_clk    func   FF     u_capture.buffer_q[0][81]$_DFFE_PP_                  r20
+reg_clk    func   SS     u_reg_bridge.reg_rdata[8]$_SDFFE_PP0P_               r20
+reg_clk    func   FF     u_reg_reset_sync.q$_DFF_P_                           r20
+scan_clk   shift  SS     u_solver.col_p3[31]$_DFF_P_                          r20
+scan_clk   shift  FF     u_solver.cprime_q[54]$_SDFFE_PP0P_                   r20
 ========== ====== ====== ==================================================== =============
 
 A top that times both corners with one of these views shifts the other corner's
@@ -406,22 +415,22 @@ gives the worst of each interface, and the views give each pin.
 ============== ===== ====== ========== ========= =================== =============
 Interface      Mode  Corner Setup (ps) Hold (ps) Clock to out (ps)   Run
 ============== ===== ====== ========== ========= =================== =============
-capture bus    func  SS     61         109       415 to 423          r18
-capture bus    func  FF     -11        104       251                 r18
-tap bus        func  SS     108        10        401 to 468          r18
-tap bus        func  FF     18         49        240 to 267          r18
-far-end status func  SS     116        77                            r18
-far-end status func  FF     14         77                            r18
-register port  func  SS     120        54        438 to 459          r18
-register port  func  FF     16         64        251 to 261          r18
-resets         func  SS     43                                       r18
-resets         func  FF     -19                                      r18
-every port     shift SS     -21        304       545 to 937          r18
-every port     shift FF     -51        197       324 to 545          r18
+capture bus    func  SS     61         109       415 to 423          r20
+capture bus    func  FF     -11        104       251                 r20
+tap bus        func  SS     108        10        401 to 468          r20
+tap bus        func  FF     18         49        240 to 267          r20
+far-end status func  SS     116        77                            r20
+far-end status func  FF     14         77                            r20
+register port  func  SS     120        54        438 to 459          r20
+register port  func  FF     16         64        251 to 261          r20
+resets         func  SS     43                                       r20
+resets         func  FF     -19                                      r20
+every port     shift SS     -21        304       545 to 937          r20
+every port     shift FF     -51        197       324 to 545          r20
 ============== ===== ====== ========== ========= =================== =============
 
-The figures are read by scripts/handoff/port_figures.py from release 1.2's own
-views (run r18), which are written with the derates described below. They count
+The figures are read by scripts/handoff/port_figures.py from release 1.3's own
+views (run r20), which are written with the derates described below. They count
 from the pin, with the block's clock pin reached early by the mean insertion
 delay (section 4.2). The reset pins have no hold arc, since the block's SDC
 checks no hold on them. scan_en is held at 1 in the shift views, as throughout
@@ -476,7 +485,7 @@ ps at FF in r15. From release 1.2 on, the views are written with every setup
 and hold value that ends at a register check timed again as sign-off times it,
 with the derates and the SDC's driving cells, and counted from the pins. On
 r15's final database these values equal sign-off's within 0.02 ps in both modes
-at SS and FF. That comparison was not repeated on r18. Ports bounded by
+at SS and FF. That comparison was not repeated on r18 or r20. Ports bounded by
 set_max_delay (the resets and scan_in in func) keep the nominal values of
 write_timing_model.
 
@@ -527,10 +536,10 @@ in the following table.
 ====== ========== ======= ======== ==========================================
 Chain  Domain     Length  Inverts  Run
 ====== ========== ======= ======== ==========================================
-0 to 4 core_clk   1,548   no       r09 (stitch), r18 (shift simulation)
-5      core_clk   1,549   yes      r09 (stitch), r18 (shift simulation)
-6      dsp_clk    651     yes      r09 (stitch), r18 (shift simulation)
-7      reg_clk    113     yes      r09 (stitch), r18 (shift simulation)
+0 to 4 core_clk   1,548   no       r09 (stitch), r20 (shift simulation)
+5      core_clk   1,549   yes      r09 (stitch), r20 (shift simulation)
+6      dsp_clk    651     yes      r09 (stitch), r20 (shift simulation)
+7      reg_clk    113     yes      r09 (stitch), r20 (shift simulation)
 ====== ========== ======= ======== ==========================================
 
 To shift, test_mode and scan_en are held at 1 and scan_clk runs at up to 100 MHz
@@ -538,14 +547,14 @@ To shift, test_mode and scan_en are held at 1 and scan_clk runs at up to 100 MHz
 clocks are not used. Every input, the resets included, and every output takes an
 outside delay of 4.0 ns against the mean scan_clk arrival, with 300 ps of setup
 uncertainty. The scan shift simulation of the final netlist passed on all eight
-chains (r18). scan_en is buffered inside the block and reaches 10,110 pins, and
+chains (r20). scan_en is buffered inside the block and reaches 10,110 pins, and
 scan_in, scan_out and test_mode have a buffer at their pin. Each scan_out bit is
 the AND of its chain's end and test_mode, so it is 0 whenever test_mode is 0
 (r12 on).
 
 Capture, with test_mode at 1 and scan_en at 0, has constraints of its own
 (constraints/capture.sdc), and sign-off times it as the mode capture: hold in
-run r18 is +28.1, +10.8 and +1.9 ps at SS, TT and FF, as in shift. The views hold
+run r20 is +28.1, +10.8 and +1.9 ps at SS, TT and FF, as in shift. The views hold
 func and shift only (section 10).
 
 8 SRAM macros
@@ -560,7 +569,7 @@ fakeram_256x128 (matrix memory). Their limits are:
   rests on them is an estimate: the macros' input hold (about 50 ps), every slack in
   lto_skew_paths.csv, and the power figure of section 3.3. The header of each
   Liberty view says whether any of its arcs passes a macro, and marks each such pin
-  'estimate'. In the views of run r18 none does, because every port is registered
+  'estimate'. In the views of run r20 none does, because every port is registered
   in standard cells.
 * Layout: the kit ships LEF abstracts only, so the three macro cells in lto.gds are
   empty. The register files (fakeregfile_128x64) have no layout in any kit view.
@@ -591,29 +600,27 @@ views cannot show them.
 10 Open items
 =============
 
-The block is not signed off. On run r18, release 1.2, the sign-off run with its
-release limits passes all 29 of its checks, and the scan and reset simulations
-pass. ``make signoff`` fails only in the project's layout checks, on the
-schedule of the lane 2 vector memory's clock pin (section 4.3). The core_clk
-insertion delay and skew at SS, which failed in release 1.1, are within their
-limits in r18 (343.0 against 350 ps and 66.5 against 80 ps). The following
-table lists every open item, with its figure, that an integrator meets in the
-views.
+The block is signed off on run r20, release 1.3. The sign-off run with its
+release limits passes all 29 of its checks, and the project's layout checks,
+the scan and reset simulations and the views' read-back pass. The following
+table lists the items that remain, with their figures, that an integrator meets
+in the views.
 
 ======================================= ============================================ =================
 Item                                    Figure                                       Run
 ======================================= ============================================ =================
-hold at FF, func and shift              met by 1.9 ps in both, so a flat top that    r18
-                                        adds some hold skew inside the block can
-                                        see it miss
-setup at SS                             met by 15.2 ps                               r18
-scheduled sinks                         1 of 12 off plan by more than 15 ps, by      r18
-                                        16.6 ps (lane 2 vector memory at FF,
-                                        section 4.3)
+hold at FF, every mode                  met by 1.9 ps, so a flat top that adds       r20
+                                        some hold skew inside the block can see it
+                                        miss
+setup at SS                             met by 15.2 ps                               r20
+scheduled sinks                         12 of 12 within 15 ps; the largest miss is   r20
+                                        12.0 ps (capture bank 1 wclk at SS), and
+                                        the FF plan reads about 7 ps early against
+                                        the construction (section 4.3)
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit
-capture mode                            timed by sign-off as a mode of its own; the  r18
+capture mode                            timed by sign-off as a mode of its own; the  r20
                                         views hold func and shift only
 ======================================= ============================================ =================
 

@@ -1238,6 +1238,13 @@ the 0.55 of section 8.2 assumed. The plan is kept as it is in release 1.3, and a
 plan from this table, checked against the served paths' FF hold, is left to the next
 clock job.
 
+Release 1.3 (run r20) rebuilt release 1.2's base and ECO round exactly, and the pass
+took up two sinks. It set the lane 2 vector memory's sink driver to RVT and its
+repeater to LVT, which took the sink from 16.6 to 8.6 ps off its plan, and the
+matrix memory's sink driver to RVT, from 14.1 to 7.5 ps. Every register figure of
+both clocks stayed within 0.1 ps, and all twelve sinks lie within 15 ps of their
+plans, the largest miss 12.0 ps (capture bank 1's write clock, late at SS).
+
 9 Floorplan
 ===========
 

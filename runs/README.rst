@@ -37,6 +37,7 @@ r16      scratch, on r14        global route     see record  -45.1 grt   --     
 r17      b253939 (scratch)      detailed route   see record  -15.6 eco   --        +4.8 ps   6    see record
 r18      5d4be0c (clean clone)  sign-off (GDS)   96,451      +15.2       0.00      +1.9 ps   0    16,416
 r19      5d4be0c + split        global route     see record  --          --        --        --   see record
+r20      156b185 (clean clone)  sign-off (GDS)   96,451      +15.2       0.00      +1.9 ps   0    16,416
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -90,3 +91,8 @@ Records:
 * r19-gate-split.rst: clock gates split where their registers face each
   other across the vector macro column, three trials from global placement
   judged at the tree step and at global route; not routed in detail.
+* r20-release.rst: release 1.3, ``make signoff SIGNOFF_FLAGS=--release``
+  from a clean clone in one piece with the closing step's sink pass, which
+  rebuilt r18's base and round exactly; the sink table before and after the
+  pass, the trimmed cells' session against routed arrivals and the views' TT
+  read-back.

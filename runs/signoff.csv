@@ -8,7 +8,7 @@ lto,exceptions,30
 lto,hold_slack_ns,0.001917
 lto,max_delays_ns,7.3812
 lto,period_ns,1.1765
-lto,power_mw,60.1593
+lto,power_mw,60.1558
 lto,setup_slack_ns,0.015189
 lto,synth_cells,92356
 lto,timed_endpoints,62617

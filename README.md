@@ -11,19 +11,23 @@ the far-end coefficient request leave on the tap bus, and the results are kept
 for the register port.
 
 The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with nine
-SRAM macros. Release 1.2 rests on run r18: `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit 5d4be0c, in one piece
-(3 h 26 min), through the base flow, the ECO round, its closing step and the
-sign-off steps, with the fifth clock-tree design (doc/spec.rst, section 8.5).
-The sign-off command with the release bars gave SIGNOFF PASS with 29 checks
-passed, lock and record among them. The block is not signed off: the
-project's layout checks fail on one item, the clock pin of the lane 2 vector
-memory, which is 16.6 ps off its FF plan (tolerance 15 ps), and it is in
-`signoff/pending` with its traced cause. core_clk insertion delay (343.0 ps
-from the pin at SS) and skew (66.5 ps), which failed in release 1.1, are
-within their limits, and so are capture bank 0's write clock and bank 1's
-read clock.
+SRAM macros. Release 1.3 rests on run r20: `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 156b185, in one piece
+(3 h 27 min), through the base flow, the ECO round, its closing step with the
+sink pass (doc/spec.rst, section 8.6) and the sign-off steps, with the fifth
+clock-tree design (section 8.5). The sign-off command with the release bars
+gave SIGNOFF PASS with 29 checks passed, lock and record among them, and every
+project check passed: the layout checks (all twelve scheduled sinks within
+15 ps of their plans, core_clk and dsp_clk insertion and skew within their
+limits at SS and FF), the scan shift simulation, the three reset simulations,
+the tree measurement and the hand-off views. The block is signed off on run
+r20. Its base and ECO round are byte for byte release 1.2's (run r18); the
+closing step's sink pass moved the lane 2 vector memory, 16.6 ps off its FF
+plan in release 1.2, to 8.6 ps, and the matrix macro from 14.1 to 7.5 ps.
 
+Release 1.2 (run r18, commit 5d4be0c) gave SIGNOFF PASS on the same base and
+round and missed the lane 2 vector memory's FF plan by 1.6 ps over the
+tolerance, because no step mended a sink after the round's route.
 Release 1.1 (run r15, commit 45e09e8) built the third tree design and missed
 core_clk insertion (380.8 ps) and skew (86.5 ps) and two scheduled sinks. The
 fourth design read 483.9 ps at global route (run r13) and was not routed.
@@ -31,16 +35,16 @@ Run r19 split the clock gates whose registers face each other across the
 vector macro column (LTO_GATE_SPLIT, off in the flow); it was judged at
 global route only.
 
-![Routed layout r18](doc/images/lto_route_r18.png)
+![Routed layout r20](doc/images/lto_route_r20.png)
 
-Routed layout of run r18's closed database (release 1.2): the L-shaped
+Routed layout of run r20's closed database (release 1.3): the L-shaped
 outline with the PLL notch (hatched) in the northeast, the matrix macro on
 the west edge, the four vector macros east of the lane channel, the results
 macro against the notch and the three capture banks under it. Flip-flops are
 coloured by unit (lanes 0 to 3 red to green-yellow, solver green, correlator
 blue, noise purple, capture magenta, register bridge brown, sequencer cyan);
 gates are grey, and hatched strips between macros are soft blockages.
-doc/images/lto_clock_r18.png draws the clock tree of the same database,
+doc/images/lto_clock_r20.png draws the clock tree of the same database,
 driver to load, over the flip-flops. Both were drawn by
 scripts/layout_picture.py.
 
@@ -61,37 +65,39 @@ need a reason from a report, a review or a failing test. The outline that the
 ## Targets and results
 
 Each figure names the run and commit that made it. Runs are recorded in
-[runs/](runs/README.rst). "r18" is release 1.2's final database: `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of 5d4be0c (base, ECO round,
-closing step, sign-off steps). "r15" is release 1.1's, from 45e09e8.
+[runs/](runs/README.rst). "r20" is release 1.3's final database: `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of 156b185 (base, ECO round,
+closing step with the sink pass, sign-off steps). Its base and round equal
+release 1.2's (r18, from 5d4be0c), so a figure set against r18 differs only
+where the sink pass acted. "r15" is release 1.1's, from 45e09e8.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | +15.2 ps (TT +315.2, FF +379.9); r15 +4.4 | r18 | 5d4be0c |
-| Hold, func (SS, TT, FF) | slack not negative | +28.1, +10.8 and +1.9 ps (r15 +6.9, +8.0 and +2.6) | r18 | 5d4be0c |
-| Hold, shift and capture | slack not negative | +28.1, +10.8 and +1.9 ps at SS, TT and FF in shift, the same in capture (r15 +6.9, +8.0 and +2.2) | r18 | 5d4be0c |
-| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | r18 signoff bench, test=workload | 5d4be0c |
-| Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | r18 signoff bench and gatesim | 5d4be0c |
-| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,356 | r18 | 5d4be0c |
-| Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r18 | 5d4be0c |
-| Starting utilization after the scan swap | 54% | 54.24%; final 57.83% | r18 | 5d4be0c |
-| Insertion delay from the clock pin (core, dsp) at SS | at most 350 ps | 343.0 ps (r15 380.8, missed; routed base 364.9), 307.4 ps (r15 330.6) | r18 | 5d4be0c |
-| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 66.5 ps (r15 86.5, missed; routed base 116.7), 53.8 ps (r15 75.1) | r18 | 5d4be0c |
-| Insertion delay from the pin and skew at FF | 350 ps, 80 ps | core 240.6 and 54.4 ps, dsp 203.6 and 43.3 ps | r18 | 5d4be0c |
-| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 11 of 12 within (r15 10 of 12); the lane 2 vector memory is 13.8 ps off at SS and 16.6 ps off at FF (missed) | r18 | 5d4be0c |
-| Hold buffers | under 8% of cell area | 2.16% (3,668 buffers) | r18 | 5d4be0c |
-| SLVT share of cells | at most 25% | 1.06% (1,026 of 96,451: the clock tree and one gate of the closing step) | r18 | 5d4be0c |
-| Power on the workload (sign-off) | reported | 60.16 mW (estimate: typical-only macro views) | r18 | 5d4be0c |
-| Static IR drop | at most 2% per rail | 1.44% (10.1 mV), worst rail | r18 | 5d4be0c |
-| Clock slew at register pins | at most 60 ps at TT | 56.3 ps (sign-off); 58.7 ps by the layout check | r18 | 5d4be0c |
-| Slew, capacitance, fanout | within Liberty limits | clean at SS, TT and FF; the round alone left two slew misses at one driver, which the closing step mended by one NOR2 in SLVT | r18 | 5d4be0c |
-| DRC, LVS, routing, antennas | clean | clean, no router violation; base detailed route 62.3 min and the round's 62.4 min, each at 12 threads | r18 | 5d4be0c |
-| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | r18 signoff mutants | 5d4be0c |
-| Line and branch coverage | 90% | 99.0% and 96.9% | r18 signoff coverage | 5d4be0c |
-| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; the shift simulation of the final netlist passes, through the scan_out gates | r18 | 5d4be0c |
-| Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the final netlist; its self-test (core reset never asserted) fails as it must | r18 | 5d4be0c |
-| `make signoff` in one piece | at least an hour to spare in a session | 3 h 26 min from a clean clone, closing step and release bars included (base 1 h 35 min, ECO round and closing step 1 h 30 min, sign-off steps 21.1 min); r15 4 h 33 min | r18 | 5d4be0c |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` inside `make signoff`, 29 checks passed (lock and record among them); not applicable: frozen, antenna, rebuilt, levels, faults. `make signoff` ended FAIL in the layout checks alone, on the lane 2 vector memory's schedule; the scan simulation, the three reset simulations, the tree measurement and the hand-off views passed | r18 | 5d4be0c |
+| Setup at SS, func | slack not negative at 1176.5 ps (core), 1204.7 ps (dsp) | +15.2 ps (TT +315.2, FF +379.9); r15 +4.4 | r20 | 156b185 |
+| Hold, func (SS, TT, FF) | slack not negative | +28.1, +10.8 and +1.9 ps (r15 +6.9, +8.0 and +2.6) | r20 | 156b185 |
+| Hold, shift and capture | slack not negative | +28.1, +10.8 and +1.9 ps at SS, TT and FF in shift, the same in capture (r15 +6.9, +8.0 and +2.2) | r20 | 156b185 |
+| One lane's pass, one beat in eight, 48 iterations | at most 36,000 core cycles | 35,096 | r20 signoff bench, test=workload | 156b185 |
+| Taps against the reference model | within one LSB | equal, every run, on RTL, synthesized and final netlists | r20 signoff bench and gatesim | 156b185 |
+| Synthesized cells | about 49,000 (size check: 1.5 x 98,000) | 92,356 | r20 | 156b185 |
+| Die area | at most 35,420.1 um2 (the frozen outline) | 35,420.1 um2 | r20 | 156b185 |
+| Starting utilization after the scan swap | 54% | 54.24%; final 57.83% | r20 | 156b185 |
+| Insertion delay from the clock pin (core, dsp) at SS | at most 350 ps | 343.0 ps (r15 380.8, missed; routed base 364.9), 307.4 ps (r15 330.6) | r20 | 156b185 |
+| Skew among unscheduled sinks (core, dsp) at SS | at most 80 ps | 66.5 ps (r15 86.5, missed; routed base 116.7), 53.8 ps (r15 75.1) | r20 | 156b185 |
+| Insertion delay from the pin and skew at FF | 350 ps, 80 ps | core 240.6 and 54.4 ps, dsp 203.6 and 43.3 ps | r20 | 156b185 |
+| Scheduled sinks | within 15 ps of plan at SS and FF, offsets up to 200 ps | 12 of 12 within (r18 11, r15 10); largest miss 12.0 ps (capture bank 1 wclk, SS); lane 2 vector memory 7.1 and 8.6 ps off at SS and FF (r18 16.6 at FF) | r20 | 156b185 |
+| Hold buffers | under 8% of cell area | 2.16% (3,668 buffers) | r20 | 156b185 |
+| SLVT share of cells | at most 25% | 1.06% (1,023 of 96,451: the clock tree and one gate of the closing step) | r20 | 156b185 |
+| Power on the workload (sign-off) | reported | 60.16 mW (estimate: typical-only macro views) | r20 | 156b185 |
+| Static IR drop | at most 2% per rail | 1.44% (10.1 mV), worst rail | r20 | 156b185 |
+| Clock slew at register pins | at most 60 ps at TT | 56.3 ps (sign-off); 58.7 ps by the layout check | r20 | 156b185 |
+| Slew, capacitance, fanout | within Liberty limits | clean at SS, TT and FF; the round alone left two slew misses at one driver, which the closing step mended by one NOR2 in SLVT | r20 | 156b185 |
+| DRC, LVS, routing, antennas | clean | clean, no router violation; base detailed route 60.1 min and the round's 63.8 min, each at 12 threads | r20 | 156b185 |
+| Testbench mutants | 85% of 30, 70% of 20 | 27 of 30 (90%) and 19 of 20 (95%) | r20 signoff mutants | 156b185 |
+| Line and branch coverage | 90% | 99.0% and 96.9% | r20 signoff coverage | 156b185 |
+| Scan chains | eight, one domain each | 6 x 1,548/1,549 core, 651 dsp, 113 reg, stitched by clock gate; the shift simulation of the final netlist passes, through the scan_out gates | r20 | 156b185 |
+| Four-state reset simulation | no control output unknown after reset | passes on the RTL and on the final netlist; its self-test (core reset never asserted) fails as it must | r20 | 156b185 |
+| `make signoff` in one piece | at least an hour to spare in a session | 3 h 27 min from a clean clone, closing step and release bars included (base 1 h 32 min, ECO round and closing step 1 h 34 min, sign-off steps 21.4 min); r18 3 h 26 min | r20 | 156b185 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` inside `make signoff`, 29 checks passed (lock and record among them); not applicable: frozen, antenna, rebuilt, levels, faults. `make signoff` passed every step: the layout checks, the scan simulation, the three reset simulations, the tree measurement and the hand-off views | r20 | 156b185 |
 ![IR drop VSS r09](doc/images/lto_ir_vss_r09.png)
 
 Static IR drop of VSS on the r09 ECO database, from the sign-off run's pin
@@ -118,36 +124,41 @@ scan shift simulation and the four-state reset simulation of the final
 netlist, and the hand-off views, each read back by a tool that uses it. The
 tree is the fifth design: SRAM sink drivers fed by SLVT feeds and
 repeaters, register sinks clustered within 20 um, a guarded balance, and an
-ECO trim with a budget for each clock and a route that reads the Liberty. On
-release 1.2 (r18) setup, hold in func, shift and capture, slew, capacitance,
-IR drop, DRC, LVS, core_clk and dsp_clk insertion and skew at SS and FF, 11
-of 12 scheduled sinks and the reset simulation of the final netlist pass.
+ECO trim with a budget for each clock and a route that reads the Liberty.
+The closing step ends with a sink pass that puts marginal scheduled sinks
+back toward their plan by threshold-voltage swaps on their chains, guarded
+by their served paths in func, shift and capture. On release 1.3 (r20) every
+target passes: setup, hold in func, shift and capture, slew, capacitance, IR
+drop, DRC, LVS, core_clk and dsp_clk insertion and skew at SS and FF, all
+twelve scheduled sinks and the reset simulation of the final netlist.
 
 Open:
 
-* The lane 2 vector memory's clock pin is 16.6 ps early against its FF
-  plan (13.8 ps at SS, within), in `signoff/pending`. The ECO round's trim
-  resized its sink driver and timed it on the base route, 2.7 ps off at FF;
-  the round's route then rerouted the repeater net ahead of it from 111.2 um
-  to 60.4 um, so it arrived about 15 ps earlier. The trim cannot see a
-  detour that the reroute will remove. The matrix macro moved the same way
-  and sits 12.2 ps early at SS and 14.1 ps at FF, inside the tolerance. A
-  probe on the closed database (run r18 record) puts the pin within 1.8 and
-  10.4 ps of its plans with an RVT sink driver, a swap that keeps every
-  wire, but the closing step does not swap for scheduled sinks. No FF plan
-  has been characterized for the feed construction.
+* The sink pass can only make a sink later, since every sink chain is SLVT.
+  Capture bank 1's write clock is 12.0 ps late at SS, 3 ps inside the
+  tolerance, and nothing in the flow can bring a late sink earlier. The FF
+  plan stays at 0.55 of SS while the feed construction measures 0.675
+  (doc/spec.rst, section 8.6), so a sink on its SS plan reads about 7 ps
+  early at FF.
 * core_clk insertion passes by 7.0 ps (343.0 ps at SS), and only after the
   round's trim: the routed base read 364.9 ps and 116.7 ps of skew. The tree
   step placed the latest register at 321.2 ps against the 318 ps placed
   limit, which it prints and does not enforce.
+* The trim times its moves on the base route, and the round's route moves
+  them: on r20 the resized sink drivers arrived 15.1 and 18.3 ps earlier
+  than timed at SS and the slew drivers up to 52.7 ps earlier (run r20
+  record). Every large move landed earlier, which helped insertion; the trim
+  does not reach its own aim in its session, and its footprint-changing
+  moves on sink chains are still allowed.
 * Leaves of small gated trees still cross the vector macro column: 13 route
-  at 1.5 times their Steiner length or more on r18's routed base (r17 16). Run r19 split those gates
-  at the column and took the detoured leaves to 4 at global route, but no
-  split design has been routed, so LTO_GATE_SPLIT is off.
-* Hold at FF is met by 1.9 ps in func and shift, and setup at SS by 15.2
-  ps. The round's func session read +20.0 ps setup and +10.0 ps hold at FF.
-* The hand-off views' input windows moved against release 1.1's (the
-  integration notes, section 5.3, give the change); the cause is not traced.
+  at 1.5 times their Steiner length or more on the routed base (r18 and
+  r20).
+  Run r19 split those gates at the column and took the detoured leaves to 4
+  at global route; no split design has been routed, so LTO_GATE_SPLIT is
+  off.
+* Hold at FF is met by 1.9 ps in every mode, and setup at SS by 15.2 ps.
+  The round's func session read +20.0 ps setup and +10.0 ps hold at FF.
+* The hand-off views have no capture-mode view.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
@@ -194,9 +205,9 @@ the release bars. The target fails unless every step passes and the verdict
 is SIGNOFF PASS, and it names each failed step. The ORFS route stage
 (global route with its repair, detailed routing and fill) and the ECO
 round's route take 12 threads (LTO_ROUTE_CORES); every other stage and
-session takes 8 (LTO_STAGE_CORES). In r18 the base took 1 h 35 min (detailed
-routing 62.3 min), the ECO round with its closing step 1 h 30 min (its route
-62.4 min) and the sign-off steps 21.1 min, 3 h 26 min in all.
+session takes 8 (LTO_STAGE_CORES). In r20 the base took 1 h 32 min (detailed
+routing 60.1 min), the ECO round with its closing step 1 h 34 min (its route
+63.8 min) and the sign-off steps 21.4 min, 3 h 27 min in all.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final` run the flow stages
