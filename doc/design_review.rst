@@ -422,8 +422,9 @@ argument. A covering run that does not exist yet is marked planned.
        r18's round. Not covered: no sink came out of the round late, so the
        pass has never met the case it cannot mend; its register guard and the
        capture session's guard were seen to pass only, never to undo a swap;
-       the split's routed base is in the run r20 record as a trial, not in the
-       flow
+       the split was routed to a routed base only (run r21: 3 detoured leaves
+       instead of 13, latest register and skew inside the placement spread)
+       and is not in the flow
 
 2 Verification figures
 ======================

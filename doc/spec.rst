@@ -1177,7 +1177,10 @@ LTO_GATE_SPLIT = 1). At global route the leaves that detour across the column fe
 16 to 4, none of them a small gated tree's, and core_clk's skew from 137.7 ps to 107.3
 to 123.1 ps in two trials. The latest register stayed near 380 ps at global route, set
 by the solver's own tree, since the split removes detours and not a level of the tree.
-No split design has been routed in detail, so the split is off in the release flow.
+Run r21 routed the split to a routed base after release 1.3. The detoured leaves
+fell from 13 to 3, while core_clk's latest register (374.6 ps) and skew (125.2 ps) at
+SS lay 9.7 and 8.5 ps above r18's base, inside the placement spread, so the split
+stays off in the release flow.
 
 8.6 Sinks on the final wires
 ----------------------------

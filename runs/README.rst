@@ -38,6 +38,7 @@ r17      b253939 (scratch)      detailed route   see record  -15.6 eco   --     
 r18      5d4be0c (clean clone)  sign-off (GDS)   96,451      +15.2       0.00      +1.9 ps   0    16,416
 r19      5d4be0c + split        global route     see record  --          --        --        --   see record
 r20      156b185 (clean clone)  sign-off (GDS)   96,451      +15.2       0.00      +1.9 ps   0    16,416
+r21      6a3b243 + split        routed base      see record  --          --        --        0    see record
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -96,3 +97,6 @@ Records:
   rebuilt r18's base and round exactly; the sink table before and after the
   pass, the trimmed cells' session against routed arrivals and the views' TT
   read-back.
+* r21-gate-split-routed.rst: r19's gate split routed to the routed base in a
+  scratch build after release 1.3, its detoured leaves, latest register and
+  skew against r18's routed base; not adopted.

@@ -32,8 +32,8 @@ Release 1.1 (run r15, commit 45e09e8) built the third tree design and missed
 core_clk insertion (380.8 ps) and skew (86.5 ps) and two scheduled sinks. The
 fourth design read 483.9 ps at global route (run r13) and was not routed.
 Run r19 split the clock gates whose registers face each other across the
-vector macro column (LTO_GATE_SPLIT, off in the flow); it was judged at
-global route only.
+vector macro column (LTO_GATE_SPLIT, off in the flow), and run r21 routed
+that split to a routed base after release 1.3.
 
 ![Routed layout r20](doc/images/lto_route_r20.png)
 
@@ -153,9 +153,11 @@ Open:
 * Leaves of small gated trees still cross the vector macro column: 13 route
   at 1.5 times their Steiner length or more on the routed base (r18 and
   r20).
-  Run r19 split those gates at the column and took the detoured leaves to 4
-  at global route; no split design has been routed, so LTO_GATE_SPLIT is
-  off.
+  Run r21 routed r19's split of those gates to a routed base: 3 detoured
+  leaves instead of 13, but core_clk's latest register 374.6 ps and skew
+  125.2 ps at SS against r18's 364.9 and 116.7 ps, inside the 4 to 16 ps
+  that the latest register moves between placements. The split is off
+  (LTO_GATE_SPLIT).
 * Hold at FF is met by 1.9 ps in every mode, and setup at SS by 15.2 ps.
   The round's func session read +20.0 ps setup and +10.0 ps hold at FF.
 * The hand-off views have no capture-mode view.
