@@ -180,8 +180,9 @@ lock,design,bench,coverage,mutants`, the four-state reset simulation and its
 self-test, the flow through detailed placement with the chains stitched and the
 post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
-run --early` on the placed database, which holds the scan_out gates. `.ci/run` passed from clean clones of ba308b5 and 3c0d1d9 (18.3 minutes
-each at 8 threads), of 45656b7 (23.6 minutes at 3 threads,
+run --early` on the placed database, which holds the scan_out gates. `.ci/run` passed from a clean clone of 14334ca, the release 1.3 commit (23
+minutes at 3 threads, beside run r21's detailed route), from clean clones of
+ba308b5 and 3c0d1d9 (18.3 minutes each at 8 threads), of 45656b7 (23.6 minutes at 3 threads,
 beside run r18's ECO route), of 3ec149a (20.1 minutes
 at 8 threads), of 5b8c02c (33.9 minutes at 3 threads, beside run r17) and of
 22938a3 (23.3 minutes at 8 threads), the project's CI passed on 45e09e8 (27.4 minutes), and the
