@@ -21,7 +21,8 @@ project check passed: the layout checks (all twelve scheduled sinks within
 15 ps of their plans, core_clk and dsp_clk insertion and skew within their
 limits at SS and FF), the scan shift simulation, the three reset simulations,
 the tree measurement and the hand-off views. The block is signed off on run
-r20. Its base and ECO round are byte for byte release 1.2's (run r18); the
+r20. Its base and ECO round equal release 1.2's (run r18: the same DEF,
+netlist and extracted parasitics); the
 closing step's sink pass moved the lane 2 vector memory, 16.6 ps off its FF
 plan in release 1.2, to 8.6 ps, and the matrix macro from 14.1 to 7.5 ps.
 
