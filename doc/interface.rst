@@ -20,6 +20,18 @@ arithmetic that produces the
 results is specified in the Wellspring-LTO Specification, section 5, and the results
 match the reference model built from it exactly.
 
+The block's revision is the low byte of the ID register. The revisions are listed in
+the following table. This document describes both, and a statement that holds for one
+revision only names it.
+
+========= ======== ===============================================================
+Revision  Release  Change
+========= ======== ===============================================================
+01        1.3      first release
+02        1.4      PASS_ERROR interrupt cause (IRQ_STATUS bit 2) and its enable
+                   (IRQ_ENABLE bit 2), ID 0x4C544F02
+========= ======== ===============================================================
+
 2 Ports
 =======
 
@@ -278,7 +290,8 @@ lives in the core domain.
 =============== ============== ====== ============ ==================================
 Address         Name           Access Reset        Content
 =============== ============== ====== ============ ==================================
-0x000           ID             RO     0x4C544F01   block identifier
+0x000           ID             RO     0x4C544F02   block identifier, revision in [7:0]
+                                                   (0x4C544F01 at revision 01)
 0x001           CTRL           RW     0x14100000   pass configuration
 0x002           TOL            RW     0x00000080   stop threshold
 0x003           CMD            WO     0x00000000   START and ABORT, reads 0
@@ -370,9 +383,14 @@ Bits      Field        Set when
 ========= ============ ===================================================================
 [0]       PASS_DONE    a pass ends, completed or aborted
 [1]       FAR_CHANGE   the far-end status snapshot changes value
+[2]       PASS_ERROR   a pass ends, completed or aborted, with DIVZERO or TAPSAT set.
+                       Revision 02 only
 ========= ============ ===================================================================
 
-IRQ_ENABLE bits [1:0] enable the same causes.
+IRQ_ENABLE bits [2:0] enable the same causes. At revision 01 bit 2 of both registers
+reads 0 and ignores writes. DIVZERO and TAPSAT are held until the next accepted START,
+so PASS_ERROR shows the flags of the pass that has just ended, also when ABORT or a dsp
+reset ended it.
 
 The counting registers are given in the following table. Each is final when the pass
 ends. During a pass each may hold the value of the previous pass or the count so far,
@@ -406,7 +424,8 @@ that moment. A START while BUSY is 1 is ignored and sets START_IGNORED.
 
 A completed pass ends when its end word is transferred. In one core cycle BUSY then
 falls, DONE and PASS_DONE are set, and results word 12k + 10 is written (section 8).
-A STATUS or IRQ_STATUS read in that cycle already shows DONE and PASS_DONE.
+A STATUS or IRQ_STATUS read in that cycle already shows DONE and PASS_DONE, and at
+revision 02 PASS_ERROR.
 
 An ABORT during a pass sets ABORTED at once. The solver operation in progress
 completes, which takes at most 286 core_clk cycles, and no further operation or tap
@@ -422,7 +441,8 @@ it starts a pass.
 -------------
 
 reg_irq is a registered output in the reg domain. It is high when any bit is set in
-both IRQ_STATUS and IRQ_ENABLE. It follows a change of either register within 8 reg_clk cycles. reg_irq
+both IRQ_STATUS and IRQ_ENABLE, over bits [2:0] at revision 02 and bits [1:0] at
+revision 01. It follows a change of either register within 8 reg_clk cycles. reg_irq
 is low while the reg or core domain is in reset.
 
 8 Results memory

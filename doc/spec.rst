@@ -1479,3 +1479,84 @@ specification settles them.
   the effect of ABORT, the order of the results writes, a START during a dsp reset,
   the reset latencies and the first snapshot after a core reset are fixed in the
   Wellspring-LTO Interface Specification, sections 4.4, 5.2, 7.4, 8, 9.2, 9.3 and 6.
+
+12 Functional ECO of release 1.4
+================================
+
+Release 1.4 adds the PASS_ERROR interrupt cause and raises the ID revision to 02
+(Wellspring-LTO Interface Specification, sections on the register map and its
+revisions). The change is made as an ECO on the closed database of release 1.3,
+so the release's RTL, testbench and flow stay as they are and ``make`` still
+rebuilds that database.
+
+12.1 Place in the flow
+----------------------
+
+The ECO stage follows the release 1.3 flow (base run, ECO round, closing step)
+and has these steps:
+
+* ``eco/pass_error.patch`` is applied to a copy of ``rtl/`` and ``tb/`` in
+  ``build/eco/src`` (``make eco-src``), and ``eco/design.json`` names that copy.
+* The copy is synthesized with the release's synthesis script and settings as the
+  flow variant ``patch_synth`` (``make eco-synth``). That netlist is the ECO
+  configuration's synthesized netlist, and equivalence is proved against it.
+* The netlist edit (``flow/eco_patch.tcl``) is written against the release
+  database. New logic joins existing nets that already carry a needed term,
+  and the edit stops if any of those nets is not driven as expected. It lists
+  every cell added, removed and reconnected.
+* The new cells are placed at the mean place of the cells they connect to and
+  legalized with every start cell locked. Only the nets of new cells and of
+  reconnected or removed pins lose their wires, and the route keeps every other
+  wire. A net on which the router stops for a pin without access is routed again
+  as well and listed.
+* After the route every endpoint is timed again in func, shift and capture at SS,
+  TT and FF, each mode in a session of its own. Hold is repaired by new buffers
+  wherever it fails, the edited registers keep a 10 ps margin, and setup at SS is
+  repaired by sizing new cells alone. The buffers are routed the same way.
+* The release's closing step (threshold-voltage swaps and the sink pass, section
+  8.6) runs last on the final wires.
+
+The sign-off configuration ``signoff/lto_eco.toml`` includes the same locked
+limits and compares the final layout with the release 1.3 database. Ports, pins,
+pin order, outline, placement and the clock tree are kept. The removed cell and
+the two new flip-flops (new sinks on the clock leaf of ``irq_pass_q``) are the
+only exceptions.
+
+12.2 Netlist edit
+-----------------
+
+Register outputs in the database are inverted (QN), so the edit works on the
+inverted state of each register. The new logic is listed in the following table.
+
+=============================  ==============  ==================================================
+Cell                           Type            Function
+=============================  ==============  ==================================================
+``lto_patch_error_set``        AO21            not (done and (DIVZERO or TAPSAT))
+``lto_patch_error_or``         NAND2           PASS_ERROR or its set term
+``lto_patch_error_keep``       NAND2           set term or not write data bit 2
+``lto_patch_error_next``       OA211           next PASS_ERROR, cleared by core reset
+``lto_patch_enable2_hold``     NAND2           enable bit 2 or IRQ_ENABLE write
+``lto_patch_enable2_next``     OA211           next enable bit 2, cleared by core reset
+``irq_error_q``                SDFH            PASS_ERROR, on the leaf of ``irq_pass_q``
+``irq_enable_q[2]``            SDFH            enable of PASS_ERROR, on the same leaf
+``lto_patch_level_error``      NOR2            PASS_ERROR and its enable
+``lto_patch_level_any``        OR2             interrupt level terms with the new cause
+``lto_patch_read0``            NOR2            read bit 0 without the ID's 1 (replaces an OAI21)
+``lto_patch_read1``            OR2             read bit 1 with the ID select
+``lto_patch_read2_enable``     NOR2            IRQ_ENABLE select and enable bit 2
+``lto_patch_read2``            AO211           read bit 2 with IRQ_STATUS and IRQ_ENABLE terms
+=============================  ==============  ==================================================
+
+The existing terms reused are the core reset buffer, the IRQ_STATUS and
+IRQ_ENABLE write strobes, the ID, IRQ_STATUS and IRQ_ENABLE address decodes,
+write data bit 2 and the sequencer's done, DIVZERO and TAPSAT registers. No
+address decode or read multiplexer is copied. The two flip-flops are the scan
+flip-flop of the scan swap and follow ``irq_pass_q`` in its chain, which grows
+from 1,548 to 1,550 flip-flops.
+
+12.3 Goals
+----------
+
+The goals are set from the patch as written, before the route: 14 cells added
+and one removed by the edit, at most 40 hold or slew buffers more, and no start
+cell moved. The number of nets routed again is recorded without a bound.

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(LTO_FLOW)/eco_clock.tcl
 source $::env(LTO_FLOW)/eco_sink.tcl
+source $::env(LTO_FLOW)/eco_patch.tcl
 
 set step  $::env(LTO_ECO_STEP)
 set out   $::env(LTO_ECO_DIR)
@@ -204,6 +205,22 @@ proc eco_write_list {file names} {
 
 proc eco_time {part start} {
   puts [format "eco: %s took %.1f min" $part [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+# Legalize with every placed cell locked but the named ones (a sorted list)
+proc eco_legalize {movable} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -sorted -exact $movable [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
 
 # Slew and capacitance repair with the margin, at every loaded corner. New
@@ -922,19 +939,7 @@ if {$step eq "shift"} {
   # Unchanged cells stay where they are; only new, resized and func-mode cells move
   set start [clock seconds]
   set func_changed [eco_read_list $out/6_eco_func.txt]
-  set changed [lsort -unique [concat [eco_changed $before] $func_changed]]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -sorted -exact $changed [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  eco_legalize [lsort -unique [concat [eco_changed $before] $func_changed]]
   eco_time "legalize" $start
   eco_slack "shift placed"
   eco_hold_record shift $leaf_cells a
@@ -949,6 +954,87 @@ if {$step eq "shift"} {
   puts "eco: [llength $changed] instances new, moved or resized, $added new in shift mode"
   eco_write_list $out/6_eco_placed.txt $changed
   write_db $out/6_eco_placed.odb
+  exit
+}
+
+# ============================================================================
+# Functional ECO: netlist edit and timing repair
+# ============================================================================
+
+# The edit works on the database alone. Its new and reconnected cells, and
+# the nets of the removed cell, are what the route step routes again.
+if {$step eq "patch-edit"} {
+  set start [clock seconds]
+  read_db $::env(LTO_ECO_INPUT)
+  set block [ord::get_db_block]
+  set pass_reg [patch_edit]
+  global_connect
+  patch_place
+  set chain [patch_chain_of $pass_reg]
+  patch_chains $::env(LTO_PATCH_CHAINS) $out/scan_chains.txt $chain 2
+  puts "patch: chain $chain takes the two new flops after $pass_reg"
+
+  set added [lmap inst $::patch_added {$inst getName}]
+  eco_write_list $out/6_patch_edit.txt $::patch_listing
+  eco_write_list $out/6_patch_cells.txt $added
+  eco_write_list $out/6_patch_chain.txt [list $::patch_next_si]
+  eco_write_list $out/6_eco_placed.txt [lsort -unique $added]
+  eco_write_list $out/6_eco_placed_nets.txt [lsort -unique [lmap net $::patch_nets {$net getName}]]
+  foreach line $::patch_listing {
+    puts "patch: $line"
+  }
+  puts "patch: [llength $added] cells added, [llength [lsearch -all $::patch_listing removed*]] removed,\
+    [llength [lsearch -all $::patch_listing reconnected*]] pins reconnected"
+  write_db $out/6_eco_placed.odb
+  eco_time "patch edit" $start
+  exit
+}
+
+# Each mode in a session of its own, on the routed parasitics of the ECO
+# route and estimates for the nets of cells that earlier sessions added
+foreach {mode input output} {func 6_final.odb 6_patch_func.odb shift 6_patch_func.odb 6_patch_shift.odb
+                             capture 6_patch_shift.odb 6_eco_placed.odb} {
+  if {$step ne "patch-$mode"} {
+    continue
+  }
+  set start [clock seconds]
+  set edit $::env(LTO_PATCH_EDIT_DIR)
+  if {$mode eq "func"} {
+    foreach file {6_patch_cells.txt 6_patch_chain.txt} {
+      file copy -force $edit/$file $out/$file
+    }
+    file delete -force $out/6_patch_estimated.spef $out/6_patch_changed.txt
+    eco_load $edit/$input $mode [list $::env(LTO_ECO_SPEF)]
+  } else {
+    set spefs [list $::env(LTO_ECO_SPEF)]
+    if {[file exists $out/6_patch_estimated.spef]} {
+      lappend spefs $out/6_patch_estimated.spef
+    }
+    eco_load $out/$input $mode $spefs
+  }
+  eco_slack "patch $mode before"
+  set changed [patch_repair $mode $::env(LTO_PATCH_HOLD_MARGIN)]
+  eco_slack "patch $mode after"
+
+  set all_changed [lsort -unique [concat [eco_read_list $out/6_patch_changed.txt] $changed]]
+  set all_changed [lsearch -all -inline -not -exact $all_changed ""]
+  eco_write_list $out/6_patch_changed.txt $all_changed
+  set new_cells [lsearch -all -inline -not -exact [eco_read_list $out/6_patch_cells.txt] ""]
+  set routed [lsort -unique [concat [eco_read_list $edit/6_eco_placed.txt] $new_cells]]
+  set repaired [lmap name $all_changed {expr {[lsearch -exact $routed $name] < 0 ? $name : [continue]}}]
+  if {$mode eq "capture"} {
+    eco_write_list $out/6_eco_placed.txt $repaired
+    eco_write_list $out/6_eco_placed_nets.txt {}
+    puts "patch: [llength $repaired] cells for the repair route"
+  } elseif {[llength $repaired]} {
+    estimate_parasitics -placement -spef_file $out/6_patch_all.spef
+    set estimated [lindex [glob $out/6_patch_all*.spef] 0]
+    set nets [eco_spef_subset $estimated $out/6_patch_estimated.spef [dict keys [eco_nets $repaired]]]
+    file delete {*}[glob $out/6_patch_all*.spef]
+    puts "patch: $nets nets of the session's cells written with estimated parasitics"
+  }
+  write_db $out/$output
+  eco_time "patch $mode" $start
   exit
 }
 
@@ -1009,6 +1095,14 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 }
 set touched [eco_nets $changed]
+if {[file exists $out/6_eco_placed_nets.txt]} {
+  foreach name [eco_read_list $out/6_eco_placed_nets.txt] {
+    set net [$block findNet $name]
+    if {$name ne "" && $net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+}
 puts "eco: [dict size $touched] nets routed again"
 
 # The base route's guides are kept for the report. A net that has wires but
@@ -1074,6 +1168,7 @@ set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 # the router runs again.
 set start [clock seconds]
 set attempt 0
+file delete -force $out/6_eco_route_stuck.txt
 while {[catch {detailed_route {*}$route_args} message]} {
   incr attempt
   puts "eco: detailed_route stopped ($message)"
@@ -1095,7 +1190,10 @@ while {[catch {detailed_route {*}$route_args} message]} {
   if {![dict size $stuck] || $attempt > 3} {
     error "eco: detailed_route failed: $message"
   }
-  puts "eco: [dict size $stuck] nets of pins without access routed again"
+  puts "eco: [dict size $stuck] nets of pins without access routed again: [join [dict keys $stuck] {, }]"
+  set chan [open $out/6_eco_route_stuck.txt a]
+  puts $chan [join [dict keys $stuck] \n]
+  close $chan
   eco_unroute [dict values $stuck]
 }
 eco_time "detailed route" $start

@@ -112,9 +112,22 @@ def cell_models(netlist, design, out):
     return models
 
 
+def bench_for_id(identity, out):
+    """A copy of the bench that expects another ID register value."""
+    text, count = re.subn(r"(localparam logic \[31:0\] ID_VALUE = )32'h[0-9A-Fa-f_]+;",
+                          rf"\g<1>32'h{identity};", open(BENCH).read())
+    if count != 1:
+        sys.exit(f"reset_x: FAIL (found {count} ID_VALUE lines in {BENCH}, expected 1)")
+    bench = os.path.join(out, "reset_x_tb.sv")
+    open(bench, "w").write(text)
+    return bench
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="work folder")
+    parser.add_argument("--design", default="design.json", help="design JSON, relative to the repository root")
+    parser.add_argument("--id", help="expected ID register value in hex, when it differs from the bench's")
     parser.add_argument("--netlist", help="gate netlist to simulate in place of the RTL")
     parser.add_argument("--skip-reset", choices=["core", "dsp", "reg"],
                         help="leave one reset released from the start")
@@ -122,7 +135,19 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     start = time.time()
 
-    design = json.load(open(os.path.join(ROOT, "design.json")))
+    design_path = os.path.join(ROOT, args.design)
+    if not os.path.isfile(design_path):
+        sys.exit(f"reset_x: FAIL (no design JSON at {design_path})")
+    design = json.load(open(design_path))
+    missing = [name for name in design["files"] if not os.path.isfile(os.path.join(ROOT, name))]
+    if missing:
+        sys.exit(f"reset_x: FAIL ({len(missing)} files of {args.design} are missing, first {missing[0]})")
+    bench = BENCH
+    if args.id is not None:
+        if not re.fullmatch(r"[0-9A-Fa-f]{8}", args.id):
+            sys.exit(f"reset_x: FAIL (--id {args.id} is not 8 hex digits)")
+        bench = bench_for_id(args.id, args.out)
+        print(f"reset_x: design {args.design}, ID {args.id.upper()}")
     models = [os.path.join(ROOT, name) for macro in design["macros"] for name in macro["model"]]
     if args.netlist is not None:
         if not os.path.isfile(args.netlist):
@@ -135,7 +160,7 @@ def main():
         netlist = elaborate_rtl(design, args.out, models)
 
     image = os.path.join(args.out, "reset_x.vvp")
-    run(["iverilog", "-g2012", "-s", "reset_x_tb", "-o", image, BENCH, netlist] + models,
+    run(["iverilog", "-g2012", "-s", "reset_x_tb", "-o", image, bench, netlist] + models,
         os.path.join(args.out, "iverilog.log"))
 
     log = os.path.join(args.out, "reset_x.log")
