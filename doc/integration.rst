@@ -60,6 +60,8 @@ r20              release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` from   15
                  closing step's sink pass; its base and ECO round equal
                  r18's, and it is the release database
 r20 TT           ``make handoff-timing`` at TT on r20's final database        156b185
+r20 views 2      ``make handoff`` with the capture views and the worst-path   see
+                 tables on r20's final database                               README
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -79,14 +81,18 @@ lto.lef                     abstract: pins, supply pins on M8 and M9,      OpenR
 lto_func_SS.lib,            timing model of each mode at SS and FF, one    OpenSTA: a top with one instance is
 lto_func_FF.lib,            corner per session, from an SDC without        timed, and every fast output arrival
 lto_shift_SS.lib,           set_driving_cell                               must lie below the slow one
-lto_shift_FF.lib
+lto_shift_FF.lib,
+lto_capture_SS.lib,
+lto_capture_FF.lib
 lto.v, lto_pg.v             netlist without and with supplies              OpenSTA with the Liberty (lto.v),
                                                                            OpenROAD with the kit LEF (lto_pg.v)
 lto_SS.spef, lto_FF.spef    parasitics of each corner                      OpenSTA, with the netlist and SDC
 lto_func_SS.sdc,            constraints of each mode, resolved at each     OpenSTA, with the netlist and SPEF
 lto_func_FF.sdc,            corner
 lto_shift_SS.sdc,
-lto_shift_FF.sdc
+lto_shift_FF.sdc,
+lto_capture_SS.sdc,
+lto_capture_FF.sdc
 lto_skew_schedule.csv       scheduled sinks, planned and achieved latency  Python csv
 lto_skew_paths.csv          paths served by each scheduled sink            Python csv
 =========================== ============================================== =========================================
@@ -94,6 +100,12 @@ lto_skew_paths.csv          paths served by each scheduled sink            Pytho
 The two SPEF views are the same extraction, because the kit has one set of
 extraction rules. Each SDC view is resolved at its own corner, because the port
 budgets count from the mean clock arrival there (section 5.1).
+
+The capture views time the block as a tester captures, with test_mode at 1 and
+scan_en at 0 (section 7). scan_clk then drives every tree and every scan
+flip-flop takes its D input, and every port but the clocks, test_mode and
+scan_en has the shift budget of 4.0 ns against scan_clk. They are written and
+read back exactly as the func and shift views are.
 
 Every session that writes or reads back a timing view reads the kit's sequential
 Liberty with one condition removed. Each clock gate of the kit times CLK to GCLK
@@ -108,19 +120,39 @@ Every view of release 1.3 was read back cleanly in run r20. The netlist, SDC
 and SPEF views read together give the worst slacks of the sign-off run on the
 same database, as the following table shows in ps. TT has no views of its own,
 and the TT rows come from a read-back with HANDOFF_CORNERS set to TT on r20's
-final database. The setup figures of shift are those of the scan_out outputs,
-which are the worst shift setup in both.
+final database. The capture views are not part of release 1.3. They were made
+from release 1.3's database, run r20, and read back cleanly. The setup figures
+of shift and capture are those of the scan_out outputs, which are the worst
+setup of those modes in both.
 
-===== ====== =============== =============== =============== =============== ===========
-Mode  Corner Setup, views    Setup, sign-off Hold, views     Hold, sign-off  Run
-===== ====== =============== =============== =============== =============== ===========
-func  SS     +15.2           +15.2           +28.1           +28.1           r20
-func  FF     +379.9          +379.9          +1.9            +1.9            r20
-shift SS     +5152.0         +5152.0         +28.1           +28.1           r20
-shift FF     +5405.2         +5405.2         +1.9            +1.9            r20
-func  TT     +315.2          +315.2          +10.8           +10.8           r20 TT
-shift TT     +5308.6         +5308.6         +10.8           +10.8           r20 TT
-===== ====== =============== =============== =============== =============== ===========
+======= ====== =============== =============== =============== =============== ===========
+Mode    Corner Setup, views    Setup, sign-off Hold, views     Hold, sign-off  Run
+======= ====== =============== =============== =============== =============== ===========
+func    SS     +15.2           +15.2           +28.1           +28.1           r20
+func    FF     +379.9          +379.9          +1.9            +1.9            r20
+shift   SS     +5152.0         +5152.0         +28.1           +28.1           r20
+shift   FF     +5405.2         +5405.2         +1.9            +1.9            r20
+capture SS     +5152.0         +5152.0         +28.1           +28.1           r20
+capture FF     +5405.2         +5405.2         +1.9            +1.9            r20
+func    TT     +315.2          +315.2          +10.8           +10.8           r20 TT
+shift   TT     +5308.6         +5308.6         +10.8           +10.8           r20 TT
+======= ====== =============== =============== =============== =============== ===========
+
+The read-back of each SDC view fails unless its worst setup and hold slacks
+equal, to 0.1 ps, those that the session writing the view reads on the
+database. A view cut short can lose its case analysis and derates without a
+warning, and is caught this way (a capture view halved read +1.9 ps of hold at
+FF as +10.7 ps). All six SDC views made from release 1.3's database, run r20,
+pass this comparison.
+
+``make handoff`` also writes four tables for the run record into worst_paths/
+beside the views: the ten worst setup paths of func at SS and the ten worst hold
+paths at FF of func, shift and capture, one path for each endpoint. Each table
+comes from an OpenROAD session of its own on the database, with the mode's SDC,
+the corner's Liberty and parasitics and propagated clocks. The tables are not
+views, and MANIFEST.txt does not list them. On release 1.3's database, run r20,
+the ten worst hold paths at FF are the same register pairs with the same slacks
+(+1.9 to +3.9 ps) in all three modes.
 
 2 Outline and pins
 ==================
@@ -554,8 +586,8 @@ the AND of its chain's end and test_mode, so it is 0 whenever test_mode is 0
 
 Capture, with test_mode at 1 and scan_en at 0, has constraints of its own
 (constraints/capture.sdc), and sign-off times it as the mode capture: hold in
-run r20 is +28.1, +10.8 and +1.9 ps at SS, TT and FF, as in shift. The views hold
-func and shift only (section 10).
+run r20 is +28.1, +10.8 and +1.9 ps at SS, TT and FF, as in shift. The capture
+views are described in section 1.2.
 
 8 SRAM macros
 =============
@@ -620,8 +652,6 @@ scheduled sinks                         12 of 12 within 15 ps; the largest miss 
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit
-capture mode                            timed by sign-off as a mode of its own; the  r20
-                                        views hold func and shift only
 ======================================= ============================================ =================
 
 Internal hold is not in the Liberty views, which hold only the port arcs, but

@@ -22,7 +22,7 @@ HANDOFF_SPEF_TT ?= $(HANDOFF_SPEF)
 HANDOFF_SPEF_FF ?= $(HANDOFF_SPEF)
 
 # TT can be added for a read-back against sign-off's typical corner.
-HANDOFF_MODES    = func shift
+HANDOFF_MODES    = func shift capture
 HANDOFF_CORNERS ?= SS FF
 HANDOFF_MODELS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
@@ -78,9 +78,9 @@ handoff_run = \
 handoff_read = grep -h "$(2)" $(HANDOFF_WORK)/$(1).log > $(HANDOFF_READ)/$(3).txt && test -s $(HANDOFF_READ)/$(3).txt
 
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
-  handoff-timing handoff-windows handoff-skew handoff-manifest handoff-inputs
+  handoff-timing handoff-windows handoff-worst-paths handoff-skew handoff-manifest handoff-inputs
 
-handoff: handoff-manifest
+handoff: handoff-manifest handoff-worst-paths
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -206,13 +206,15 @@ handoff-sdc: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lto_$(model).sdc)
 # Each port budget counts from the register nearest the mean clock arrival,
 # which differs between corners, so each corner has its own resolved SDC.
 # Netlist, constraints and parasitics of each mode and corner are then read
-# together in sta, as a top would read them.
+# together in sta, as a top would read them, and must give the worst slacks
+# that the session writing the SDC view read on the database.
 # $(call handoff_constraints,MODE,CORNER)
 define handoff_constraints
 $(HANDOFF_DIR)/lto_$(1)_$(2).sdc: $(LTO_TOP_DIR)/constraints/$(1).sdc $(HANDOFF_TIMED) $(call handoff_mended,$(2)) \
     $(HANDOFF_SCRIPTS)/sdc.tcl | handoff-inputs
 	$(call handoff_run,openroad,sdc.tcl,sdc_$(1)_$(2),HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) \
-	  HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) HANDOFF_SDC=$$< HANDOFF_OUT=$$@.part)
+	  HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) HANDOFF_SDC=$$< HANDOFF_OUT=$$@.part \
+	  HANDOFF_SLACKS=$(HANDOFF_WORK)/slacks_$(1)_$(2).txt)
 	mv $$@.part $$@
 
 $(HANDOFF_READ)/timing_$(1)_$(2).txt: $(HANDOFF_DIR)/lto.v $(HANDOFF_DIR)/lto_$(2).spef $(HANDOFF_DIR)/lto_$(1)_$(2).sdc \
@@ -220,7 +222,7 @@ $(HANDOFF_READ)/timing_$(1)_$(2).txt: $(HANDOFF_DIR)/lto.v $(HANDOFF_DIR)/lto_$(
 	$(call handoff_run,sta,check_timing.tcl,check_timing_$(1)_$(2),HANDOFF_CORNER=$(2) \
 	  HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lto.v \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/lto_$(1)_$(2).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/lto_$(2).spef \
-	  HANDOFF_COUNTS=$(HANDOFF_WORK)/netlist_counts.txt)
+	  HANDOFF_COUNTS=$(HANDOFF_WORK)/netlist_counts.txt HANDOFF_SLACKS=$(HANDOFF_WORK)/slacks_$(1)_$(2).txt)
 	$(call handoff_read,check_timing_$(1)_$(2),^check_timing: lto.v,timing_$(1)_$(2))
 endef
 
@@ -249,6 +251,38 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_windows,$(mode),$(corner)))))
 
 handoff-windows: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WINDOWS)/$(HANDOFF_WINDOWS_TAG)_$(model).tsv)
+
+# ----------------------------------------------------------------------------
+# Worst paths for the run record
+# ----------------------------------------------------------------------------
+
+# Each session is named MODE_CORNER_CHECK and loads the mode's own SDC, the
+# corner's Liberty and its SPEF under that corner, with propagated clocks.
+# The tables are not views, so the manifest leaves them out.
+HANDOFF_WORST_DIR   ?= $(HANDOFF_DIR)/worst_paths
+HANDOFF_WORST       ?= func_SS_setup func_FF_hold shift_FF_hold capture_FF_hold
+HANDOFF_WORST_COUNT ?= 10
+
+# $(call handoff_worst,MODE,CORNER,CHECK)
+define handoff_worst
+$(HANDOFF_WORST_DIR)/$(1)_$(2)_$(3).txt: $(HANDOFF_TIMED) $(call handoff_mended,$(2)) $(LTO_TOP_DIR)/constraints/$(1).sdc \
+    $(HANDOFF_SCRIPTS)/worst_paths.tcl $(HANDOFF_SCRIPTS)/worst_paths.py | handoff-inputs
+	mkdir -p $(HANDOFF_WORST_DIR) $(HANDOFF_WORK)/worst_paths
+	rm -f $(HANDOFF_WORK)/worst_paths/$(1)_$(2)_$(3).tsv
+	$(call handoff_run,openroad,worst_paths.tcl,worst_paths_$(1)_$(2)_$(3),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_PATH_DELAY=$(if $(filter setup,$(3)),max,min) HANDOFF_PATH_COUNT=$(HANDOFF_WORST_COUNT) \
+	  HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
+	  HANDOFF_SDC=$(LTO_TOP_DIR)/constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF_WORK)/worst_paths/$(1)_$(2)_$(3).tsv)
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/worst_paths.py $(HANDOFF_WORK)/worst_paths/$(1)_$(2)_$(3).tsv \
+	  --count $(HANDOFF_WORST_COUNT) --out $$@.part
+	mv $$@.part $$@
+endef
+
+handoff_worst_session = $(if $(filter setup hold,$(word 3,$(1))),,$(error handoff: HANDOFF_WORST names the \
+  check '$(word 3,$(1))', which is neither setup nor hold))$(call handoff_worst,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)))
+$(foreach session,$(HANDOFF_WORST),$(eval $(call handoff_worst_session,$(subst _, ,$(session)))))
+
+handoff-worst-paths: $(foreach session,$(HANDOFF_WORST),$(HANDOFF_WORST_DIR)/$(session).txt)
 
 # ----------------------------------------------------------------------------
 # Skew schedule and manifest

@@ -62,13 +62,22 @@ foreach clock [all_clocks] {
   }
 }
 
-set setup [worst_slack -max]
-set hold  [worst_slack -min]
+set setup [format %.1f [worst_slack -max]]
+set hold  [format %.1f [worst_slack -min]]
+
+# Slacks of the database in the session that wrote the SDC view
+set stream [open $::env(HANDOFF_SLACKS)]
+set database [string trim [read $stream]]
+close $stream
+if {![regexp {^setup (\S+) hold (\S+)$} $database -> database_setup database_hold]} {
+  error "check_timing: unparsed slacks in $::env(HANDOFF_SLACKS): $database"
+}
+set equal [expr {$setup == $database_setup && $hold == $database_hold}]
 
 puts "check_timing: [file tail $::env(HANDOFF_NETLIST)] $instances instances (database $logical without physical cells),\
   [file tail $::env(HANDOFF_SDC)] [llength [all_clocks]] clocks ([llength $ideal] ideal) and $warnings warnings,\
-  [file tail $::env(HANDOFF_SPEF)] [llength $unannotated] unannotated drivers with loads ($unloaded without); $::env(HANDOFF_CORNER) setup [format %.1f $setup] ps,\
-  hold [format %.1f $hold] ps"
-if {$instances != $logical || $warnings || ![llength [all_clocks]] || [llength $ideal] || [llength $unannotated]} {
+  [file tail $::env(HANDOFF_SPEF)] [llength $unannotated] unannotated drivers with loads ($unloaded without); $::env(HANDOFF_CORNER) setup $setup ps,\
+  hold $hold ps ([expr {$equal ? "equal to" : "against"}] the database's $database_setup and $database_hold ps)"
+if {$instances != $logical || $warnings || ![llength [all_clocks]] || [llength $ideal] || [llength $unannotated] || !$equal} {
   error "check_timing: the views do not read back cleanly"
 }

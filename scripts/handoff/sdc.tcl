@@ -29,3 +29,15 @@ puts -nonewline $output [read $input]
 close $input
 close $output
 file delete $resolved
+
+# ============================================================================
+# Slacks for the read-back
+# ============================================================================
+
+# The read-back of the views must give these slacks again, which a view cut
+# short (without its case analysis or derates) does not.
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+set stream [open $::env(HANDOFF_SLACKS) w]
+puts $stream "setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
+close $stream
