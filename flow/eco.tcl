@@ -961,8 +961,9 @@ if {$step eq "shift"} {
 # Functional ECO: netlist edit and timing repair
 # ============================================================================
 
-# The edit works on the database alone. Its new and reconnected cells, and
-# the nets of the removed cell, are what the route step routes again.
+# The edit works on the database alone. Its new cells, and the nets of
+# reconnected pins and of the removed cell, are what the route step routes
+# again.
 if {$step eq "patch-edit"} {
   set start [clock seconds]
   read_db $::env(LTO_ECO_INPUT)
@@ -978,64 +979,101 @@ if {$step eq "patch-edit"} {
   eco_write_list $out/6_patch_edit.txt $::patch_listing
   eco_write_list $out/6_patch_cells.txt $added
   eco_write_list $out/6_patch_chain.txt [list $::patch_next_si]
-  eco_write_list $out/6_eco_placed.txt [lsort -unique $added]
-  eco_write_list $out/6_eco_placed_nets.txt [lsort -unique [lmap net $::patch_nets {$net getName}]]
+  eco_write_list $out/6_patch_nets.txt [lsort -unique [lmap net $::patch_nets {$net getName}]]
   foreach line $::patch_listing {
     puts "patch: $line"
   }
   puts "patch: [llength $added] cells added, [llength [lsearch -all $::patch_listing removed*]] removed,\
     [llength [lsearch -all $::patch_listing reconnected*]] pins reconnected"
-  write_db $out/6_eco_placed.odb
+  write_db $out/6_patch_edit.odb
   eco_time "patch edit" $start
   exit
 }
 
-# Each mode in a session of its own, on the routed parasitics of the ECO
-# route and estimates for the nets of cells that earlier sessions added
-foreach {mode input output} {func 6_final.odb 6_patch_func.odb shift 6_patch_func.odb 6_patch_shift.odb
-                             capture 6_patch_shift.odb 6_eco_placed.odb} {
-  if {$step ne "patch-$mode"} {
-    continue
-  }
+# The edited nets have no wires yet: their parasitics are estimated from the
+# placement for the sessions ahead of the route
+if {$step eq "patch-estimate"} {
   set start [clock seconds]
-  set edit $::env(LTO_PATCH_EDIT_DIR)
+  eco_load $out/6_patch_edit.odb func [list $::env(LTO_ECO_SPEF)]
+  set nets [concat [dict keys [eco_nets [eco_read_list $out/6_patch_cells.txt]]] [eco_read_list $out/6_patch_nets.txt]]
+  estimate_parasitics -placement -spef_file $out/6_patch_all.spef
+  set estimated [lindex [glob $out/6_patch_all*.spef] 0]
+  set count [eco_spef_subset $estimated $out/6_patch_edit.spef [lsort -unique $nets]]
+  file delete {*}[glob $out/6_patch_all*.spef]
+  puts "patch: $count edited nets written with estimated parasitics"
+  eco_time "patch estimate" $start
+  exit
+}
+
+# Each mode in a session of its own: before the route on the start's
+# parasitics and estimates for the edited nets (patch-pre-MODE), and after it
+# on the ECO route's own parasitics (patch-MODE). Estimates for the nets of
+# cells that earlier sessions added are read after those.
+proc patch_session {mode first_input spefs routed prefix} {
+  global out
+  set start [clock seconds]
   if {$mode eq "func"} {
-    foreach file {6_patch_cells.txt 6_patch_chain.txt} {
-      file copy -force $edit/$file $out/$file
-    }
     file delete -force $out/6_patch_estimated.spef $out/6_patch_changed.txt
-    eco_load $edit/$input $mode [list $::env(LTO_ECO_SPEF)]
+    set input $first_input
   } else {
-    set spefs [list $::env(LTO_ECO_SPEF)]
+    set input $out/[dict get {shift 6_patch_func.odb capture 6_patch_shift.odb} $mode]
     if {[file exists $out/6_patch_estimated.spef]} {
       lappend spefs $out/6_patch_estimated.spef
     }
-    eco_load $out/$input $mode $spefs
   }
+  eco_load $input $mode $spefs
   eco_slack "patch $mode before"
-  set changed [patch_repair $mode $::env(LTO_PATCH_HOLD_MARGIN)]
+  set changed [patch_repair $mode $::env(LTO_PATCH_HOLD_MARGIN) $prefix]
   eco_slack "patch $mode after"
 
-  set all_changed [lsort -unique [concat [eco_read_list $out/6_patch_changed.txt] $changed]]
+  if {$mode ne "func"} {
+    set changed [concat [eco_read_list $out/6_patch_changed.txt] $changed]
+  }
+  set all_changed [lsort -unique $changed]
   set all_changed [lsearch -all -inline -not -exact $all_changed ""]
   eco_write_list $out/6_patch_changed.txt $all_changed
-  set new_cells [lsearch -all -inline -not -exact [eco_read_list $out/6_patch_cells.txt] ""]
-  set routed [lsort -unique [concat [eco_read_list $edit/6_eco_placed.txt] $new_cells]]
   set repaired [lmap name $all_changed {expr {[lsearch -exact $routed $name] < 0 ? $name : [continue]}}]
   if {$mode eq "capture"} {
-    eco_write_list $out/6_eco_placed.txt $repaired
-    eco_write_list $out/6_eco_placed_nets.txt {}
-    puts "patch: [llength $repaired] cells for the repair route"
-  } elseif {[llength $repaired]} {
-    estimate_parasitics -placement -spef_file $out/6_patch_all.spef
-    set estimated [lindex [glob $out/6_patch_all*.spef] 0]
-    set nets [eco_spef_subset $estimated $out/6_patch_estimated.spef [dict keys [eco_nets $repaired]]]
-    file delete {*}[glob $out/6_patch_all*.spef]
-    puts "patch: $nets nets of the session's cells written with estimated parasitics"
+    eco_write_list $out/6_eco_placed.txt [lsort -unique [concat $repaired [lsearch -all -inline -not -exact $routed ""]]]
+    puts "patch: [llength $repaired] cells added or changed by the repair sessions"
+    write_db $out/6_eco_placed.odb
+  } else {
+    if {[llength $repaired]} {
+      estimate_parasitics -placement -spef_file $out/6_patch_all.spef
+      set estimated [lindex [glob $out/6_patch_all*.spef] 0]
+      set nets [eco_spef_subset $estimated $out/6_patch_estimated.spef [dict keys [eco_nets $repaired]]]
+      file delete {*}[glob $out/6_patch_all*.spef]
+      puts "patch: $nets nets of the session's cells written with estimated parasitics"
+    }
+    write_db $out/6_patch_$mode.odb
   }
-  write_db $out/$output
   eco_time "patch $mode" $start
-  exit
+}
+
+foreach mode {func shift capture} {
+  if {$step eq "patch-pre-$mode"} {
+    # The edit's own cells are routed with the session's
+    set spefs [list $::env(LTO_ECO_SPEF) $out/6_patch_edit.spef]
+    if {$mode eq "capture"} {
+      file copy -force $out/6_patch_nets.txt $out/6_eco_placed_nets.txt
+    }
+    patch_session $mode $out/6_patch_edit.odb $spefs \
+      [lsearch -all -inline -not -exact [eco_read_list $out/6_patch_cells.txt] ""] ${tag}_pre_$mode
+    exit
+  }
+  if {$step eq "patch-$mode"} {
+    set edit $::env(LTO_PATCH_EDIT_DIR)
+    if {$mode eq "func"} {
+      foreach file {6_patch_cells.txt 6_patch_chain.txt} {
+        file copy -force $edit/$file $out/$file
+      }
+    }
+    if {$mode eq "capture"} {
+      eco_write_list $out/6_eco_placed_nets.txt {}
+    }
+    patch_session $mode $edit/6_final.odb [list $::env(LTO_ECO_SPEF)] {} ${tag}_$mode
+    exit
+  }
 }
 
 # ============================================================================

@@ -376,16 +376,28 @@ set patch_endpoints {
 # the edited registers and the scan link after them, and setup at SS by
 # sizing new cells alone. Start cells keep their size and place here; the
 # closing step's threshold-voltage swaps follow on the final wires.
-proc patch_repair {mode margin} {
-  global block out tag
+proc patch_repair {mode margin prefix} {
+  global block out
 
   set new_cells [lsearch -all -inline -not -exact [eco_read_list $out/6_patch_cells.txt] ""]
   set endpoints [concat $::patch_endpoints [lsearch -all -inline -not -exact [eco_read_list $out/6_patch_chain.txt] ""]]
   set before [eco_cells]
 
   repair_timing -hold -hold_margin 0 -verbose
-  eco_hold_rounds ${tag}_${mode}_hold 0
-  eco_hold_rounds ${tag}_${mode}_edit_hold $margin -to [eco_cells_named $endpoints]
+  eco_hold_rounds ${prefix}_hold 0
+  set endpoint_cells [eco_cells_named $endpoints]
+  if {[llength $endpoint_cells] != [llength $endpoints]} {
+    error "patch: [llength $endpoint_cells] of the [llength $endpoints] edited registers found"
+  }
+  eco_hold_rounds ${prefix}_edit_hold $margin -to $endpoint_cells
+  foreach corner $::corners {
+    set line [format "patch: %-7s edited registers %-7s" $mode $corner]
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -to $endpoint_cells -group_path_count 1] 0]
+      append line [format "  %s %8.1f ps" [dict get {max setup min hold} $side] [expr {[$path slack] * 1e12}]]
+    }
+    puts $line
+  }
 
   if {$mode eq "func" && [sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
     set_dont_touch [get_cells *]

@@ -37,7 +37,9 @@ eco-synth: eco-src
 # ----------------------------------------------------------------------------
 
 # patch:       netlist edit (flow/eco_patch.tcl), new cells legalized with every
-#              start cell locked, route of the changed nets, report
+#              start cell locked, hold on the edited registers in func, shift
+#              and capture on estimates for the edited nets, route of the
+#              changed nets, report
 # patch_fix:   hold at SS, TT and FF in func, shift and capture wherever it
 #              fails after that route, with a margin on the edited registers,
 #              and setup at SS by sizing new cells; route of its cells, report
@@ -55,10 +57,17 @@ LTO_PATCH_FIX_DIR      = $(LTO_BUILD)/results/asap7/lto/patch_fix
 LTO_PATCH_CLOSE_DIR    = $(LTO_BUILD)/results/asap7/lto/patch_close
 LTO_PATCH_HOLD_MARGIN ?= 10
 
+# The router reads about 1,800 markers on r20's untouched wires (939 M1
+# spacing among them, the same count in every attempt of run r22) and no
+# iteration clears them, so the keep-wires route would run all 64. It stops
+# after two; the sign-off deck judges the GDS.
+LTO_PATCH_ROUTE_ITERATIONS ?= 2
+
 # $(call lto_patch_run,INPUT,THREADS,SPEF,VARIANT,DIR,STEP)
 lto_patch_run = $(call lto_eco_run,$(1),$(2),$(3)) FLOW_VARIANT=$(4) LTO_ECO_DIR=$(5) LTO_ECO_TAG=patch \
   LTO_ECO_REROUTE=changed LTO_PATCH_EDIT_DIR=$(LTO_PATCH_DIR) LTO_PATCH_CHAINS=$(LTO_PATCH_CHAINS) \
-  LTO_PATCH_HOLD_MARGIN=$(LTO_PATCH_HOLD_MARGIN) LTO_ECO_STEP=$(6) RUN_LOG_NAME_STEM=6_$(subst -,_,$(6))
+  LTO_PATCH_HOLD_MARGIN=$(LTO_PATCH_HOLD_MARGIN) DETAILED_ROUTE_END_ITERATION=$(LTO_PATCH_ROUTE_ITERATIONS) \
+  LTO_ECO_STEP=$(6) RUN_LOG_NAME_STEM=6_$(subst -,_,$(6))
 
 .PHONY: eco-patch eco-patch-edit eco-patch-route eco-patch-repair eco-patch-fix-route eco-patch-close
 
@@ -70,6 +79,9 @@ eco-patch-edit:
 	mkdir -p $(LTO_PATCH_DIR)
 	cp $(LTO_PATCH_START)/6_1_fill.sdc $(LTO_PATCH_DIR)/6_1_fill.sdc
 	$(call lto_patch_run,$(LTO_PATCH_START)/6_final.odb,$(LTO_STAGE_CORES),$(LTO_PATCH_START)/6_final.spef,patch,$(LTO_PATCH_DIR),patch-edit)
+	for step in patch-estimate patch-pre-func patch-pre-shift patch-pre-capture; do \
+	  $(call lto_patch_run,$(LTO_PATCH_START)/6_final.odb,$(LTO_STAGE_CORES),$(LTO_PATCH_START)/6_final.spef,patch,$(LTO_PATCH_DIR),$$step) || exit 1; \
+	done
 
 eco-patch-route:
 	$(call lto_patch_run,$(LTO_PATCH_DIR)/6_eco_placed.odb,$(LTO_ROUTE_CORES),$(LTO_PATCH_START)/6_final.spef,patch,$(LTO_PATCH_DIR),route)
