@@ -1505,10 +1505,15 @@ and has these steps:
   and the edit stops if any of those nets is not driven as expected. It lists
   every cell added, removed and reconnected.
 * The new cells are placed at the mean place of the cells they connect to and
-  legalized with every start cell locked. Only the nets of new cells and of
-  reconnected or removed pins lose their wires, and the route keeps every other
-  wire. A net on which the router stops for a pin without access is routed again
-  as well and listed.
+  legalized with every start cell locked. Hold on the edited registers is
+  checked in func, shift and capture before the route, on placement estimates
+  for the edited nets, with the same margin as after it.
+* Only the nets of new cells and of reconnected or removed pins lose their
+  wires, and the route keeps every other wire. A net on which the router stops
+  for a pin without access is routed again as well and listed. The router reads
+  about 1,800 markers on the kept wires, mostly clock nets with the tree's
+  non-default rule beside the supply rails, which no iteration clears, so it
+  stops after iteration 2 and the sign-off deck judges the layout.
 * After the route every endpoint is timed again in func, shift and capture at SS,
   TT and FF, each mode in a session of its own. Hold is repaired by new buffers
   wherever it fails, the edited registers keep a 10 ps margin, and setup at SS is

@@ -60,7 +60,7 @@ LTO_PATCH_HOLD_MARGIN ?= 10
 # The router reads about 1,800 markers on r20's untouched wires (939 M1
 # spacing among them, the same count in every attempt of run r22) and no
 # iteration clears them, so the keep-wires route would run all 64. It stops
-# after two; the sign-off deck judges the GDS.
+# after iteration 2; the sign-off deck judges the GDS.
 LTO_PATCH_ROUTE_ITERATIONS ?= 2
 
 # $(call lto_patch_run,INPUT,THREADS,SPEF,VARIANT,DIR,STEP)
@@ -96,7 +96,7 @@ eco-patch-repair:
 
 # A repair that added no cell leaves the wires as they are
 eco-patch-fix-route:
-	if [ -s $(LTO_PATCH_FIX_DIR)/6_eco_placed.txt ]; then \
+	if grep -q . $(LTO_PATCH_FIX_DIR)/6_eco_placed.txt; then \
 	  $(call lto_patch_run,$(LTO_PATCH_FIX_DIR)/6_eco_placed.odb,$(LTO_ROUTE_CORES),$(LTO_PATCH_DIR)/6_final.spef,patch_fix,$(LTO_PATCH_FIX_DIR),route); \
 	else \
 	  cp $(LTO_PATCH_FIX_DIR)/6_eco_placed.odb $(LTO_PATCH_FIX_DIR)/6_1_fill.odb; \
