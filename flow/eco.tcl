@@ -971,6 +971,10 @@ if {$step eq "patch-edit"} {
   set pass_reg [patch_edit]
   global_connect
   patch_place
+  foreach name [patch_blocking_nets $::patch_added] {
+    lappend ::patch_nets [$block findNet $name]
+    lappend ::patch_listing [format "in the way %s" $name]
+  }
   set chain [patch_chain_of $pass_reg]
   patch_chains $::env(LTO_PATCH_CHAINS) $out/scan_chains.txt $chain 2
   puts "patch: chain $chain takes the two new flops after $pass_reg"
@@ -984,7 +988,8 @@ if {$step eq "patch-edit"} {
     puts "patch: $line"
   }
   puts "patch: [llength $added] cells added, [llength [lsearch -all $::patch_listing removed*]] removed,\
-    [llength [lsearch -all $::patch_listing reconnected*]] pins reconnected"
+    [llength [lsearch -all $::patch_listing reconnected*]] pins reconnected,\
+    [llength [lsearch -all $::patch_listing {in the way*}]] nets in the way of new cells"
   write_db $out/6_patch_edit.odb
   eco_time "patch edit" $start
   exit

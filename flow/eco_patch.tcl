@@ -429,3 +429,87 @@ proc patch_repair {mode margin prefix} {
   eco_write_list $out/6_patch_cells.txt $all_new
   return $changed
 }
+
+# ============================================================================
+# Wires in the way of the new cells
+# ============================================================================
+
+# New cells take sites that held fill, and the kept wires of other nets can
+# pass through them on the cells' own layers (the LVS trace of r22 found
+# untouched nets shorted into both new flip-flops). Every signal net with a
+# wire shape on M1, V1 or M2 inside a new cell's box loses its wires too.
+proc patch_blocking_nets {insts} {
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign [lindex $boxes 0] lo_x lo_y hi_x hi_y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set lo_x [expr {min($lo_x, $x0)}]
+    set lo_y [expr {min($lo_y, $y0)}]
+    set hi_x [expr {max($hi_x, $x1)}]
+    set hi_y [expr {max($hi_y, $y1)}]
+  }
+  set own {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set own [[$iterm getNet] getName] 1
+      }
+    }
+  }
+
+  set found {}
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $own [$net getName]]} {
+      continue
+    }
+    set near 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box xMax] >= $lo_x && [$box xMin] <= $hi_x && [$box yMax] >= $lo_y && [$box yMin] <= $hi_y} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    set hit 0
+    while {!$hit && [$walker getNextPath $path]} {
+      while {!$hit && [$walker getNextShape $shape]} {
+        set rect [$shape cget -shape]
+        if {[$rect isVia]} {
+          set via [$rect getTechVia]
+          if {$via eq "NULL"} {
+            set via [$rect getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$rect getTechLayer] getName]
+        }
+        if {[lsearch -exact {M1 V1 M2} $layer] < 0} {
+          continue
+        }
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
