@@ -426,6 +426,46 @@ argument. A covering run that does not exist yet is marked planned.
        instead of 13, latest register and skew inside the placement spread)
        and is not in the flow
 
+   * - AC-6
+     - Architecture change after release 1.3: the functional ECO of release
+       1.4 (Spec 12). The PASS_ERROR interrupt cause and the ID revision are
+       made on release 1.3's closed database by a hand-written netlist edit,
+       routed with every untouched wire kept, repaired, closed by the
+       release's closing step and signed with a configuration of its own
+       that compares the layout with the start. The plan's review gave five
+       findings. EC-1: copying the read bits' fan-in cones would duplicate
+       the address decode. EC-2: the round's route destroys every wire.
+       EC-3: fill in the frozen exceptions matches no change. EC-4: the
+       record check has no rows for the new configuration. EC-5: the
+       interrupt registers have no clock gate.
+     - high
+     - EC-1: the edit joins existing nets (reset buffer, write strobes,
+       address decodes, write data, the sequencer's flags) and copies no
+       cone: 14 cells added, one removed, four pins reconnected, and the
+       goals are set from that listing. EC-2: the ECO route keeps untouched
+       wires and lists every net it routes again for a pin without access;
+       every endpoint is timed again after the route, and the closing step
+       runs last. EC-3: the exceptions are the removed OAI21 and the two new
+       flip-flops. EC-4: the configuration is recorded from a development
+       build on r20's database before the release run. EC-5: the new
+       flip-flops take the ungated leaf of irq_pass_q.
+     - Run r22 (development build on r20's database, Spec 12): EC-1, the
+       edit's listing (14 added, 1 removed, 4 pins reconnected) and equiv,
+       which passed on the edited database before the route and on the
+       closed one against the resynthesized netlist; the goals passed (14,
+       1, 0 moved). EC-2: the route kept every untouched wire, stopped twice
+       for pins without access (net13075, u_reg_bridge.req_xhold_q[1]) and
+       listed them; every endpoint was timed again after it, and the closing
+       step ran last; frozen counted 275 nets routed again. EC-3: frozen
+       passed with the three exceptions, each matching a change. EC-4: the
+       configuration's 14 rows in runs/signoff.csv, recorded by r22. EC-5:
+       equiv's clocks item and frozen's clock_tree item passed. Not covered:
+       r22's database fails the sign-off routing and LVS checks with shorts
+       where kept wires pass through the new cells (the scan flip-flop has
+       M2 and V1 obstructions); the edit now reroutes those 47 nets too
+       (commit d3a4e66), which has not been run; the release run has not
+       been made.
+
 2 Verification figures
 ======================
 

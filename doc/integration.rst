@@ -12,7 +12,9 @@ The block runs at 850 MHz at SS, 0.63 V, 100 C. Its function, ports and protocol
 are specified in the Wellspring-LTO Interface Specification, and its structure and
 physical plan in the Wellspring-LTO Specification.
 
-The block is not signed off. The open items that concern the integrator are listed
+Release 1.3 (block revision 01) is signed off on run r20. Release 1.4 (revision
+02) adds the PASS_ERROR interrupt cause as an ECO on that database (section 11)
+and is not yet signed off. The open items that concern the integrator are listed
 in section 10.
 
 1.1 Sources of the figures
@@ -649,6 +651,9 @@ scheduled sinks                         12 of 12 within 15 ps; the largest miss 
                                         12.0 ps (capture bank 1 wclk at SS), and
                                         the FF plan reads about 7 ps early against
                                         the construction (section 4.3)
+release 1.4                             not signed off; r22's database fails         r22
+                                        sign-off routing and LVS at the new cells
+                                        (section 11)
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit
@@ -656,3 +661,40 @@ outline in LEF                          bounding box as SIZE, L by obstructions 
 
 Internal hold is not in the Liberty views, which hold only the port arcs, but
 a flat top sees it.
+
+11 Functional ECO of release 1.4
+================================
+
+Release 1.4 changes the register bridge alone: IRQ_STATUS bit 2 (PASS_ERROR), its
+enable in IRQ_ENABLE bit 2 and the ID revision 02 (Wellspring-LTO Interface
+Specification, section 1). Ports, pins, outline, power grid, scan ports and the
+place of every cell of release 1.3 are unchanged, so a top built on release 1.3's
+LEF and pin map takes release 1.4 without change.
+
+The change at the registers is given in the following table.
+
+======================== ================================================================
+Register                 Change
+======================== ================================================================
+irq_error_q (new)        PASS_ERROR, on the ungated core_clk leaf of irq_pass_q, scan
+                         chain 3 after irq_pass_q
+irq_enable_q[2] (new)    enable of PASS_ERROR, on the same leaf, next in chain 3
+irq_level_q              D input takes the new cause; the level's synchronizer to
+                         reg_clk and reg_irq are unchanged
+rsp_xhold_q[0] to [2]    read data of ID, IRQ_STATUS and IRQ_ENABLE; the held response
+                         keeps its register and crossing
+======================== ================================================================
+
+Chain 3 grows from 1,548 to 1,550 flip-flops and still does not invert, and the
+block has 10,055 flip-flops. The netlist edit, its cells and the figures before and
+after are in the Wellspring-LTO Specification, section 12, and the run record of
+run r22.
+
+The development run r22 built the stage on r20's database. Its timing, clock and
+power figures equal release 1.3's within 0.1 ps and 0.01 mW: setup +15.2 ps at
+SS, hold +1.9 ps at FF in every mode, core_clk insertion 343.0 ps and skew 66.5
+ps at SS, and all twelve scheduled sinks as in r20. The hand-off views of r22's
+database read back cleanly, but that database fails the sign-off routing and
+LVS checks with shorts at the new cells, so no view of release 1.4 is to be
+used until the release run (section 10).
+

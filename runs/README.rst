@@ -39,6 +39,7 @@ r18      5d4be0c (clean clone)  sign-off (GDS)   96,451      +15.2       0.00   
 r19      5d4be0c + split        global route     see record  --          --        --        --   see record
 r20      156b185 (clean clone)  sign-off (GDS)   96,451      +15.2       0.00      +1.9 ps   0    16,416
 r21      6a3b243 + split        routed base      see record  --          --        --        0    see record
+r22      326182e (dev build)    sign-off (GDS)   96,464      +15.2       0.00      +1.9 ps   0    see record
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -100,3 +101,10 @@ Records:
 * r21-gate-split-routed.rst: r19's gate split routed to the routed base in a
   scratch build after release 1.3, its detoured leaves, latest register and
   skew against r18's routed base; not adopted.
+* r22-eco-development.rst: release 1.4's functional ECO stage on r20's closed
+  database in a development build, at the release's thread counts: the
+  netlist edit's listing, the keep-wires route and its two stops for pins
+  without access, the timing after it, the closing step, and the ECO
+  configuration's sign-off run with --record, whose rows runs/signoff.csv
+  holds. Not the release run.
+

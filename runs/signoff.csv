@@ -13,3 +13,17 @@ lto,setup_slack_ns,0.015189
 lto,synth_cells,92356
 lto,timed_endpoints,62617
 lto,wire_length_um,609811
+lto_eco,bench_pass_cycles,35096
+lto_eco,cell_area_um2,12364.6
+lto_eco,core_area_um2,34589.1
+lto_eco,die_area_um2,35420.1
+lto_eco,excepted_endpoints,372
+lto_eco,exceptions,30
+lto_eco,hold_slack_ns,0.001917
+lto_eco,max_delays_ns,7.3812
+lto_eco,period_ns,1.1765
+lto_eco,power_mw,60.1585
+lto_eco,setup_slack_ns,0.015237
+lto_eco,synth_cells,91267
+lto_eco,timed_endpoints,62629
+lto_eco,wire_length_um,609908

@@ -11,7 +11,27 @@ the far-end coefficient request leave on the tap bus, and the results are kept
 for the register port.
 
 The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with nine
-SRAM macros. Release 1.3 rests on run r20: `make signoff
+SRAM macros.
+
+**What is signed off.** Release 1.3 (block revision 01, run r20, commit 14334ca)
+is signed off, and it stays buildable and signed off whatever release 1.4's
+outcome: `make signoff LTO_RELEASE=1.3 SIGNOFF_FLAGS=--release` rebuilds and
+signs it as before. Release 1.4 (revision 02) adds the PASS_ERROR interrupt
+cause and the ID revision as a functional ECO on release 1.3's closed database
+(doc/spec.rst, section 12). It is signed off only when one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone, which rebuilds release 1.3's
+database, runs the ECO stage and signs the result with signoff/lto_eco.toml,
+gives SIGNOFF PASS and every project check passes. That run has not been made
+yet, so release 1.4 is not signed off. The development run r22 (runs/r22-eco-development.rst)
+built the ECO stage on r20's database at the release's thread counts and
+recorded the ECO configuration (runs/signoff.csv, rows `lto_eco`): equiv,
+frozen, goals (14 cells added, 1 removed, none moved), DRC and every project
+check passed and every timing and clock figure equals release 1.3's, but the
+sign-off routing and LVS checks failed with 7 shorts at the new cells, where
+kept wires pass through the scan flip-flop's M2 obstructions. The edit now
+reroutes the 47 nets in the way (commit d3a4e66); that route has not been run.
+
+Release 1.3 rests on run r20: `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone of commit 156b185, in one piece
 (3 h 27 min), through the base flow, the ECO round, its closing step with the
 sink pass (doc/spec.rst, section 8.6) and the sign-off steps, with the fifth
@@ -135,6 +155,17 @@ twelve scheduled sinks and the reset simulation of the final netlist.
 
 Open:
 
+* Release 1.4 is not signed off. Its release run (`make signoff
+  SIGNOFF_FLAGS=--release` from a clean clone, about 5 hours) needs a session
+  of its own, after a development run that shows the stage clean in routing
+  and LVS with the nets in the way of the new cells rerouted.
+* The ECO stage's keep-wires route stops twice for pins without access on
+  untouched nets (each stop restarts the router, 78.9 min in all at 12
+  threads in r22), and the router keeps about 1,800 markers on kept clock
+  wires with the tree's non-default rule, which sign-off does not count. The
+  route stops after iteration 2 for that reason.
+* The repair sessions after the ECO route and the repair route found nothing
+  to do in r22, so they are untried on this design.
 * The sink pass can only make a sink later, since every sink chain is SLVT.
   Capture bank 1's write clock is 12.0 ps late at SS, 3 ps inside the
   tolerance, and nothing in the flow can bring a late sink earlier. The FF
@@ -161,7 +192,6 @@ Open:
   (LTO_GATE_SPLIT).
 * Hold at FF is met by 1.9 ps in every mode, and setup at SS by 15.2 ps.
   The round's func session read +20.0 ps setup and +10.0 ps hold at FF.
-* The hand-off views have no capture-mode view.
 * The cell count is about 1.9 times the plan's 49,000, mostly in the noise
   unit, the MAC lanes and the solver (doc/spec.rst, section 3).
 * An off-by-one in the solver's pulse-response read position during the
@@ -178,10 +208,15 @@ sign-off and is needed for every check.
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 self-check, the document check, `signoff run signoff/lto.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset simulation and its
+self-test, release 1.4's patched bench (`make eco-bench`: `signoff run
+signoff/lto_eco.toml --only lock,design,bench` on the copy that
+eco/pass_error.patch makes) and the reset simulation of the patched RTL with its
 self-test, the flow through detailed placement with the chains stitched and the
 post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
-run --early` on the placed database, which holds the scan_out gates. `.ci/run` passed from a clean clone of 14334ca, the release 1.3 commit (23
+run --early` on the placed database, which holds the scan_out gates. `.ci/run`
+passed from a clean clone of b8edaed, the first release 1.4 commits (25.3
+minutes at 3 threads, beside a detailed route of run r22), and from a clean clone of 14334ca, the release 1.3 commit (23
 minutes at 3 threads, beside run r21's detailed route), from clean clones of
 ba308b5 and 3c0d1d9 (18.3 minutes each at 8 threads), of 45656b7 (23.6 minutes at 3 threads,
 beside run r18's ECO route), of 3ec149a (20.1 minutes
@@ -195,14 +230,22 @@ earlier it passed on 9146996, 6e74a45 and 0612a30 (26.7 to 34.0 minutes).
 `make signoff` rebuilds the block to GDS (`make final`), repairs it by one ECO
 round (`make eco`: clock-pin slew, a trim of the clock tree's latencies, slew,
 hold in both modes and setup by sizing, a route from the guides, then the
-closing step of threshold-voltage swaps, `make eco-close`), then runs `make
-signoff-steps`: `signoff run signoff/lto.toml` over every check, the
+closing step of threshold-voltage swaps, `make eco-close`), which is release
+1.3's database. For release 1.4 (the default, `LTO_RELEASE=1.4`) it then
+synthesizes the patched copy (`make eco-synth`) and runs the ECO stage (`make
+eco-patch`: the netlist edit of flow/eco_patch.tcl with its new cells legalized
+around the locked start cells, hold on the edited registers before the route, a
+route of the changed nets that keeps every other wire, hold in func, shift and
+capture wherever it fails after the route, and the closing step on the final
+wires). Then it runs `make signoff-steps`: `signoff run signoff/lto_eco.toml`
+(release 1.4) or `signoff/lto.toml` (`LTO_RELEASE=1.3`) over every check, the
 project's layout checks (`make layout-checks`: utilization, insertion delay
 and skew, scheduled sinks, hold-buffer and SLVT share, clock slew where the
 SDC limits it), the scan shift simulation of the final netlist, the
 four-state reset simulation of the RTL and of the final netlist (with a
 self-test that leaves core reset released) and the hand-off views (`make
-handoff`), all on the closing step's database. The sign-off command, the
+handoff`: views of func, shift and capture, and the worst-path tables), all on
+the signed database. The sign-off command, the
 checks and the views run side by side, each with its own log under
 `build/signoff/steps`, at 8, 2 and 4 threads; `SIGNOFF_FLAGS=--release` adds
 the release bars. The target fails unless every step passes and the verdict
@@ -228,11 +271,12 @@ databases that are there; `make bench` runs the testbench under `signoff`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface specification, design review |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.3) |
+| `eco/` | release 1.4's patch to the RTL and testbench, and the design file of the patched copy |
 | `tb/` | testbench and own models of the three kit macros |
 | `model/` | bit-exact Python reference model and case generator |
 | `tests/` | generated cases, model self-checks, bad inputs for the floorplan check |
-| `constraints/` | SDC for func and shift |
+| `constraints/` | SDC for func, shift and capture |
 | `flow/` | ORFS configuration, Tcl hooks (scan, clock tree, ECO), skew plan and the outline generator |
 | `scripts/` | floorplan and layout checks, clock-tree measurement, scan and reset simulations, hand-off scripts, layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
