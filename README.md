@@ -215,8 +215,10 @@ self-test, the flow through detailed placement with the chains stitched and the
 post-place check, the floorplan check and its self-test, the scan shift
 simulation and its self-test, the self-test of the layout checks, and `signoff
 run --early` on the placed database, which holds the scan_out gates. `.ci/run`
-passed from a clean clone of b8edaed, the first release 1.4 commits (25.3
-minutes at 3 threads, beside a detailed route of run r22), and from a clean clone of 14334ca, the release 1.3 commit (23
+passed from clean clones of 326182e (24.9 minutes at 3 threads, beside run
+r22's closing step) and b8edaed (25.3 minutes, beside its detailed route), the
+release 1.4 commits; later commits change the ECO edit and documents only. It
+passed from a clean clone of 14334ca, the release 1.3 commit (23
 minutes at 3 threads, beside run r21's detailed route), from clean clones of
 ba308b5 and 3c0d1d9 (18.3 minutes each at 8 threads), of 45656b7 (23.6 minutes at 3 threads,
 beside run r18's ECO route), of 3ec149a (20.1 minutes
