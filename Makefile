@@ -10,29 +10,12 @@ CONFIG     := signoff/lto.toml
 SO_OUT     := build/signoff
 
 include flow/flow.mk
-include flow/patch.mk
 
 # Sign-off, the project's checks and the hand-off views read the signed
-# database: for release 1.4 the closing step of the functional ECO
-# (flow/patch.mk) with its own configuration, for release 1.3
-# (LTO_RELEASE=1.3) the closing step of the ECO round, which follows the
-# round's route.
-LTO_RELEASE ?= 1.4
-ifeq ($(LTO_RELEASE),1.4)
-  LTO_SIGNED        = $(LTO_PATCH_CLOSE_DIR)
-  SIGNOFF_CONFIG    = $(LTO_ECO_CONFIG)
-  LTO_SIGNED_CHAINS = $(LTO_PATCH_DIR)/scan_chains.txt
-  LTO_RTL_RESET     = eco-reset-x-sim
-  LTO_RESET_ID      = --id $(LTO_PATCH_ID)
-else ifeq ($(LTO_RELEASE),1.3)
-  LTO_SIGNED        = $(LTO_CLOSE_DIR)
-  SIGNOFF_CONFIG    = $(CONFIG)
-  LTO_SIGNED_CHAINS = $(LTO_SCAN_CHAINS)
-  LTO_RTL_RESET     = reset-x-sim
-  LTO_RESET_ID      =
-else
-  $(error LTO_RELEASE is 1.4 or 1.3, not $(LTO_RELEASE))
-endif
+# database: the closing step of the ECO round, which follows the round's route.
+LTO_SIGNED        = $(LTO_CLOSE_DIR)
+SIGNOFF_CONFIG    = $(CONFIG)
+LTO_SIGNED_CHAINS = $(LTO_SCAN_CHAINS)
 
 LTO_FINAL_ODB  = $(LTO_SIGNED)/6_final.odb
 LTO_FINAL_SPEF = $(LTO_SIGNED)/6_final.spef
@@ -86,7 +69,7 @@ early:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-model docs function reset-x-sim reset-x-selftest eco-bench eco-reset-x-sim eco-reset-x-selftest \
+ci: check-model docs function reset-x-sim reset-x-selftest \
   flow-ci check-floorplan-selftest scan-sim scan-sim-selftest layout-checks-selftest early
 
 # ----------------------------------------------------------------------------
@@ -110,7 +93,7 @@ SIGNOFF_JOBS          ?= 8
 SIGNOFF_CHECK_THREADS ?= 2
 SIGNOFF_VIEW_THREADS  ?= 4
 STEP_LOGS              = $(SO_OUT)/steps
-SIGNOFF_CHECKS         = layout-checks scan-sim-final $(LTO_RTL_RESET) reset-x-sim-final reset-x-selftest-final
+SIGNOFF_CHECKS         = layout-checks scan-sim-final reset-x-sim reset-x-sim-final reset-x-selftest-final
 
 # $(call lto_step,TARGET,SETTINGS): one step into its own log and status file
 lto_step = { $(MAKE) --no-print-directory $(2) $(1) > $(STEP_LOGS)/$(1).log 2>&1; \
@@ -120,7 +103,6 @@ lto_step = { $(MAKE) --no-print-directory $(2) $(1) > $(STEP_LOGS)/$(1).log 2>&1
 
 signoff: final
 	$(MAKE) --no-print-directory eco
-	$(if $(filter 1.4,$(LTO_RELEASE)),$(MAKE) --no-print-directory eco-synth eco-patch)
 	$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:

@@ -27,8 +27,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 # test_mode high puts scan_clk on every tree root mux, so every domain shifts on one clock
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en high selects the scan input of every flip-flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free. High, it selects the scan input of every flip-flop and
+# opens every clock gate; the tester changes it between the last shift edge
+# and the capture edge and back, so its paths to every scan-enable and clock
+# gate test-enable pin are timed here, setup and hold, with the port budget.
+# Free, it leaves each flip-flop's D and SI paths and each gate's enable
+# timed at once, so this mode times the capture paths as well.
 
 # ============================================================================
 # Drivers and loads
@@ -50,7 +54,7 @@ set shift_inputs [get_ports {
   cap_valid cap_data[*] tap_ready far_status[*]
   reg_req reg_we reg_addr[*] reg_wdata[*]
   core_rst_n dsp_rst_n reg_rst_n
-  scan_in[*]
+  scan_in[*] scan_en
 }]
 set shift_outputs [all_outputs]
 

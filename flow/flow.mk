@@ -262,7 +262,7 @@ LTO_RESET_SIM   = $(PYTHON_EXE) $(LTO_TOP_DIR)/scripts/reset_x_sim.py --out $(LT
 
 # Netlist of the final database, written beside it by the report step
 LTO_RESET_NETLIST  ?= $(LTO_FINAL_ODB:.odb=.v)
-LTO_RESET_SIM_FINAL = $(PYTHON_EXE) $(LTO_TOP_DIR)/scripts/reset_x_sim.py --netlist $(LTO_RESET_NETLIST) $(LTO_RESET_ID)
+LTO_RESET_SIM_FINAL = $(PYTHON_EXE) $(LTO_TOP_DIR)/scripts/reset_x_sim.py --netlist $(LTO_RESET_NETLIST)
 
 .PHONY: scan-stitch scan-sim scan-sim-selftest reset-x-sim reset-x-selftest
 .PHONY: reset-x-netlist reset-x-sim-final reset-x-selftest-final

@@ -47,7 +47,9 @@ module lto_reg_bridge (
   // Constants
   // ==========================================================================
 
-  localparam logic [31:0] ID_VALUE = 32'h4C544F01;
+  // The low byte is the block's revision: 01 at release 1.3, 02 with the
+  // pass error interrupt cause.
+  localparam logic [31:0] ID_VALUE = 32'h4C544F02;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CTRL         = 12'h001;
@@ -127,8 +129,10 @@ module lto_reg_bridge (
   logic [4:0]  ctrl_iter_max_q;
   logic [5:0]  ctrl_delay_q;
   logic [7:0]  tol_q;
-  logic [1:0]  irq_enable_q;
+  logic [2:0]  irq_enable_q;
   logic        irq_pass_q;
+  logic        irq_error_q;
+  logic        pass_error;
   logic        irq_far_q;
   logic        irq_level_q;
   logic        done_q;
@@ -371,9 +375,9 @@ module lto_reg_bridge (
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      irq_enable_q <= 2'd0;
+      irq_enable_q <= 3'd0;
     end else if (write_irq_enable) begin
-      irq_enable_q <= cmd_wdata_q[1:0];
+      irq_enable_q <= cmd_wdata_q[2:0];
     end
   end
 
@@ -437,6 +441,21 @@ module lto_reg_bridge (
     end
   end
 
+  // PASS_ERROR: a pass ended (completed, aborted or by a dsp reset) with
+  // DIVZERO or TAPSAT set; the sequencer holds both until the next accepted
+  // START, so they are valid in the done pulse's cycle.
+  assign pass_error = st_done_pulse & (st_divzero | st_tapsat);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      irq_error_q <= 1'b0;
+    end else if (pass_error) begin
+      irq_error_q <= 1'b1;
+    end else if (write_irq_status & cmd_wdata_q[2]) begin
+      irq_error_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       irq_far_q <= 1'b0;
@@ -451,13 +470,14 @@ module lto_reg_bridge (
     if (core_reset) begin
       irq_level_q <= 1'b0;
     end else begin
-      irq_level_q <= |({irq_far_q, irq_pass_q} & irq_enable_q);
+      irq_level_q <= |({irq_error_q, irq_far_q, irq_pass_q} & irq_enable_q);
     end
   end
 
   // Read multiplexer
   // The pass ends with BUSY low and the done pulse in the same cycle, so the
-  // pulse is read through to keep BUSY and DONE consistent.
+  // pulse is read through to keep BUSY and DONE consistent; PASS_ERROR is
+  // read through the same way.
   assign status_word = {8'd0, st_state, 5'd0, last_lane_q, 2'd0, start_ignored_q,
                         st_aborted, st_tapsat, st_divzero, done_q | pass_completed, st_busy};
 
@@ -467,8 +487,8 @@ module lto_reg_bridge (
       ADDR_CTRL:         register_rdata = {2'd0, ctrl_delay_q, 3'd0, ctrl_iter_max_q, 7'd0, ctrl_force_q, 5'd0, ctrl_lane_q};
       ADDR_TOL:          register_rdata = {24'd0, tol_q};
       ADDR_STATUS:       register_rdata = status_word;
-      ADDR_IRQ_STATUS:   register_rdata = {30'd0, irq_far_q, irq_pass_q | st_done_pulse};
-      ADDR_IRQ_ENABLE:   register_rdata = {30'd0, irq_enable_q};
+      ADDR_IRQ_STATUS:   register_rdata = {29'd0, irq_error_q | pass_error, irq_far_q, irq_pass_q | st_done_pulse};
+      ADDR_IRQ_ENABLE:   register_rdata = {29'd0, irq_enable_q};
       ADDR_FAR_STATUS:   register_rdata = far_status_core;
       ADDR_PASS_CYCLES:  register_rdata = st_pass_cycles;
       ADDR_SOLVE_CYCLES: register_rdata = st_solve_cycles;

@@ -295,7 +295,11 @@ module lto_sequencer (
   logic [31:0] log_entry;
   logic [31:0] log_hold_q;
 
-  assign status_bits = {5'd0, lane_q, 2'd0, 1'b0, aborting_q, tapsat_q, divzero_q, ~aborting_q, 1'b0};
+  // The quantizer flags a saturated tap one cycle after its value, so the flag
+  // of an operation's last tap arrives with op_done, when results word 12k+8
+  // and an aborted end word are formed: it is taken here as well as from
+  // tapsat_q.
+  assign status_bits = {5'd0, lane_q, 2'd0, 1'b0, aborting_q, tapsat_q | tapsat_event, divzero_q, ~aborting_q, 1'b0};
   assign end_word    = {lane_q, 3'd2, 30'd0, far_status_core[4 * lane_q +: 4], total_q, status_bits};
   assign lane_base   = 7'(lane_q) * 7'd12;
   assign log_entry   = {rr_exponent[7:0], rr_mantissa};
@@ -307,8 +311,14 @@ module lto_sequencer (
   logic background_q;
   logic [3:0] background_index;
 
+  // An ABORT has no effect once the end word is handed to the queue: in
+  // S_ENDWAIT, and in S_ENDWORD in the cycle of the handover.
+  logic end_handover;
+
+  assign end_handover  = (state_q == S_ENDWORD) && tx_ready;
   assign abort_request = (state_q != S_IDLE) && (state_q != S_FINISH)
-                       && (dsp_reset_in_core || (cmd_abort && (state_q != S_ENDWAIT)));
+                       && (dsp_reset_in_core
+                           || (cmd_abort && (state_q != S_ENDWAIT) && !end_handover));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -19,7 +19,7 @@ module reset_x_tb;
   localparam real CHECK_FROM = 100.0;
   localparam real RUN_END    = 2000.0;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C54_4F01;
+  localparam logic [31:0] ID_VALUE = 32'h4C54_4F02;
 
   // ==========================================================================
   // Ports and design
