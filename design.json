@@ -54,7 +54,7 @@
       "+test=reset_min +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=traffic +seed=10",
-      "+test=regmap +seed=11",
+      "+test=regmap,pass_error +seed=11",
       "+test=faint +seed=12"
     ]
   },
