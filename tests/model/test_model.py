@@ -209,6 +209,30 @@ def test_nominal_against_float():
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
+# The dump's floating-point reference comes from numpy's linear algebra,
+# whose last printed digit differs between numpy builds: a number with a
+# decimal point may differ by one unit in its last place.
+def same_dump(stored, generated):
+    stored_words = stored.split()
+    generated_words = generated.split()
+    if len(stored_words) != len(generated_words):
+        return False
+    for old, new in zip(stored_words, generated_words):
+        if old == new:
+            continue
+        if "." not in old or "." not in new:
+            return False
+        try:
+            places = len(old.rstrip(",]").split(".")[1])
+            if places != len(new.rstrip(",]").split(".")[1]):
+                return False
+            if abs(float(old.rstrip(",]")) - float(new.rstrip(",]"))) > 1.01 * 10.0 ** -places:
+                return False
+        except ValueError:
+            return False
+    return True
+
+
 def test_case_files_current():
     with tempfile.TemporaryDirectory() as scratch:
         for case in gen_cases.CASES:
@@ -219,8 +243,11 @@ def test_case_files_current():
             for name in CASE_FILES:
                 stored = ROOT / "tests" / "cases" / case.name / name
                 assert stored.exists(), f"{stored} missing"
-                assert filecmp.cmp(stored, directory / name, shallow=False), \
-                    f"{stored} differs from the generator output"
+                if name == "model.txt":
+                    same = same_dump(stored.read_text(), (directory / name).read_text())
+                else:
+                    same = filecmp.cmp(stored, directory / name, shallow=False)
+                assert same, f"{stored} differs from the generator output"
 
 
 def test_case_file_shapes():
