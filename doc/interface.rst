@@ -144,7 +144,8 @@ independent, and nothing is assumed about the symbols between windows.
 --------------------------
 
 The selected lane is CTRL.LANE, copied at START. Selected-lane beats transferred 16 or
-more dsp_clk cycles after the reg_ack of the START write belong to the pass. Beats
+more dsp_clk cycles after the reg_ack of the START write, counted from the reg_clk
+edge at which reg_ack rises, belong to the pass. Beats
 transferred before the START write's reg_req rises are dropped. A beat transferred in
 between may be dropped or taken into the pass, so the source must not send a
 selected-lane beat in that interval.
@@ -160,6 +161,7 @@ stage, so neither is dropped, and every later beat waits on the bus with cap_rea
 low. The next window always starts with the first waiting beat. A stall lasts at most
 1,200 core_clk cycles. At one beat in eight it lasts about 131 core_clk cycles, and
 with back-to-back beats about 913 (Wellspring-LTO Specification, section 6.2).
+Otherwise cap_ready is high during a pass, except in reset.
 
 After window 8 is filled, and outside a pass, every beat is transferred and dropped
 with cap_ready high. cap_ready is low while the dsp or core domain is in reset
@@ -227,7 +229,9 @@ Bits        Field
 The STATUS field holds DONE = 1 for a completed pass or ABORTED = 1 for an aborted
 one, DIVZERO and TAPSAT of the pass, and the lane in bits [10:8]. BUSY, START_IGNORED
 and the other bits are 0. A completed pass on lane 5 with no flag gives 0x0502. The
-far-end status is taken from the snapshot when the word is formed.
+far-end status is taken from the snapshot when the word is formed, in a completed
+pass between the transfers of the last RX taps word and the TX request word, and in
+an aborted pass after the ABORT is taken.
 
 5.3 Order
 ---------
@@ -275,8 +279,8 @@ it sees reg_ack. reg_ack is high for exactly one cycle, and for a read reg_rdata
 valid in that cycle. The host lowers reg_req in the cycle after reg_ack and keeps it
 low for at least one cycle before the next request.
 
-Each access crosses to the core domain and back. With no reset active, reg_ack comes
-within 16 reg_clk cycles of the first edge that samples reg_req high. After each
+Each access crosses to the core domain and back. With no reset active, reg_ack rises
+no later than the 16th reg_clk edge after the first edge that samples reg_req high. After each
 reg_ack the block takes no new request until it has sampled reg_req low. An undefined
 address reads 0, and a write to it, or to a read-only register, is ignored. Both are
 acknowledged.
@@ -429,7 +433,8 @@ revision 02 PASS_ERROR.
 
 An ABORT during a pass sets ABORTED at once. The solver operation in progress
 completes, which takes at most 286 core_clk cycles, and no further operation or tap
-word starts. The end word with ABORTED set then follows as in section 5.3, and when
+word starts. With no solver operation in progress (capture, correlation, noise
+estimate), the end word follows at once. The end word with ABORTED set then follows as in section 5.3, and when
 it is transferred the pass ends as above, with DONE left at 0. A dsp reset during a
 pass ends it in the same way but without an end word, as soon as the operation in
 progress completes. An ABORT outside a pass has no effect, and so has an ABORT that
@@ -501,9 +506,10 @@ aborted pass wrote is not specified.
 9.1 Minimum lengths
 -------------------
 
-All three functional clocks must run during every reset. Each reset pin must stay low
-for at least the time given in the following table, which is eight cycles of its own
-clock and six of its slowest partner clock.
+All three functional clocks must run during every reset. The rules of this document
+hold with each functional clock within 5% of its nominal rate (section 2), in any
+phase. At such rates each reset minimum is eight cycles of its own clock and six of
+its slowest partner clock, and never below the following table.
 
 =========== ========
 Reset       Minimum
@@ -540,8 +546,9 @@ reg_rst_n   The bridge returns to idle and an access in flight is not acknowledg
 =========== ==========================================================================
 
 A START that reaches the core while the dsp domain is in reset starts a pass that
-ends at once with ABORTED and PASS_DONE and sends no tap word. If dsp_rst_n rises
-while the START write is still crossing to the core, the pass runs normally instead.
+ends at once with ABORTED and PASS_DONE and sends no tap word. A START whose reg_req
+is first sampled high after dsp_rst_n has risen runs normally. One sampled earlier
+may end at once in the same way.
 
 9.3 Ports during reset
 ----------------------
@@ -562,7 +569,8 @@ A domain is in reset at its own ports from at most 3 cycles of its clock after i
 falls. A partner domain's reset reaches a port 3 cycles of the port's clock later than
 that. The registered output adds one more cycle. The same delays apply after a pin
 rises. A transfer in the interval after a pin falls may complete, and its beat, word
-or access is then lost.
+or access is then lost. A pass whose end word is transferred in that interval ends
+with DONE or with ABORTED.
 
 A transfer offered in the first cycle after a reset ends waits until its port is free
 again and then completes normally. cap_ready rises within 10 dsp_clk cycles once
