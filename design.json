@@ -53,7 +53,7 @@
       "+test=reset_reg +seed=7",
       "+test=reset_min +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=traffic +seed=10",
+      "+test=traffic,abort_late +seed=10",
       "+test=regmap,pass_error +seed=11",
       "+test=faint +seed=12"
     ]

@@ -606,6 +606,7 @@ module lto_tb;
   int          tap_total;
   int          tap_end_words;
   int          tap_end_cycle;
+  logic [63:0] tap_end_data;
   bit          tap_seen_valid;
   logic [63:0] tap_seen_data;
   int          tap_held_cycles;   // dsp cycles that RX words 0 to 6 waited on the bus
@@ -625,12 +626,16 @@ module lto_tb;
       #0.1;
 
       if (tap_seen_valid && tap_ready) begin
+        if (monitors_on && tap_end_words != 0)
+          fail($sformatf("tap word 0x%016h after the end-of-pass word 0x%016h of its pass", tap_seen_data,
+                         tap_end_data));
         tap_log.push_back(tap_seen_data);
         tap_log_cycle.push_back(core_count);
         tap_total++;
         if (tap_seen_data[60:58] == 3'(KIND_END)) begin
           tap_end_words++;
           tap_end_cycle = core_count;
+          tap_end_data = tap_seen_data;
         end
         if (tap_budget > 0) tap_budget--;
         if (tap_word_held) tap_held_words++;
@@ -1832,6 +1837,127 @@ module lto_tb;
   endtask
 
   // ==========================================================================
+  // ABORT at the end of a pass
+  // ==========================================================================
+
+  localparam int LATE_PASSES  = 120;
+  localparam int LATE_OFFSETS = 2;
+
+  // The words of a pass follow the order of a completed pass up to exactly
+  // one end word, and the end word agrees with STATUS read afterwards.
+  // outcome: 0 aborted before the TX request word, 1 aborted after it,
+  // 2 completed.
+  task automatic check_end_rules(output int outcome);
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [63:0] end_word;
+    int          count;
+
+    count = tap_log.size();
+    if (count == 0) fail("pass ended without an end-of-pass word");
+    for (int i = 0; i < count; i++) begin
+      logic [63:0] word;
+      word = tap_log[i];
+      if (word[63:61] != 3'(lane))
+        fail($sformatf("tap word %0d 0x%016h is not of lane %0d", i, word, lane));
+      if (i == count - 1) begin
+        if (word[60:58] != 3'(KIND_END))
+          fail($sformatf("last tap word %0d 0x%016h of the pass is not an end-of-pass word", i, word));
+      end else if (word[60:58] == 3'(KIND_END)) begin
+        fail($sformatf("end-of-pass word 0x%016h is word %0d of %0d", word, i, count));
+      end else if (i < 8) begin
+        if (word[60:58] != 3'd0 || word[52:48] != 5'(4 * i))
+          fail($sformatf("tap word %0d 0x%016h, expected the RX taps word of index %0d", i, word, 4 * i));
+      end else if (i != 8 || word[60:58] != 3'd1) begin
+        fail($sformatf("tap word %0d 0x%016h, expected %s", i, word,
+                       i == 8 ? "the TX request word" : "no further word"));
+      end
+    end
+
+    end_word = tap_log[count - 1];
+    reg_read(ADDR_STATUS, status);
+    if (status[ST_BUSY] || status[ST_IGNORED] || status[10:8] != 3'(lane))
+      fail($sformatf("STATUS 0x%08h after the end-of-pass word 0x%016h", status, end_word));
+    if (end_word[ST_DONE] == end_word[ST_ABORTED])
+      fail($sformatf("end-of-pass word 0x%016h has DONE %0d and ABORTED %0d", end_word, end_word[ST_DONE],
+                     end_word[ST_ABORTED]));
+    if (end_word[15:0] !== status[15:0])
+      fail($sformatf("end-of-pass word 0x%016h disagrees with STATUS 0x%08h read afterwards", end_word,
+                     status));
+    if (end_word[ST_DONE] && count != 10)
+      fail($sformatf("completed pass sent %0d tap words, expected 10", count));
+
+    reg_read(ADDR_IRQ_STATUS, irq);
+    if (!irq[0] || irq[2] != (status[3:2] != 2'd0))
+      fail($sformatf("IRQ_STATUS 0x%08h after a pass with STATUS 0x%08h", irq, status));
+    reg_write(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_ERROR);
+
+    if (end_word[ST_DONE]) outcome = 2;
+    else if (count == 10) outcome = 1;
+    else outcome = 0;
+  endtask
+
+  // ABORT is written one or two reg_clk cycles after the seventh RX taps
+  // word is taken. The write then reaches the core near the cycle in which
+  // the end word is handed to the queue, and the clocks drift against each
+  // other from pass to pass, so some passes meet that cycle. ITER_MAX 1
+  // keeps the passes short, and the case values are not compared.
+  task automatic run_abort_late();
+    logic [31:0] status;
+    int          tally [LATE_OFFSETS][3];
+    int          outcome;
+    load_case("short");
+    far_status = case_config[3];
+    feed_traffic = 1'b1;
+    feed_junk = 1'b1;
+    tap_policy = TAP_ALWAYS;
+    dsp_wait(50);
+    reg_write(ADDR_CTRL, {case_config[1][31:21], 5'd1, case_config[1][15:0]});
+    reg_write(ADDR_TOL, case_config[2]);
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+    foreach (tally[i, j]) tally[i][j] = 0;
+
+    for (int pass = 0; pass < LATE_PASSES; pass++) begin
+      int offset;
+      offset = pass % LATE_OFFSETS;
+      issue_start(1'b0);
+      arm_feeder(FEED_BURST);
+      wait_tap_total(7, 60000.0);
+      reg_wait(1 + offset);
+      reg_write(ADDR_CMD, CMD_ABORT);
+      wait_pass_end(20000.0);
+      wait_idle(20000.0, status);
+      dsp_wait(24);
+      check_end_rules(outcome);
+      tally[offset][outcome]++;
+      tap_allowed = 1'b0;
+    end
+
+    // both sides of the handover must have been reached
+    begin
+      int after_tx;
+      int completed;
+      after_tx = 0;
+      completed = 0;
+      for (int offset = 0; offset < LATE_OFFSETS; offset++) begin
+        note($sformatf("ABORT %0d reg_clk cycles late: %0d aborted before the TX word, %0d after it, %0d done",
+                       1 + offset, tally[offset][0], tally[offset][1], tally[offset][2]));
+        after_tx += tally[offset][1];
+        completed += tally[offset][2];
+      end
+      if (after_tx == 0 || completed == 0)
+        fail($sformatf("ABORT sweep missed the end word's handover: %0d aborted after the TX word, %0d done",
+                       after_tx, completed));
+    end
+
+    // the case result again with its own settings
+    tap_policy = TAP_RANDOM;
+    start_pass(FEED_BURST);
+    wait_pass_end(60000.0);
+    check_pass(1'b1, 1'b0, 1'b0);
+  endtask
+
+  // ==========================================================================
   // Saturated outputs, and ABORT during the solve
   // ==========================================================================
 
@@ -2335,6 +2461,7 @@ module lto_tb;
         "workload", "b2b", "illcond", "zero": watchdog_ns += 150000.0;
         "regmap":                                watchdog_ns += 60000.0;
         "pass_error":                            watchdog_ns += 200000.0;
+        "abort_late":                            watchdog_ns += 4000000.0;
         default:                                 watchdog_ns += 900000.0;
       endcase
     end
@@ -2387,6 +2514,7 @@ module lto_tb;
     tap_allowed = 1'b0;
     tap_total = 0;
     tap_end_words = 0;
+    tap_end_data = '0;
     tap_seen_valid = 1'b0;
     tap_seen_data = '0;
     tap_held_cycles = 0;
@@ -2425,6 +2553,7 @@ module lto_tb;
         "reset_min":   run_reset_min();
         "reset_sweep": run_reset_sweep();
         "traffic":     run_traffic();
+        "abort_late":  run_abort_late();
         "faint":       run_faint();
         "regmap":      run_regmap();
         "pass_error":  run_pass_error();
