@@ -47,7 +47,7 @@
       "+test=workload",
       "+test=b2b +seed=2",
       "+test=illcond +seed=3",
-      "+test=zero +seed=4",
+      "+test=zero,tapsat_rx +seed=4",
       "+test=reset_core +seed=5",
       "+test=reset_dsp +seed=6",
       "+test=reset_reg +seed=7",
@@ -55,7 +55,7 @@
       "+test=reset_sweep +seed=9",
       "+test=traffic +seed=10",
       "+test=regmap,pass_error +seed=11",
-      "+test=faint +seed=12"
+      "+test=faint,tapsat_tx +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -45,6 +45,10 @@ CASES = [
          force=False, iter_max=0, delay=39, tol=0xF1),
     Case("sparse",  lane=6, pulse=None, noise_rms=0.0, seed=3918,
          force=False, iter_max=2, delay=31, copies={27: -10, 29: -25, 31: -36}),
+    Case("clamp",   lane=4, pulse=channel.long_tail_pulse, noise_rms=0.5, seed=520,
+         force=False, iter_max=1, delay=42),
+    Case("lasttap", lane=1, pulse=channel.faint_pulse, noise_rms=1.0, seed=600,
+         force=False, iter_max=1, delay=21),
 ]
 
 
@@ -111,9 +115,15 @@ def expect_lines(result):
     lines += [memory[12 * lane + k] for k in range(11)]
     lines += [memory.get(96 + k, 0) for k in range(24)]
     lines += [memory[120 + k] for k in range(8)]
+    lines += [saturation_mask(result)]
     lines += [0] * (64 - len(lines))
     assert len(lines) == 64
     return lines
+
+
+# RX tap i in bit i, TX coefficient j in bit 32 + j
+def saturation_mask(result):
+    return sum(1 << k for k, saturated in enumerate(result.saturated_outputs) if saturated)
 
 
 def write_hex(path, values, digits):
@@ -219,6 +229,10 @@ def report(case, pulse, samples, result, comparison):
                f"clamped quotients {result.flags.clamped_quotients}  "
                f"saturated entries {result.flags.saturated_entries}  "
                f"left-shifted products {result.ops.product_left_shifts}")
+    saturated = [k for k, flag in enumerate(result.saturated_outputs) if flag]
+    out.append(f"saturated outputs: RX taps {[k for k in saturated if k < 32]}  "
+               f"TX coefficients {[k - 32 for k in saturated if k >= 32]}  "
+               f"(mask 0x{saturation_mask(result):09x})")
     out.append("tap words:")
     out += [f"  {word:016x}" for word in tap_words(result)]
     out.append("")

@@ -553,6 +553,7 @@ class PassResult:
     x: Vector = None
     rx_taps: list = None
     tx_coefficients: list = None
+    saturated_outputs: list = None
     flags: Flags = None
     ops: OpCount = None
 
@@ -604,24 +605,27 @@ def run_pass(samples, symbols, config, lanes=4):
             result.builds.append(build)
     result.x = x
 
-    # output quantization
+    # output quantization, RX taps then TX coefficients
     taps = []
+    outputs = []
     for i in range(RX_TAPS):
         tap, saturated = saturate(round_scaled(x.m[i], x.e, 14), 12)
         taps.append(tap)
-        flags.tapsat |= saturated
+        outputs.append(saturated)
     tap, saturated = saturate(round_scaled(x.m[RX_TAPS], x.e + GUARD, 6), 12)
     taps.append(tap)
-    flags.tapsat |= saturated
+    outputs.append(saturated)
     coefficients = []
     c_prime = result.tx[-1].c_prime
     for j in range(TX_TAPS):
         coefficient, saturated = saturate(round_scaled(c_prime.m[j], c_prime.e, 6), 8)
         coefficients.append(coefficient)
-        flags.tapsat |= saturated
+        outputs.append(saturated)
+    flags.tapsat = any(outputs)
 
     result.rx_taps = taps
     result.tx_coefficients = coefficients
+    result.saturated_outputs = outputs
     result.flags = flags
     result.ops = ops
     return result

@@ -38,6 +38,7 @@ module lto_tb;
   localparam int ST_BUSY    = 0;
   localparam int ST_DONE    = 1;
   localparam int ST_DIVZERO = 2;
+  localparam int ST_TAPSAT  = 3;
   localparam int ST_ABORTED = 4;
   localparam int ST_IGNORED = 5;
 
@@ -961,6 +962,7 @@ module lto_tb;
       compare_taps(word, case_expect[14 + w], $sformatf("results word %0d (RX taps)", base + w));
     end
     read_result(base + 8, word);
+    check_status_copy(base + 8, word);
     compare_coefficients(word, case_expect[22], $sformatf("results word %0d (TX request, STATUS)", base + 8));
     read_result(base + 9, word);
     compare_exact(word, case_expect[23], $sformatf("results word %0d (noise)", base + 9));
@@ -1072,6 +1074,7 @@ module lto_tb;
       word = tap_log[first_word];
       if (word[63:61] != 3'(aborted_lane) || word[60:58] != 3'(KIND_END) || !word[ST_ABORTED])
         fail($sformatf("word 0x%016h after the abort is not an ABORTED end word", word));
+      check_end_status(word, status);
     end
     tap_allowed = 1'b0;
     feed_junk = 1'b1;
@@ -1878,6 +1881,123 @@ module lto_tb;
   endtask
 
   // ==========================================================================
+  // STATUS copies, and TAPSAT of the last output quantized
+  // ==========================================================================
+
+  // Results word 12k+8 and the end word hold STATUS[15:0] of the pass, with
+  // BUSY and START_IGNORED at 0
+  localparam logic [15:0] STATUS_COPY_MASK = 16'hFFDE;
+
+  localparam int ABORT_SWEEP = 10;
+
+  task automatic check_status_copy(input int word_index, input logic [63:0] word);
+    logic [31:0] status;
+    logic [15:0] end_field;
+    end_field = tap_log[tap_log.size() - 1][15:0];
+    reg_read(ADDR_STATUS, status);
+    if (word[47:32] !== end_field)
+      fail($sformatf("results word %0d: STATUS copy 0x%04h, end word STATUS field 0x%04h", word_index,
+                     word[47:32], end_field));
+    if (word[47:32] !== (status[15:0] & STATUS_COPY_MASK))
+      fail($sformatf("results word %0d: STATUS copy 0x%04h, STATUS 0x%08h", word_index, word[47:32], status));
+  endtask
+
+  task automatic check_end_status(input logic [63:0] word, input logic [31:0] status);
+    if (word[15:0] !== (status[15:0] & STATUS_COPY_MASK))
+      fail($sformatf("aborted end word 0x%016h: STATUS field 0x%04h, STATUS 0x%08h after the pass", word,
+                     word[15:0], status));
+  endtask
+
+  // Line 57 of expect.memh marks the saturated outputs in the order they
+  // are quantized, four bits per word: RX word w and then the TX request
+  function automatic bit saturated_before(input int groups);
+    logic [35:0] mask;
+    mask = case_expect[57][35:0];
+    if (groups >= 9) return |mask;
+    return |(mask & ((36'd1 << (4 * groups)) - 36'd1));
+  endfunction
+
+  // The pass has ended after an ABORT during the output quantization. The
+  // words sent before the end word were quantized, and so may be the next
+  // one, which the ABORT then stopped on its way to the tap bus.
+  task automatic check_abort_in_output(input int target, inout int hits);
+    logic [31:0] status;
+    logic [63:0] end_word;
+    int          sent;
+    bit          low;
+    bit          high;
+    sent = tap_log.size() - 1;
+    end_word = tap_log[sent];
+    if (!end_word[ST_ABORTED]) begin
+      note("ABORT after the end word was queued, the pass completed");
+      check_pass(1'b0, 1'b0, 1'b0);
+      return;
+    end
+    for (int i = 0; i < sent; i++) begin
+      if (i < 8) check_rx_word(i, tap_log[i]);
+      else compare_coefficients(tap_log[i], case_expect[12], "TX request word before the end word");
+    end
+
+    wait_idle(20000.0, status);
+    low = saturated_before(sent);
+    high = saturated_before(sent + 1);
+    note($sformatf("ABORT after %0d words: end word STATUS field 0x%04h, STATUS 0x%08h", sent, end_word[15:0],
+                   status));
+    if (status[ST_TAPSAT] != low && status[ST_TAPSAT] != high)
+      fail($sformatf("STATUS 0x%08h after ABORT with %0d words sent: TAPSAT %0d, or %0d if the next was quantized",
+                     status, sent, low, high));
+    if (end_word[15:0] !== (status[15:0] & STATUS_COPY_MASK))
+      fail($sformatf("end word 0x%016h after ABORT with %0d words sent: STATUS field 0x%04h, STATUS 0x%08h",
+                     end_word, sent, end_word[15:0], status));
+    if (sent == target && status[ST_TAPSAT] && !low) hits++;
+    check_aborted(sent, lane);
+  endtask
+
+  // The case saturates first at the last output of RX word 3 to 7 or of the
+  // TX request, and the quantizer flags a saturation a cycle after its value.
+  // A completed pass is checked in full, then ABORT is swept in dsp cycles
+  // from the transfer of the word three ahead of that one. The core takes
+  // the write about 20 ns after that transfer, and the sweep moves it over
+  // 12 ns, more than the quantization of one word.
+  task automatic run_tapsat_last(input string name);
+    logic [35:0] mask;
+    int          target;
+    int          hits;
+    load_case(name);
+    far_status = case_config[3];
+    feed_traffic = 1'b1;
+    feed_junk = 1'b1;
+    tap_policy = TAP_RANDOM;
+    dsp_wait(50);
+
+    mask = case_expect[57][35:0];
+    target = 0;
+    while (target < 8 && mask[4 * target +: 4] == 4'd0) target++;
+    if (target < 3 || mask[4 * target +: 4] != 4'b1000)
+      fail($sformatf("case %s: saturated outputs 0x%09h do not start at the last output of a word", name, mask));
+
+    start_pass(FEED_RANDOM);
+    wait_pass_end(60000.0);
+    check_pass(1'b1, 1'b0, 1'b0);
+
+    hits = 0;
+    for (int k = 0; k < ABORT_SWEEP; k++) begin
+      dsp_wait(100);
+      tap_policy = TAP_ALWAYS;
+      start_pass(FEED_BURST);
+      wait_tap_total(target - 2, 60000.0);
+      dsp_wait(k);
+      #(rand_real(0.0, dsp_period));
+      reg_write(ADDR_CMD, CMD_ABORT);
+      wait_pass_end(20000.0);
+      check_abort_in_output(target, hits);
+    end
+    note($sformatf("%0d of %0d ABORTs left %s quantized and not sent", hits, ABORT_SWEEP,
+                   target == 8 ? "the TX request" : $sformatf("RX word %0d", target)));
+    if (hits == 0) fail("no ABORT fell between the quantization of the first saturated output and its word");
+  endtask
+
+  // ==========================================================================
   // Register map
   // ==========================================================================
 
@@ -2333,6 +2453,7 @@ module lto_tb;
     foreach (test_list[i]) begin
       case (test_list[i])
         "workload", "b2b", "illcond", "zero": watchdog_ns += 150000.0;
+        "tapsat_tx", "tapsat_rx":                watchdog_ns += 500000.0;
         "regmap":                                watchdog_ns += 60000.0;
         "pass_error":                            watchdog_ns += 200000.0;
         default:                                 watchdog_ns += 900000.0;
@@ -2426,6 +2547,8 @@ module lto_tb;
         "reset_sweep": run_reset_sweep();
         "traffic":     run_traffic();
         "faint":       run_faint();
+        "tapsat_tx":   run_tapsat_last("clamp");
+        "tapsat_rx":   run_tapsat_last("lasttap");
         "regmap":      run_regmap();
         "pass_error":  run_pass_error();
         default:       fail({"unknown test ", test_list[i]});
