@@ -1480,20 +1480,24 @@ specification settles them.
   the reset latencies and the first snapshot after a core reset are fixed in the
   Wellspring-LTO Interface Specification, sections 4.4, 5.2, 7.4, 8, 9.2, 9.3 and 6.
 
-12 Functional ECO of release 1.4
-================================
+12 Functional ECO stage
+=======================
 
 Release 1.4 adds the PASS_ERROR interrupt cause and raises the ID revision to 02
 (Wellspring-LTO Interface Specification, sections on the register map and its
-revisions). The change is made as an ECO on the closed database of release 1.3,
-so the release's RTL, testbench and flow stay as they are and ``make`` still
-rebuilds that database.
+revisions). The change was first built as an ECO on the closed database of
+release 1.3. Release 1.4 is now laid out by the full flow from RTL that holds the
+change, so the ECO stage is outside the Makefile and CI. Its files stay in the
+tree (``flow/patch.mk``, ``flow/eco_patch.tcl``, ``eco/`` and
+``signoff/lto_eco.toml``) and run at commit 93b63bf, whose RTL is release 1.3's.
+``eco/pass_error.patch`` does not apply to the present RTL, which already holds
+it.
 
 12.1 Place in the flow
 ----------------------
 
-The ECO stage follows the release 1.3 flow (base run, ECO round, closing step)
-and has these steps:
+At commit 93b63bf the ECO stage follows the release 1.3 flow (base run, ECO
+round, closing step) and has these steps:
 
 * ``eco/pass_error.patch`` is applied to a copy of ``rtl/`` and ``tb/`` in
   ``build/eco/src`` (``make eco-src``), and ``eco/design.json`` names that copy.
