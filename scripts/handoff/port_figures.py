@@ -17,7 +17,7 @@ INTERFACES = [
 ]
 CLOCKS = {"core_clk", "dsp_clk", "reg_clk", "scan_clk"}
 SUPPLIES = {"VDD", "VSS"}
-SHIFT_HELD = {"scan_en", "test_mode"}
+SHIFT_HELD = {"test_mode"}
 
 
 class LibertyError(Exception):
@@ -97,7 +97,7 @@ def interface_of(pin, shift):
     if base in CLOCKS or base in SUPPLIES or (shift and base in SHIFT_HELD):
         return None
     if shift:
-        return "every port"
+        return "scan_en" if base == "scan_en" else "every port"
     for name, pattern in INTERFACES:
         if re.fullmatch(pattern, base):
             return name
@@ -140,7 +140,7 @@ def figures(text, shift, load):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty", help="block Liberty view, e.g. lto_func_SS.lib")
-    parser.add_argument("--shift", action="store_true", help="shift-mode view: every port in one row")
+    parser.add_argument("--shift", action="store_true", help="shift-mode view: scan_en in a row of its own, every other port in one row")
     parser.add_argument("--load", type=float, default=5.0, help="output load in fF (default 5)")
     args = parser.parse_args()
     try:
@@ -151,7 +151,7 @@ def main():
         return 1
 
     print(f"{'interface':16s} {'setup':>7s} {'hold':>7s}   clock to output at {args.load:g} fF (ps)")
-    order = ["every port"] if args.shift else [name for name, _ in INTERFACES]
+    order = ["every port", "scan_en"] if args.shift else [name for name, _ in INTERFACES]
     for interface in order:
         entry = result.get(interface)
         if entry is None and interface == "scan ports":
