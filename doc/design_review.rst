@@ -463,8 +463,9 @@ argument. A covering run that does not exist yet is marked planned.
        r22's database fails the sign-off routing and LVS checks with shorts
        where kept wires pass through the new cells (the scan flip-flop has
        M2 and V1 obstructions); the edit now reroutes those 47 nets too
-       (commit d3a4e66), which has not been run; the release run has not
-       been made.
+       (commit d3a4e66), which has not been run. The stage was not carried
+       to a release: release 1.4 is laid out by the full flow from RTL that
+       holds the change (run r23), and the stage runs at commit 93b63bf.
 
 2 Verification figures
 ======================

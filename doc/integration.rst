@@ -12,10 +12,11 @@ The block runs at 850 MHz at SS, 0.63 V, 100 C. Its function, ports and protocol
 are specified in the Wellspring-LTO Interface Specification, and its structure and
 physical plan in the Wellspring-LTO Specification.
 
-Release 1.3 (block revision 01) is signed off on run r20. Release 1.4 (revision
-02) adds the PASS_ERROR interrupt cause as an ECO on that database (section 11)
-and is not yet signed off. The open items that concern the integrator are listed
-in section 10.
+Release 1.4 (block revision 02, run r23) adds the PASS_ERROR interrupt cause,
+mends two sequencer faults and times scan_en in shift mode (section 11). It is
+laid out by the full flow, so every view changes against release 1.3 (revision
+01, run r20), while the outline, pins and power grid stay. The open items that
+concern the integrator are listed in section 10.
 
 1.1 Sources of the figures
 --------------------------
@@ -64,6 +65,10 @@ r20              release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` from   15
 r20 TT           ``make handoff-timing`` at TT on r20's final database        156b185
 r20 views 2      ``make handoff`` with the capture views and the worst-path   see
                  tables on r20's final database                               README
+r23              release 1.4: ``make signoff SIGNOFF_FLAGS=--record`` from    7f25cae,
+                 a clean clone in one piece, with its sign-off run, layout    cd2de30
+                 checks, tree measurement, scan and reset simulations and
+                 ``make handoff``, and ``make handoff-windows``
 ================ ============================================================ ==========
 
 1.2 Hand-off views
@@ -118,33 +123,28 @@ goes untimed in shift. The condition is dropped from each gate's fall arc, as
 sign-off does with the kit's views. Without that change, run r12 views gave
 shift hold at FF of +10.9 ps against +1.5 ps in sign-off.
 
-Every view of release 1.3 was read back cleanly in run r20. The netlist, SDC
+Every view of release 1.4 was read back cleanly in run r23. The netlist, SDC
 and SPEF views read together give the worst slacks of the sign-off run on the
-same database, as the following table shows in ps. TT has no views of its own,
-and the TT rows come from a read-back with HANDOFF_CORNERS set to TT on r20's
-final database. The capture views are not part of release 1.3. They were made
-from release 1.3's database, run r20, and read back cleanly. The setup figures
-of shift and capture are those of the scan_out outputs, which are the worst
-setup of those modes in both.
+same database, as the following table shows in ps. TT has no views of its own.
+The setup figure of shift is that of scan_en to a clock gate's test enable, and
+that of capture the scan_out outputs'.
 
 ======= ====== =============== =============== =============== =============== ===========
 Mode    Corner Setup, views    Setup, sign-off Hold, views     Hold, sign-off  Run
 ======= ====== =============== =============== =============== =============== ===========
-func    SS     +15.2           +15.2           +28.1           +28.1           r20
-func    FF     +379.9          +379.9          +1.9            +1.9            r20
-shift   SS     +5152.0         +5152.0         +28.1           +28.1           r20
-shift   FF     +5405.2         +5405.2         +1.9            +1.9            r20
-capture SS     +5152.0         +5152.0         +28.1           +28.1           r20
-capture FF     +5405.2         +5405.2         +1.9            +1.9            r20
-func    TT     +315.2          +315.2          +10.8           +10.8           r20 TT
-shift   TT     +5308.6         +5308.6         +10.8           +10.8           r20 TT
+func    SS     +12.0           +12.0           +24.1           +24.1           r23
+func    FF     +383.1          +383.1          +3.9            +3.9            r23
+shift   SS     +4415.4         +4415.4         +24.1           +24.1           r23
+shift   FF     +5017.5         +5017.5         +3.9            +3.9            r23
+capture SS     +5186.1         +5186.1         +24.1           +24.1           r23
+capture FF     +5433.9         +5433.9         +3.9            +3.9            r23
 ======= ====== =============== =============== =============== =============== ===========
 
 The read-back of each SDC view fails unless its worst setup and hold slacks
 equal, to 0.1 ps, those that the session writing the view reads on the
 database. A view cut short can lose its case analysis and derates without a
 warning, and is caught this way (a capture view halved read +1.9 ps of hold at
-FF as +10.7 ps). All six SDC views made from release 1.3's database, run r20,
+FF as +10.7 ps). All six SDC views made from release 1.4's database, run r23,
 pass this comparison.
 
 ``make handoff`` also writes four tables for the run record into worst_paths/
@@ -152,9 +152,9 @@ beside the views: the ten worst setup paths of func at SS and the ten worst hold
 paths at FF of func, shift and capture, one path for each endpoint. Each table
 comes from an OpenROAD session of its own on the database, with the mode's SDC,
 the corner's Liberty and parasitics and propagated clocks. The tables are not
-views, and MANIFEST.txt does not list them. On release 1.3's database, run r20,
+views, and MANIFEST.txt does not list them. On release 1.4's database, run r23,
 the ten worst hold paths at FF are the same register pairs with the same slacks
-(+1.9 to +3.9 ps) in all three modes.
+(+3.9 to +8.5 ps) in all three modes.
 
 2 Outline and pins
 ==================
@@ -292,11 +292,8 @@ following table.
 ========================== =============================================== =================
 Figure                     Value                                           Run
 ========================== =============================================== =================
-static drop, VSS           1.44%, 10.09 mV, at (215.946, 77.220) between   r20
-                           capture banks 1 and 2
-static drop, VDD           0.89%, 6.26 mV, at capture bank 1 (202.468,     r20
-                           62.304)
-power on the workload, TT  60.16 mW, estimate (section 8)                  r20
+static drop, worst rail    1.46%, 10.24 mV                                 r23
+power on the workload, TT  59.95 mW, estimate (section 8)                  r23
 SRAM power in the analysis 2 mW for each 128 x 64 macro, 4 mW for the      plan
                            256 x 128 macro, 20 mW in all
 ========================== =============================================== =================
@@ -315,26 +312,24 @@ each corner. The scheduled sinks (section 4.3) are left out.
 ========== ====== ========= ============ ============ ============ =============
 Clock      Corner Registers Minimum (ps) Mean (ps)    Maximum (ps) Run
 ========== ====== ========= ============ ============ ============ =============
-core_clk   SS     9,289     276.5        303.0        343.0        r20
-core_clk   FF     9,289     186.2        208.3        240.6        r20
-dsp_clk    SS     651       253.6        286.0        307.4        r20
-dsp_clk    FF     651       160.3        183.7        203.6        r20
-reg_clk    SS     113       320.7        325.1        330.7        r20
-reg_clk    FF     113       192.1        195.9        200.1        r20
+core_clk   SS     9,291     258.4        293.8        328.4        r23
+core_clk   FF     9,291     176.2        196.1        239.1        r23
+dsp_clk    SS     651       249.2        288.0        307.1        r23
+dsp_clk    FF     651       154.2        186.2        201.7        r23
+reg_clk    SS     113       317.0        322.0        329.8        r23
+reg_clk    FF     113       190.7        194.4        199.4        r23
 ========== ====== ========= ============ ============ ============ =============
 
 The figures are read from the final database with its extracted parasitics by
 the layout check. The tree builder moves the core_clk and dsp_clk root muxes
 beside their root buffers, so each of those pins drives its trunk wire itself,
-and the trunk wire is part of the figures above (29.4 ps for core_clk and 6.4 ps
-for dsp_clk at SS). The core_clk pin load is about 18 fF of trunk wire in the
-extraction of run r20.
+and the trunk wire is part of the figures above (15.3 ps for core_clk and 5.9 ps
+for dsp_clk at SS in run r23). The core_clk pin load was about 18 fF of trunk
+wire in the extraction of run r20.
 
 scan_clk reaches every register in shift mode. Its tree is not measured
-separately. The clock-tree arcs of the shift Liberty views give 325 to 557 ps at SS
-and 210 to 334 ps at FF, rise and fall together (r20). Their minimum is a macro's
-clock pin, which the closing step's sink pass made later than in r18 (318 and
-203 ps).
+separately. The clock-tree arcs of the shift Liberty views give 333 to 537 ps at SS
+and 200 to 313 ps at FF, rise and fall together (r23).
 
 4.2 Latency to budget at the top
 --------------------------------
@@ -370,17 +365,13 @@ offset the hold into the capture banks and the results macro turns negative at F
 reason for the early clock. Some hold into the solver's memories turns negative
 there too, by up to 12.1 ps.
 
-All twelve sinks lie within 15 ps of their plan in run r20, the largest miss
-12.0 ps (capture bank 1's write clock, late at SS). In release 1.2 the ECO
-round's trim had resized the driver of the lane 2 vector memory's sink and timed
-it on the base route, and the round's route then shortened the repeater net
-ahead of it, so the sink was clocked 16.6 ps earlier than its FF plan. The
-closing step now ends with a sink pass that swaps the threshold voltage of the
-sink chains, which keeps every wire: the lane 2 vector memory is clocked 52.9 ps
-before the mean at SS and 41.6 ps before it at FF in r20, and the matrix memory
-55.8 and 40.5 ps before it. Every path that the lane 2 vector memory serves
-keeps at least 228.7 ps of setup at SS and 29.5 ps of hold at FF as built,
-estimates as described in section 8. The FF plan assumes an offset of 0.55 of
+All twelve sinks lie within 15 ps of their plan in run r23, the largest miss
+11.5 ps (capture bank 1's read clock, early at FF). The closing step ends with a
+sink pass that swaps the threshold voltage of the sink chains, which keeps
+every wire. In r23 it took the matrix memory from 81.3 to 53.4 ps before the
+mean at SS (52.0 to 41.8 ps at FF), and every path that the matrix memory
+serves keeps at least 586.3 ps of setup at SS and 33.6 ps of hold at FF as
+built, estimates as described in section 8. The FF plan assumes an offset of 0.55 of
 the SS one, while the construction measures about 0.67, so the sinks read a few
 ps early at FF (section 10).
 
@@ -400,14 +391,14 @@ following table gives these registers.
 ========== ====== ====== ==================================================== =============
 Clock      Mode   Corner Reference register                                   Run
 ========== ====== ====== ==================================================== =============
-core_clk   func   SS     u_solver.pick_q[15]$_SDFFE_PP0P_                     r20
-core_clk   func   FF     u_sequencer.res_wdata[4]$_SDFFE_PP0P_                r20
-dsp_clk    func   SS     u_capture.buffer_q[0][211]$_DFFE_PP_                 r20
-dsp_clk    func   FF     u_capture.buffer_q[0][81]$_DFFE_PP_                  r20
-reg_clk    func   SS     u_reg_bridge.reg_rdata[8]$_SDFFE_PP0P_               r20
-reg_clk    func   FF     u_reg_reset_sync.q$_DFF_P_                           r20
-scan_clk   shift  SS     u_solver.col_p3[31]$_DFF_P_                          r20
-scan_clk   shift  FF     u_solver.cprime_q[54]$_SDFFE_PP0P_                   r20
+core_clk   func   SS     u_solver.hfile_q[91]$_DFFE_PP_                       r23
+core_clk   func   FF     u_solver.u_lane[3].u_mac.valid2$_SDFF_PP0_           r23
+dsp_clk    func   SS     u_capture.buffer_q[0][260]$_DFFE_PP_                 r23
+dsp_clk    func   FF     u_capture.buffer_q[0][38]$_DFFE_PP_                  r23
+reg_clk    func   SS     u_reg_bridge.reg_addr_q[1]$_DFF_P_                   r23
+reg_clk    func   FF     u_reg_bridge.reg_wdata_q[26]$_DFF_P_                 r23
+scan_clk   shift  SS     u_solver.rd_el[25]$_SDFF_PP0_                        r23
+scan_clk   shift  FF     u_sequencer.solve_count_q[26]$_SDFF_PP0_             r23
 ========== ====== ====== ==================================================== =============
 
 A top that times both corners with one of these views shifts the other corner's
@@ -449,27 +440,29 @@ gives the worst of each interface, and the views give each pin.
 ============== ===== ====== ========== ========= =================== =============
 Interface      Mode  Corner Setup (ps) Hold (ps) Clock to out (ps)   Run
 ============== ===== ====== ========== ========= =================== =============
-capture bus    func  SS     61         109       415 to 423          r20
-capture bus    func  FF     -11        104       251                 r20
-tap bus        func  SS     108        10        401 to 468          r20
-tap bus        func  FF     18         49        240 to 267          r20
-far-end status func  SS     116        77                            r20
-far-end status func  FF     14         77                            r20
-register port  func  SS     120        54        438 to 459          r20
-register port  func  FF     16         64        251 to 261          r20
-resets         func  SS     43                                       r20
-resets         func  FF     -19                                      r20
-every port     shift SS     -21        304       545 to 937          r20
-every port     shift FF     -51        197       324 to 545          r20
+capture bus    func  SS     32         116       425 to 432          r23
+capture bus    func  FF     -25        104       261                 r23
+tap bus        func  SS     105        26        404 to 567          r23
+tap bus        func  FF     12         61        245 to 307          r23
+far-end status func  SS     107        144                           r23
+far-end status func  FF     3          104                           r23
+register port  func  SS     154        20        431 to 454          r23
+register port  func  FF     30         47        248 to 257          r23
+resets         func  SS     98                                       r23
+resets         func  FF     7                                        r23
+every port     shift SS     78         296       544 to 890          r23
+every port     shift FF     -2         183       315 to 506          r23
+scan_en        shift SS     849        278                           r23
+scan_en        shift FF     419        174                           r23
 ============== ===== ====== ========== ========= =================== =============
 
-The figures are read by scripts/handoff/port_figures.py from release 1.3's own
-views (run r20), which are written with the derates described below. They count
+The figures are read by scripts/handoff/port_figures.py from release 1.4's own
+views (run r23), which are written with the derates described below. They count
 from the pin, with the block's clock pin reached early by the mean insertion
 delay (section 4.2). The reset pins have no hold arc, since the block's SDC
-checks no hold on them. scan_en is held at 1 in the shift views, as throughout
-shift, so it has no arc there. In func the views also give the scan ports a
-setup arc (up to 34 ps at SS), which this table leaves out.
+checks no hold on them. scan_en is free in the shift views and has its own row,
+and it is held at 0 in the capture views. In func the views also give the scan
+ports a setup arc (up to 197 ps at SS), which this table leaves out.
 
 Against run r12 views every func input window of run r15 views is later, by 22
 to 186 ps at SS and 11 to 83 ps at FF (by a median 75 ps on the capture bus and
@@ -562,33 +555,37 @@ reg_rst_n   The register bridge returns to idle and an access in flight is not
 7 Scan
 ======
 
-All 10,053 flip-flops are in eight chains, each inside one domain, so no chain
+All 10,055 flip-flops are in eight chains, each inside one domain, so no chain
 needs a lockup latch. Chain k runs from scan_in[k] to scan_out[k]. Every link joins
 QN to the next SI, so a chain of odd length inverts its data. The chains are given
 in the following table.
 
-====== ========== ======= ======== ==========================================
-Chain  Domain     Length  Inverts  Run
-====== ========== ======= ======== ==========================================
-0 to 4 core_clk   1,548   no       r09 (stitch), r20 (shift simulation)
-5      core_clk   1,549   yes      r09 (stitch), r20 (shift simulation)
-6      dsp_clk    651     yes      r09 (stitch), r20 (shift simulation)
-7      reg_clk    113     yes      r09 (stitch), r20 (shift simulation)
-====== ========== ======= ======== ==========================================
+======= ========== ======= ======== ====================================
+Chain   Domain     Length  Inverts  Run
+======= ========== ======= ======== ====================================
+0, 2, 4 core_clk   1,548   no       r23 (stitch and shift simulation)
+1, 3, 5 core_clk   1,549   yes      r23 (stitch and shift simulation)
+6       dsp_clk    651     yes      r23 (stitch and shift simulation)
+7       reg_clk    113     yes      r23 (stitch and shift simulation)
+======= ========== ======= ======== ====================================
 
 To shift, test_mode and scan_en are held at 1 and scan_clk runs at up to 100 MHz
 (10 ns period). The root muxes then put scan_clk on every tree, so the functional
 clocks are not used. Every input, the resets included, and every output takes an
 outside delay of 4.0 ns against the mean scan_clk arrival, with 300 ps of setup
 uncertainty. The scan shift simulation of the final netlist passed on all eight
-chains (r20). scan_en is buffered inside the block and reaches 10,110 pins, and
+chains (r23). scan_en changes between the last shift edge and the capture edge
+and back. Its window at the block's pins is a setup of 849 ps and a hold of 278
+ps at SS (419 and 174 ps at FF) from the scan_clk edge at the block's clock pin
+(section 5.3), so the tester changes it no sooner than 0.3 ns after a scan_clk
+rising edge and no later than 0.9 ns before the next one. scan_en is buffered inside the block and reaches 10,110 pins, and
 scan_in, scan_out and test_mode have a buffer at their pin. Each scan_out bit is
 the AND of its chain's end and test_mode, so it is 0 whenever test_mode is 0
 (r12 on).
 
 Capture, with test_mode at 1 and scan_en at 0, has constraints of its own
 (constraints/capture.sdc), and sign-off times it as the mode capture: hold in
-run r20 is +28.1, +10.8 and +1.9 ps at SS, TT and FF, as in shift. The capture
+run r23 is +24.1, +14.2 and +3.9 ps at SS, TT and FF, as in shift. The capture
 views are described in section 1.2.
 
 8 SRAM macros
@@ -634,26 +631,22 @@ views cannot show them.
 10 Open items
 =============
 
-The block is signed off on run r20, release 1.3. The sign-off run with its
+The block is signed off on run r23, release 1.4. The sign-off run with its
 release limits passes all 29 of its checks, and the project's layout checks,
-the scan and reset simulations and the views' read-back pass. The following
-table lists the items that remain, with their figures, that an integrator meets
-in the views.
+the scan and reset simulations and the views' read-back pass. The following table lists the items that remain, with their figures, that
+an integrator meets in the views.
 
 ======================================= ============================================ =================
 Item                                    Figure                                       Run
 ======================================= ============================================ =================
-hold at FF, every mode                  met by 1.9 ps, so a flat top that adds       r20
+hold at FF, every mode                  met by 3.9 ps, so a flat top that adds       r23
                                         some hold skew inside the block can see it
                                         miss
-setup at SS                             met by 15.2 ps                               r20
-scheduled sinks                         12 of 12 within 15 ps; the largest miss is   r20
-                                        12.0 ps (capture bank 1 wclk at SS), and
+setup at SS                             met by 12.0 ps                               r23
+scheduled sinks                         12 of 12 within 15 ps; the largest miss is   r23
+                                        11.5 ps (capture bank 1 rclk at FF), and
                                         the FF plan reads about 7 ps early against
                                         the construction (section 4.3)
-release 1.4                             not signed off; r22's database fails         r22
-                                        sign-off routing and LVS at the new cells
-                                        (section 11)
 SRAM views                              typical-only Liberty, no layout (section 8)  kit
 parasitics                              one extraction for SS and FF                 kit
 outline in LEF                          bounding box as SIZE, L by obstructions      kit
@@ -662,39 +655,31 @@ outline in LEF                          bounding box as SIZE, L by obstructions 
 Internal hold is not in the Liberty views, which hold only the port arcs, but
 a flat top sees it.
 
-11 Functional ECO of release 1.4
-================================
+11 Release 1.4
+==============
 
-Release 1.4 changes the register bridge alone: IRQ_STATUS bit 2 (PASS_ERROR), its
-enable in IRQ_ENABLE bit 2 and the ID revision 02 (Wellspring-LTO Interface
-Specification, section 1). Ports, pins, outline, power grid, scan ports and the
-place of every cell of release 1.3 are unchanged, so a top built on release 1.3's
-LEF and pin map takes release 1.4 without change.
-
-The change at the registers is given in the following table.
+Release 1.4 changes the register bridge and the pass sequencer, and the timing
+of scan_en. The ports, pins, outline, power grid and scan ports are release
+1.3's, so a top built on release 1.3's LEF and pin map takes release 1.4
+without change. The layout is new (run r23), so the Liberty views, port windows
+and skew tables must be taken from release 1.4's views. The following table
+gives the changes.
 
 ======================== ================================================================
-Register                 Change
+Item                     Change
 ======================== ================================================================
-irq_error_q (new)        PASS_ERROR, on the ungated core_clk leaf of irq_pass_q, scan
-                         chain 3 after irq_pass_q
-irq_enable_q[2] (new)    enable of PASS_ERROR, on the same leaf, next in chain 3
-irq_level_q              D input takes the new cause; the level's synchronizer to
-                         reg_clk and reg_irq are unchanged
-rsp_xhold_q[0] to [2]    read data of ID, IRQ_STATUS and IRQ_ENABLE; the held response
-                         keeps its register and crossing
+IRQ_STATUS, IRQ_ENABLE   bit 2, PASS_ERROR, and its enable; reg_irq is the OR over bits
+                         2:0 (Wellspring-LTO Interface Specification, section 7.5)
+ID                       0x4C544F02
+end of pass              an ABORT that reaches the core as the end word is handed to the
+                         tap-word queue has no effect, so a pass sends exactly one end
+                         word
+TAPSAT in words          results word 12k + 8 and an aborted end word carry the TAPSAT
+                         of the last tap quantized
+scan_en                  timed in shift mode against scan_clk, with the window of
+                         section 7
 ======================== ================================================================
 
-Chain 3 grows from 1,548 to 1,550 flip-flops and still does not invert, and the
-block has 10,055 flip-flops. The netlist edit, its cells and the figures before and
-after are in the Wellspring-LTO Specification, section 12, and the run record of
-run r22.
-
-The development run r22 built the stage on r20's database. Its timing, clock and
-power figures equal release 1.3's within 0.1 ps and 0.01 mW: setup +15.2 ps at
-SS, hold +1.9 ps at FF in every mode, core_clk insertion 343.0 ps and skew 66.5
-ps at SS, and all twelve scheduled sinks as in r20. The hand-off views of r22's
-database read back cleanly, but that database fails the sign-off routing and
-LVS checks with shorts at the new cells, so no view of release 1.4 is to be
-used until the release run (section 10).
-
+The block has 10,055 flip-flops in eight chains (section 7). The functional ECO
+that first carried the interrupt change on release 1.3's database (run r22) is
+not used; its scripts run at commit 93b63bf.

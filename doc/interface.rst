@@ -29,7 +29,12 @@ Revision  Release  Change
 ========= ======== ===============================================================
 01        1.3      first release
 02        1.4      PASS_ERROR interrupt cause (IRQ_STATUS bit 2) and its enable
-                   (IRQ_ENABLE bit 2), ID 0x4C544F02
+                   (IRQ_ENABLE bit 2), ID 0x4C544F02. Revision 01 departs
+                   from sections 5.3 and 7.4 in two cases: an ABORT that
+                   reaches the core as the end word is handed to the queue
+                   gives a second end word with ABORTED, and TAPSAT from the
+                   last tap quantized is missing from results word 12k + 8
+                   and from an aborted end word.
 ========= ======== ===============================================================
 
 2 Ports

@@ -94,7 +94,8 @@ Between domains      bounded by one destination period,    setup and hold on sca
                      no hold check
 Ports                budgets of section 7 on the port's    4.0 ns against scan_clk, minimum 0
                      clock
-scan_en              held at 0                             held at 1
+scan_en              held at 0                             free, 4.0 ns against scan_clk,
+                                                           minimum 0
 ==================== ===================================== =====================================
 
 Hold within one domain and at the macros is the same in both modes, because launch
@@ -109,13 +110,16 @@ was +1.5 ps at FF and +32.8 ps at SS, on a register path inside the solver, and
 the 175 endpoints reached from another domain had at least +11.0 ps at FF and
 +41.0 ps at SS.
 
-Shift timing leaves out the transitions of scan_en between shift and capture,
-because both modes hold scan_en by case analysis. The flow's constraints bound its
-path to the scan-enable pins by two core_clk periods without a hold check. In run
-r12 scan_en reached those pins up to 1.05 ns after its port at SS, and a change at
-a scan_clk rising edge would miss their hold by up to 0.36 ns at SS and 0.23 ns at
-FF. The tester must therefore change scan_en no sooner than 0.5 ns after a scan_clk
-rising edge and no later than 1.0 ns before the next one.
+Shift timing also times the transitions of scan_en between shift and capture,
+because shift mode leaves scan_en free with the shift budget. It then times
+every scan flip-flop's D and SI paths and every clock gate's enable and test
+enable at once. In run r23 the worst setup path of shift mode at SS ran from
+scan_en to a clock gate's test enable, 1.11 ns after the port (slack +4.42 ns
+with the 4.0 ns budget), and sign-off passed setup and hold at all 10,110 pins
+at SS, TT and FF. Counted from the scan_clk edge at the block's pin, the shift views
+give scan_en a setup of 849 ps and a hold of 278 ps at SS (419 and 174 ps at FF).
+The tester must therefore change scan_en no sooner than 0.3 ns after a scan_clk
+rising edge and no later than 0.9 ns before the next one.
 
 2.3 Resets
 ----------

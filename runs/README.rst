@@ -40,6 +40,7 @@ r19      5d4be0c + split        global route     see record  --          --     
 r20      156b185 (clean clone)  sign-off (GDS)   96,451      +15.2       0.00      +1.9 ps   0    16,416
 r21      6a3b243 + split        routed base      see record  --          --        --        0    see record
 r22      326182e (dev build)    sign-off (GDS)   96,464      +15.2       0.00      +1.9 ps   0    see record
+r23      7f25cae (clean clone)  sign-off (GDS)   95,419      +12.0       0.00      +3.9 ps   0    16,304
 =======  =====================  ===============  ==========  ==========  ========  ========  ===  ===========
 
 Records:
@@ -107,4 +108,8 @@ Records:
   without access, the timing after it, the closing step, and the ECO
   configuration's sign-off run with --record, whose rows runs/signoff.csv
   holds. Not the release run.
-
+* r23-release-1.4.rst: release 1.4, the PASS_ERROR interrupt cause and two
+  sequencer mends in the RTL and scan_en timed in shift mode, laid out by
+  ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone in one piece,
+  then the sign-off command with the release bars on the same database;
+  stage times, the round, scan_en's paths and window, and the worst paths.
